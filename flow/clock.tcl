@@ -5,12 +5,11 @@
 # Port budgets count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
 read_sdc $::env(DBR_FLOW_SDC)
+source $::env(DBR_ROOT)/flow/rc.tcl
 estimate_parasitics -placement
 
-# The SRAM clock pins stay on the balanced tree with no lead: with the
-# capture registers under the SRAM pins the read met its setup with 1.2 ns
-# to spare at the slow corner, and an early SRAM clock would take that time
-# from the setup of the SRAM's address and data inputs.
+# The SRAM clock pins lead their lane's registers (flow/sram_lead.tcl)
+source $::env(DBR_ROOT)/flow/sram_lead.tcl
 
 # ------------------------------------------------------------------------------
 # Setup and hold repair

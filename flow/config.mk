@@ -66,14 +66,23 @@ export PRE_GLOBAL_PLACE_TCL   = $(DBR_ROOT)/flow/lanes.tcl
 export LANE_TRACE_FANOUT      = 40
 export SHARED_BLOCK_WIDTH     = 340
 export SHARED_COLUMN_WIDTH    = 200
-export GPL_TIMING_DRIVEN      = 0
+# Timing-driven placement: on run 03 the evaluators' carry chains spread over
+# 550 um of their lane band, and their wires cost 1.5 ns at sign-off
+export GPL_TIMING_DRIVEN      = 1
+export HELD_NET_FANOUT        = 2000
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(DBR_ROOT)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(DBR_ROOT)/flow/place.tcl
+# Repairs estimate parasitics as sign-off extracts them (flow/rc.tcl)
+export PRE_RESIZE_TCL         = $(DBR_ROOT)/flow/rc.tcl
+# Setup repairs aim 0.1 ns past zero, for the wiring that detailed routing
+# adds to the global route's estimate
+export SETUP_SLACK_MARGIN     = 0.1
 # The routed design showed slew and capacitance misses that the placement
 # estimate had not, so every repair keeps a quarter of each limit in hand
 export SLEW_MARGIN            = 25
 export CAP_MARGIN             = 25
+export MAX_WIRE_LENGTH_UM     = 300
 export SCAN_CHAINS_CORE       = 9
 
 # ------------------------------------------------------------------------------
@@ -82,10 +91,14 @@ export SCAN_CHAINS_CORE       = 9
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(DBR_ROOT)/flow/rc.tcl
 export POST_CTS_TCL           = $(DBR_ROOT)/flow/clock.tcl
-# Extracted hold at the fast corner came out up to 0.13 ns below the flow's
-# estimate after the tree
-export HOLD_SLACK_MARGIN      = 0.2
+# Useful skew at the SRAM clock pins, in ns at the slow corner
+export SRAM_CLOCK_LEAD        = 0.5
+# Hold margin over the flow's estimates, which now match sign-off's
+# parasitics (flow/rc.tcl); with the platform's nominal estimates, run 03
+# needed 0.2 ns to end at +0.027 ns
+export HOLD_SLACK_MARGIN      = 0.1
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -12,5 +12,13 @@ foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# The nets that lanes.tcl held from the placer's repairs are buffered by
+# repair_design after placement
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [$net getITermCount] > $::env(HELD_NET_FANOUT)} {
+        $net setDoNotTouch 0
+    }
+}
+
 source $::env(DBR_ROOT)/flow/bank_pins.tcl
 source $::env(DBR_ROOT)/flow/scan.tcl

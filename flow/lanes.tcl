@@ -2,7 +2,22 @@
 # lanes.tcl : lane regions for the placement of dbr
 # ==============================================================================
 
+# The timing-driven placer estimates parasitics as sign-off extracts them
+source $::env(DBR_ROOT)/flow/rc.tcl
+
 set block [ord::get_db_block]
+
+# The timing-driven placer's own buffering stops on the reset net, whose
+# 7,000 loads leave it no wire step (RSZ-2008, "wire step options empty").
+# Nets with more loads than HELD_NET_FANOUT, clocks aside, are kept out of
+# the placer's repairs; global_place.tcl frees them for repair_design.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$net getITermCount] > $::env(HELD_NET_FANOUT)} {
+        $net setDoNotTouch 1
+        utl::info FLW 941 "net [$net getName] ([$net getITermCount] pins) held during global placement"
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Owners

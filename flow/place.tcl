@@ -7,8 +7,18 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-# Clocks are still ideal, so only setup is repaired here
+# Clocks are still ideal, so only setup is repaired here. The detailed
+# placement step has set the platform's estimates again.
+source $::env(DBR_ROOT)/flow/rc.tcl
 estimate_parasitics -placement
+
+# Long nets can detour far in detailed routing: on run 04 a BIST data net
+# that spans 600 um across the SRAM column was routed over 1,650 um and
+# loaded its buffer with 340 fF against 300 at sign-off. No net segment may
+# be longer than MAX_WIRE_LENGTH_UM.
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) \
+    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

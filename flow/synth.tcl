@@ -31,6 +31,16 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 yosys rename -wire -suffix _reg t:sg13g2_df*
 setundef -zero
+
+# ABC recovers area up to the depth of the design's deepest cone, the
+# rotators' products, so it mapped the evaluators' 29-bit sums as ripple
+# chains of 6.9 ns at the slow corner (run 03 missed setup on them by
+# 1.5 ns). The cones into the evaluators' registers are mapped first, on
+# their own, where their own depth sets the target: 3.5 ns, at equal area.
+select -set evaluator_regs c:*.u_delay.*_reg c:*.u_phase.*_reg
+select -set evaluator_cone @evaluator_regs {%x:+[D]} @evaluator_regs %d %cie*
+select -assert-min 1000 @evaluator_cone
+log_cmd abc {*}$abc_args @evaluator_cone
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge

@@ -1,0 +1,55 @@
+# ==============================================================================
+# rc.tcl : parasitic estimates of dbr matched to the sign-off extraction
+# ==============================================================================
+
+# Sign-off extracts one set of parasitics and scales its capacitance unit by
+# corner (1.12 at the slow corner, 0.88 at the fast one, as its SPEF headers
+# state), and gives every cut the technology LEF's resistance. The platform's
+# estimates are nominal and take a tenth of that cut resistance; on run 03
+# the flow's own extraction, at nominal capacitance, read the worst setup
+# path 0.57 ns better than sign-off did. The platform's values are read here
+# and set again for each corner of the session.
+set rc_scale [dict create slow 1.12 fast 0.88]
+
+set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+set platform_rc [split [read $channel] \n]
+close $channel
+
+set channel [open $::env(TECH_LEF)]
+set tech_lef [read $channel]
+close $channel
+
+proc rc_cut_resistance {tech_lef via} {
+    if {![regexp "\nLAYER $via\n(.*?)\nEND $via\n" $tech_lef -> body]
+        || ![regexp {\n\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+        error "rc.tcl: no resistance of $via in the technology LEF"
+    }
+    # set_layer_rc takes kilohms
+    return [expr {$ohms / 1000.0}]
+}
+
+set rc_lines 0
+foreach name [sta::scenes] {
+    if {![dict exists $rc_scale $name]} {
+        error "rc.tcl: no capacitance scale for corner $name"
+    }
+    set scale [dict get $rc_scale $name]
+    foreach line $platform_rc {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $line -> layer r c]} {
+            set_layer_rc -corner $name -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+        } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $line -> via r]} {
+            set_layer_rc -corner $name -via $via -resistance [rc_cut_resistance $tech_lef $via]
+        } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)$} $line -> kind r c]} {
+            set_wire_rc -corner $name $kind -resistance $r -capacitance [expr {$c * $scale}]
+        } else {
+            error "rc.tcl: unread line of the platform's setRC.tcl: $line"
+        }
+        incr rc_lines
+    }
+}
+if {$rc_lines == 0} {
+    error "rc.tcl: the platform's setRC.tcl set nothing"
+}
+utl::info FLW 940 "parasitic estimates matched to sign-off at [llength [sta::scenes]] corners ($rc_lines settings)"
