@@ -31,6 +31,9 @@ step() {
 step model-test     make model-test
 step cases-check    make cases-check
 
+# The own checks, each on a bad input that it must reject
+step own-bad        make check-own-bad
+
 # Testbench, mutants
 step bench          signoff run signoff/dbr.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 

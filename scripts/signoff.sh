@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# signoff.sh : full sign-off run and the project's own checks
+# signoff.sh : layout, full sign-off run and the project's own checks
 # ===========================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -10,13 +10,12 @@ jobs="${JOBS:-8}"
 passed=0
 failed=0
 failures=()
+declare -A running=()
 
-# Step runner
-step() {
-    local name="$1"
-    shift
-    echo "=== sign-off step: $name"
-    if "$@" > "build/signoff-log/$name.log" 2>&1; then
+# Records the end of a step from its exit status and prints its key lines
+settle() {
+    local name="$1" status="$2"
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "--- $name: pass"
     else
@@ -24,22 +23,50 @@ step() {
         failures+=("$name")
         echo "--- $name: FAIL (build/signoff-log/$name.log)"
     fi
-    grep -h "^SIGNOFF\|^[a-z_]* [0-9.]* %\|ratio\|chains\|FAIL" "build/signoff-log/$name.log" | head -n 12 || true
+    grep -h "^SIGNOFF\|^[a-z_]* [0-9.]* %\|ratio\|chains\|FAIL\|^ok " "build/signoff-log/$name.log" | head -n 12 || true
 }
 
-# Layout and hand-off views
-step final        make final NUM_CORES="$jobs"
+# Runs a step to its end
+step() {
+    local name="$1"
+    shift
+    echo "=== sign-off step: $name"
+    "$@" > "build/signoff-log/$name.log" 2>&1
+    settle "$name" $?
+}
+
+# Starts a step in the background; collect waits for all of them
+start() {
+    local name="$1"
+    shift
+    echo "=== sign-off step: $name (started)"
+    "$@" > "build/signoff-log/$name.log" 2>&1 &
+    running[$name]=$!
+}
+
+collect() {
+    local name
+    for name in "${!running[@]}"; do
+        wait "${running[$name]}"
+        settle "$name" $?
+    done
+    running=()
+}
+
+# Layout, then the hand-off views
+step final        make final
 step views        make views
 
-# The sign-off command, every check
-step signoff      signoff run signoff/dbr.toml -j "$jobs" --out build/signoff/dbr
-
-# Own checks
+# The sign-off command with every check, and the power ratios (the two
+# longest steps) side by side, then the shorter own checks
+start signoff     signoff run signoff/dbr.toml -j "$jobs" --out build/signoff/dbr
+start power       make check-power
 step reset        make check-reset
 step scan         make check-scan
 step gates        make check-gates
-step power        make check-power
 step floorplan    make check-floorplan
+step topmetal     make check-topmetal
+collect
 
 echo "sign-off: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
