@@ -82,7 +82,7 @@ export SETUP_SLACK_MARGIN     = 0.1
 # estimate had not, so every repair keeps a quarter of each limit in hand
 export SLEW_MARGIN            = 25
 export CAP_MARGIN             = 25
-export MAX_WIRE_LENGTH_UM     = 300
+export MAX_WIRE_LENGTH_UM     = 500
 export SCAN_CHAINS_CORE       = 9
 
 # ------------------------------------------------------------------------------

@@ -15,7 +15,8 @@ estimate_parasitics -placement
 # Long nets can detour far in detailed routing: on run 04 a BIST data net
 # that spans 600 um across the SRAM column was routed over 1,650 um and
 # loaded its buffer with 340 fF against 300 at sign-off. No net segment may
-# be longer than MAX_WIRE_LENGTH_UM.
+# be longer than MAX_WIRE_LENGTH_UM: 500 um buffers 441 nets with 531
+# buffers, where 300 um took 1,582 buffers and a point of utilization.
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) \
     -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 

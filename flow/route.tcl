@@ -6,10 +6,14 @@
 source $::env(DBR_ROOT)/flow/rc.tcl
 
 # Metal2 is kept light because crowding it slows detailed routing most.
-# With timing-driven placement, Metal3 and Metal5 at 0.5 and 0.15 overflowed
-# by 3 to 17 edges where the lanes' SRAM nets leave the SRAM column, near
-# x = 500 um between bands 1 and 2.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.1
+# The SRAMs block Metal1 to Metal4 and Metal5 runs west to east, so every
+# net between the SRAM channels of different bands runs down the strip east
+# of the SRAM column. With timing-driven placement, that strip overflowed
+# by 3 to 17 edges near x = 500 um between bands 1 and 2 (0.5 and 0.15 on
+# Metal3 and Metal5 in run 04, then 0.4 and 0.1 with 300 um wire segments
+# in run 05). A region adjustment can only take capacity away, so the
+# layers give more everywhere.
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
