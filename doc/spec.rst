@@ -565,9 +565,11 @@ has a gate enabled once per strobe. The shadow registers hang on their own
 write gates beside the lane gates. Other register enables become clock gates
 in synthesis. ``cfg_clk`` has its own small tree on the north edge.
 
-The SRAM clock pins are planned to lead the lane's registers by about 0.4 to
-0.6 ns, which gives the 6.31 ns slow-corner read access more of the period
-and eases the SRAM's input hold times.
+The SRAM clock pins lead the lane's registers by about 0.4 to 0.6 ns at the
+slow corner, which gives the 6.31 ns slow-corner read access more of the
+period and eases the SRAM's input hold times. The lead is built on the
+finished tree by moving each bank's gate up its lane's tree
+(``flow/sram_lead.tcl``).
 
 13.2 Power targets
 ------------------

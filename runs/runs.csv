@@ -2,3 +2,5 @@ run,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,die area um2,n
 01,8f154ed,placement,0.009,0.000,,0,,2277771,flow estimate at the slow corner after placement repair
 02,0c9c676,GDS and full sign-off,-0.369,-2.118,-0.131,0,0,2277771,sign-off figures; electrical and slack failed
 03,b8215c4,GDS and full sign-off,-1.546,-25.47,0.027,0,0,2277771,sign-off figures; hold and slew clean; setup and one capacitance pin failed
+04,c4febe9,GDS and full sign-off,0.846,0.000,0.028,0,0,2277771,sign-off figures; flow of c4febe9 without the SRAM clock lead and the wire limit; one capacitance pin 339.5 fF
+05,798aeca,global route,,,,4,,2277771,first clean make signoff; stopped with 4 overflowed edges at the SRAM column strip

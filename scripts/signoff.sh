@@ -53,9 +53,8 @@ collect() {
     running=()
 }
 
-# Layout, then the hand-off views
+# Layout
 step final        make final
-step views        make views
 
 # The sign-off command with every check, and the power ratios (the two
 # longest steps) side by side, then the shorter own checks
@@ -67,6 +66,9 @@ step gates        make check-gates
 step floorplan    make check-floorplan
 step topmetal     make check-topmetal
 collect
+
+# The hand-off views, which take the power reports of the two steps above
+step views        make views
 
 echo "sign-off: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
