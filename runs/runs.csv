@@ -4,3 +4,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,die area um2,n
 03,b8215c4,GDS and full sign-off,-1.546,-25.47,0.027,0,0,2277771,sign-off figures; hold and slew clean; setup and one capacitance pin failed
 04,c4febe9,GDS and full sign-off,0.846,0.000,0.028,0,0,2277771,sign-off figures; flow of c4febe9 without the SRAM clock lead and the wire limit; one capacitance pin 339.5 fF
 05,798aeca,global route,,,,4,,2277771,first clean make signoff; stopped with 4 overflowed edges at the SRAM column strip
+06,9b00a30,GDS and full sign-off,0.603,0.000,-0.073,0,0,2277771,sign-off figures of the first complete make signoff from a clean clone; hold missed on 25 scan hops and 2 SRAM pin slews by 2.5 ps; views step out of order

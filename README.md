@@ -17,14 +17,23 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The figures below come from the layout of
-commit b8215c4 (run 03 in [runs/](runs/)), judged by `signoff run` with every
-check: 27 checks pass, among them DRC, LVS, equivalence, gate simulation,
-coverage, mutants, crossings, routing, antennas, the grid and IR drop.
-Setup at the slow corner and one capacitance limit fail. The open items, each with
-its figure and cause, are in [signoff/pending](signoff/pending). The RTL is
-frozen at commit b8215c4, and the outline is fixed at 1,848.42 x 1,232.28 um
-(die, 2,277,771 um2) with a core of 1,827.84 x 1,209.6 um.
+The design is **not signed off**. The figures below come from run 06 in
+[runs/](runs/): `make signoff` from a clean clone of commit 9b00a30, which
+built the layout and ran `signoff run` with every check and the project's
+own checks. 27 checks pass, among them setup at every corner and mode, DRC,
+LVS, equivalence, gate simulation, coverage, mutants, crossings, routing,
+antennas, the grid, IR drop and power. Hold misses by 0.073 ns on 25 scan
+hops at the fast corner, two SRAM address pins miss their slew limit by
+2.5 ps at the slow corner, and the record check fails because the figures
+moved from run 03. Each open item, with its figure and cause, is in
+[signoff/pending](signoff/pending). The views step of that run failed for
+its order, since fixed (commit 6f7369c). The RTL is frozen at commit
+b8215c4, and the outline is fixed at 1,848.42 x 1,232.28 um (die,
+2,277,771 um2) with a core of 1,827.84 x 1,209.6 um.
+
+Run 04, the same flow without the SRAM clock lead and the 500 um wire
+limit, met setup (+0.846 ns) and hold (+0.028 ns) at sign-off with one
+capacitance pin over its limit (339.5 fF against 300).
 
 ## Targets and results
 
@@ -33,47 +42,51 @@ figure and the run that made it.
 
 | target | required | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner, setup | 8.695 ns, slack >= 0 | -1.546 ns (52 endpoints) | 03 | open |
-| hold, every mode and corner | slack >= 0 | +0.027 ns | 03 | met |
-| scan shift, 25 MHz | slack >= 0 | setup +2.327 ns, hold met | 03 | met |
-| uncertainty, OCV, port budgets | 260/50 ps, 5%, as specified | sdc and constrained checks pass | 03 | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 1 pin 302 fF against 300 | 03 | open |
-| outline | 1.5:1, long side west-east | 1.500 (1,848.42 x 1,232.28 um) | 03 | met |
-| utilization, placed with scan | 54% | 55.3% | 03 | 1.3 points over, outline fixed |
-| pin edges and layers | as specified | check_floorplan passes | 03 | met |
-| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | no signal wire above Metal5, nothing on TopMetal2 | 03 | met |
-| static IR drop | 3% per rail | 0.11% (1.3 mV), fed at the chip's TopMetal2 crossings | 03 | met |
-| power, all lanes disabled | <= 15% of full load | 14.9% (16.1% in run 02) | 03 | met, 0.1 point to spare |
-| power, two of four lanes | <= 60% of full load | 57.5% | 03 | met |
-| flip-flops behind a clock gate | >= 90% | 95.9% (6,891 of 7,189) | 03 | met |
-| scan chains | full scan | 10 chains shift exactly (9 x 789 or 790, 84) | 03 | met |
+| core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.603 ns | 06 | met |
+| hold, every mode and corner | slack >= 0 | -0.073 ns at fast (25 endpoints), -0.068 ns at slow (3) | 06 | open |
+| scan shift, 25 MHz | slack >= 0 | setup +5.292 ns, hold as above | 06 | setup met |
+| uncertainty, OCV, port budgets | 260/50 ps, 5%, as specified | sdc and constrained checks pass | 06 | met |
+| slew, capacitance, fanout | Liberty and SDC limits | 2 SRAM pins 0.5977 ns against 0.5952 | 06 | open |
+| clock-pin slew (sign-off, typical) | 150 ps | 111 ps | 06 | met |
+| outline | 1.5:1, long side west-east | 1.500 (1,848.42 x 1,232.28 um) | 06 | met |
+| utilization, placed with scan | 54% | 55.8% | 06 | 1.8 points over, outline fixed |
+| pin edges and layers | as specified | check_floorplan passes | 06 | met |
+| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | no signal wire above Metal5; nothing on TopMetal2 or TopVia2 in the GDS | 06 | met |
+| static IR drop | 3% per rail | 0.113% (1.36 mV), fed at the chip's TopMetal2 crossings | 06 | met |
+| power, all lanes disabled | <= 15% of full load | 15.0% (14.99%) | 06 | met, no margin |
+| power, two of four lanes | <= 60% of full load | 57.2% | 06 | met |
+| flip-flops behind a clock gate | >= 90% | 95.9% (6,891 of 7,189) | 06 | met |
+| scan chains | full scan | 10 chains shift exactly (9 x 789 or 790, 84) | 06 | met |
+| SRAM clock lead | 0.4 to 0.6 ns | 0.415 to 0.590 ns at slow | 06 | met |
 | latency | <= 32 cycles | 23 | bench | met |
 | throughput | 2 cycles per output | 2.0 | bench | met |
-| size | about 32,000 cells | 44,662 logic cells | 03 | over |
-| DRC, LVS | kit decks, no waiver | 0 markers, LVS clean | 03 | met |
+| size | about 32,000 cells | 45,053 cells after synthesis, ABC's buffers aside | 06 | over |
+| DRC, LVS | kit decks, no waiver | 0 markers, LVS clean | 06 | met |
+| coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | 06 | met |
 
-The power ratios were measured by `make check-power` on the run-03 netlist
-with its extracted parasitics at the typical corner (idle 12.5 mW, half load
-50.5 mW, full load 88.4 mW, SRAMs excluded). With every lane disabled, 74% of
-the remaining power is the always-running part of the clock tree, which
-reaches all four bands for the shadow-register write gates and the per-lane
-strobe registers, so the idle ratio has almost no margin.
+The power ratios were measured by `make check-power` on the run-06 netlist
+with its extracted parasitics at the typical corner (idle 12.313 mW, half
+load 47.017 mW, full load 82.158 mW, SRAMs excluded). With every lane
+disabled, three quarters of the remaining power is the part of the clock
+tree that keeps running, and 3.9 mW of it are the tree builder's chains of
+sg13g2_buf_16 delay buffers; a tree with sg13g2_buf_4 delay buffers halved
+the tree's power at the tree stage but has not been routed
+([runs/06_clean_signoff.rst](runs/06_clean_signoff.rst)).
 
 ## Not done
 
-- The useful skew planned at the SRAM clock pins was not built. The SRAM
-  read into the capture registers met with 1.25 ns to spare at the slow
-  corner without it (run 03, OpenSTA on the final database with the flow's
-  extracted parasitics; 0.83 ns in run 02, before the capture registers were
-  moved under the SRAM pins).
-- `make signoff` has not yet run as one command from a clean checkout. Its
-  stages ran separately on a clean copy of commit b8215c4: `make final`,
-  `signoff run signoff/dbr.toml` with every check, `make views` and the own
-  checks.
-- The routed-database ECO (`make eco`) is not on the path to GDS (run 03).
+- Hold at sign-off (run 06): scan hops from a lane's tree to the top
+  register tree are up to 0.17 ns worse at sign-off than in the flow's
+  repairs. Run 04 ended at +0.028 ns with the same 0.1 ns margin, run 03 at
+  +0.027 ns with 0.2 ns.
+- The routed-database ECO (`make eco`) is not on the path to GDS: its
+  detailed route cannot read back the router's own wiring (DRT-1010), so
+  its only working form reroutes everything (run 03).
+- About 1,600 of the 2,300 hold delay cells sit on scan data inputs, where
+  the chains, stitched by location, hop between clock-gate branches.
 - No own clock-slew check is needed, because the SDC sets no clock-path
   transition limit. Sign-off's clock-pin slew at the typical corner is
-  132 ps against its 150 ps bar (run 03).
+  111 ps against its 150 ps bar (run 06).
 
 ## Test and build
 
@@ -82,11 +95,14 @@ The test command, which continuous integration runs through `.ci/run`:
     make ci
 
 It runs the model's unit tests, checks that the committed vectors equal the
-generator's output, runs `signoff run --only lock,design,bench,mutants,coverage`,
-takes the flow through placement, runs `signoff run --early` on the placed
-database and holds it to the floorplan and scan rules. `make signoff`
-rebuilds the layout to GDS, writes the hand-off views and runs the whole
-sign-off and the project's own checks. It takes about two hours.
+generator's output, runs each own check on a bad input that it must reject,
+runs `signoff run --only lock,design,bench,mutants,coverage`, takes the flow
+through placement, runs `signoff run --early` on the placed database and
+holds it to the floorplan and scan rules (8 steps, about 10 minutes on
+commit 9b00a30). `make signoff` rebuilds the layout to GDS, runs the whole
+sign-off beside the power ratios, then the other own checks, and writes the
+hand-off views (74 minutes in run 06, without the views). The flow runs on a
+fixed 7 threads, so that a run repeats.
 
 | target | what it does |
 | --- | --- |
@@ -96,6 +112,7 @@ sign-off and the project's own checks. It takes about two hours.
 | `make eco` | the routed-database ECO, not yet on the path to GDS (see run 03) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views/` |
 | `make check-own` | scan shift, four-state reset, power ratios, clock-gate coverage |
+| `make check-floorplan`, `check-topmetal` | outline, utilization, pins, layers and scan chains on the placed design; nothing on TopMetal2 in the final GDS |
 | `make signoff` | everything above from a clean checkout |
 
 ## Required tools
