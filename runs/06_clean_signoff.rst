@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. 06_clean_signoff.rst : the first complete make signoff from a clean clone
+.. 06_clean_signoff.rst : make signoff from a clean clone, runs 06 and 07
 .. ===========================================================================
 
-=========================================
-Run 06: make signoff from a Clean Clone
-=========================================
+================================================
+Runs 06 and 07: make signoff from a Clean Clone
+================================================
 
 1 Run
 =====
@@ -18,7 +18,15 @@ shared the machine. The flow's final report read +0.97 ns of setup slack.
 
 The views step failed at once: it copies the power reports of the
 power-ratio check and of sign-off, which ran after it. Commit 6f7369c moves
-the views to the end of ``make signoff`` (run 07 in ``runs.csv``).
+the views to the end of ``make signoff``.
+
+Run 07 ran ``make signoff`` again from a fresh clone of commit 6f7369c, in
+73 minutes. Its netlist is byte for byte that of run 06, its sign-off
+figures are the same to the last digit, and every step passed except the
+sign-off command, whose misses are those below; the views were written
+(GDS, LEF, slow and fast Liberty and SPEF, netlist, both SDCs and the power
+reports). It is the end-to-end run of ``make signoff`` from a clean checkout
+on the frozen RTL.
 
 2 Sign-Off Result
 =================
@@ -62,8 +70,14 @@ delay cell:
    1.7702 ^ g_lane[3].u_lane.shadow_rdata[7]_reg/CLK  (capture)
 
 The flow's repairs at the tree stage and after global routing, with a
-0.1 ns margin, left these hops without a delay cell; the flow's own reading
-of them was not reported. The slew
+0.1 ns margin, left these hops without a delay cell. Read again on the
+final database with the flow's estimates (OpenSTA, fast corner, the
+estimates of ``flow/rc.tcl``), the hop had +0.117 ns with placement
+parasitics and +0.165 ns with global-route parasitics, against -0.073 ns
+with sign-off's SPEF. The estimates put the launching clock 0.27 to
+0.30 ns late (1.783 and 1.814 ns against 1.515 ns), 0.108 ns of it on the
+root net from the ``core_clk`` port to the lane trees' first buffer, and
+the capturing clock only 0.07 to 0.08 ns late. The slew
 pin is an SRAM address input driven by a buffer of the 500 um wire limit
 placed above the SRAM (at x = 388, y = 329 um) while the pin is on the
 SRAM's bottom edge (y = 122 um).

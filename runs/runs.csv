@@ -5,3 +5,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,die area um2,n
 04,c4febe9,GDS and full sign-off,0.846,0.000,0.028,0,0,2277771,sign-off figures; flow of c4febe9 without the SRAM clock lead and the wire limit; one capacitance pin 339.5 fF
 05,798aeca,global route,,,,4,,2277771,first clean make signoff; stopped with 4 overflowed edges at the SRAM column strip
 06,9b00a30,GDS and full sign-off,0.603,0.000,-0.073,0,0,2277771,sign-off figures of the first complete make signoff from a clean clone; hold missed on 25 scan hops and 2 SRAM pin slews by 2.5 ps; views step out of order
+07,6f7369c,GDS and full sign-off,0.603,0.000,-0.073,0,0,2277771,make signoff end to end from a clean clone in 73 min; the same layout and figures as run 06; every own step and the views pass

@@ -17,19 +17,20 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The figures below come from run 06 in
-[runs/](runs/): `make signoff` from a clean clone of commit 9b00a30, which
-built the layout and ran `signoff run` with every check and the project's
-own checks. 27 checks pass, among them setup at every corner and mode, DRC,
-LVS, equivalence, gate simulation, coverage, mutants, crossings, routing,
-antennas, the grid, IR drop and power. Hold misses by 0.073 ns on 25 scan
-hops at the fast corner, two SRAM address pins miss their slew limit by
-2.5 ps at the slow corner, and the record check fails because the figures
-moved from run 03. Each open item, with its figure and cause, is in
-[signoff/pending](signoff/pending). The views step of that run failed for
-its order, since fixed (commit 6f7369c). The RTL is frozen at commit
-b8215c4, and the outline is fixed at 1,848.42 x 1,232.28 um (die,
-2,277,771 um2) with a core of 1,827.84 x 1,209.6 um.
+The design is **not signed off**. The figures below come from runs 06 and
+07 in [runs/](runs/): `make signoff` from clean clones of commits 9b00a30
+and 6f7369c, which built the same layout (the same netlist, byte for byte)
+and ran `signoff run` with every check and the project's own checks. Run
+07 ran every step end to end, the hand-off views included. 27 checks pass,
+among them setup at every corner and mode, DRC, LVS, equivalence, gate
+simulation, coverage, mutants, crossings, routing, antennas, the grid, IR
+drop and power. Hold misses by 0.073 ns on 25 scan hops at the fast corner,
+two SRAM address pins miss their slew limit by 2.5 ps at the slow corner,
+and the record check failed in those runs because the figures had moved
+from run 03 (runs/signoff.csv now holds run 07's). Each open item, with its
+figure and cause, is in [signoff/pending](signoff/pending). The RTL is
+frozen at commit b8215c4, and the outline is fixed at 1,848.42 x
+1,232.28 um (die, 2,277,771 um2) with a core of 1,827.84 x 1,209.6 um.
 
 Run 04, the same flow without the SRAM clock lead and the 500 um wire
 limit, met setup (+0.846 ns) and hold (+0.028 ns) at sign-off with one
@@ -101,7 +102,7 @@ through placement, runs `signoff run --early` on the placed database and
 holds it to the floorplan and scan rules (8 steps, about 10 minutes on
 commit 9b00a30). `make signoff` rebuilds the layout to GDS, runs the whole
 sign-off beside the power ratios, then the other own checks, and writes the
-hand-off views (74 minutes in run 06, without the views). The flow runs on a
+hand-off views (73 minutes in run 07). The flow runs on a
 fixed 7 threads, so that a run repeats.
 
 | target | what it does |
