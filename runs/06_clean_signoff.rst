@@ -117,3 +117,30 @@ made the delay buffers sg13g2_buf_4 (297) and halved the tree's power at
 the tree stage (OpenSTA, default activity, typical corner: 44.9 mW to
 22.3 mW; delay buffers 8.5 mW to 2.0 mW), with setup +0.630 ns and 2,478
 hold cells. That tree has not been routed or signed off.
+
+5 Run 08: Hold Margin 0.2 ns
+============================
+
+Run 08 ran ``make signoff`` from a fresh clone of commit 116b67f, on the
+branch ``hold-margin``: the flow of run 07 with a hold margin of 0.2 ns.
+The tree stage inserted 6,764 hold cells (2,296 in run 06) and the flow's
+setup fell to -0.053 ns there. At sign-off hold met at every corner and
+mode (+0.083 ns), but setup missed:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.29448 ns (at least 0),
+              g_lane[2].u_lane.u_phase.first_difference[0]_reg/Q to
+              g_lane[2].u_lane.u_phase.value_sum_low[25]_reg/D; 5 of 15158 endpoints miss
+   FAIL  electrical   17 of 20 items passed
+         fail slew/func/slow_1p08V_125C: 4 pins over; worst
+              g_lane[3].u_lane.u_bank_odd.u_sram.u_macro/A_ADDR[8] 0.6344 ns (at most 0.5952)
+   figures: setup_slack_ns=-0.29448 hold_slack_ns=0.08343 power_mw=87.512
+            cell_area_um2=1.1177e+06
+
+The own checks passed (idle/full 14.7%, half/full 57.1%). A blanket margin
+moves the miss from hold to setup, since the delay cells land on the
+evaluators' carry inputs again, so the branch was not merged. The hold
+misses of run 06 come from the flow's estimate of the lane trees' clock
+(section 2); the SRAM pin slew recurs on the same bank in both runs.

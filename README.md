@@ -76,10 +76,18 @@ the tree's power at the tree stage but has not been routed
 
 ## Not done
 
-- Hold at sign-off (run 06): scan hops from a lane's tree to the top
-  register tree are up to 0.17 ns worse at sign-off than in the flow's
-  repairs. Run 04 ended at +0.028 ns with the same 0.1 ns margin, run 03 at
-  +0.027 ns with 0.2 ns.
+- Hold at sign-off. On scan hops from a lane's tree to the top register
+  tree the flow's estimates put the launching clock 0.27 to 0.30 ns later
+  than sign-off's extraction does (run 06, -0.073 ns). Three attempts: run
+  04 met hold (+0.028 ns, 0.1 ns margin, before the SRAM clock lead and the
+  wire limit), run 06 missed it with the same margin, and run 08 (branch
+  `hold-margin`, 0.2 ns) met hold (+0.083 ns) but missed setup by 0.294 ns,
+  since 6,764 delay cells landed on carry inputs again. The estimate of the
+  clock tree's wires, or a hold repair on the extracted routed database,
+  is what limits it.
+- Two SRAM address pins of lane 3's odd bank miss their slew limit in runs
+  06 and 08: their driver sits above the SRAM while the pins are on its
+  bottom edge, so the net detours round the SRAM.
 - The routed-database ECO (`make eco`) is not on the path to GDS: its
   detailed route cannot read back the router's own wiring (DRT-1010), so
   its only working form reroutes everything (run 03).
