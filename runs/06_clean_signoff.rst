@@ -121,8 +121,8 @@ hold cells. That tree has not been routed or signed off.
 5 Run 08: Hold Margin 0.2 ns
 ============================
 
-Run 08 ran ``make signoff`` from a fresh clone of commit 116b67f, on the
-branch ``hold-margin``: the flow of run 07 with a hold margin of 0.2 ns.
+Run 08 ran ``make signoff`` from a fresh clone of the flow of run 07 with
+one line changed: ``HOLD_SLACK_MARGIN = 0.2`` in ``flow/config.mk``.
 The tree stage inserted 6,764 hold cells (2,296 in run 06) and the flow's
 setup fell to -0.053 ns there. At sign-off hold met at every corner and
 mode (+0.083 ns), but setup missed:
@@ -141,6 +141,6 @@ mode (+0.083 ns), but setup missed:
 
 The own checks passed (idle/full 14.7%, half/full 57.1%). A blanket margin
 moves the miss from hold to setup, since the delay cells land on the
-evaluators' carry inputs again, so the branch was not merged. The hold
+evaluators' carry inputs again, so the change was not kept. The hold
 misses of run 06 come from the flow's estimate of the lane trees' clock
 (section 2); the SRAM pin slew recurs on the same bank in both runs.

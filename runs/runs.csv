@@ -6,4 +6,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,die area um2,n
 05,798aeca,global route,,,,4,,2277771,first clean make signoff; stopped with 4 overflowed edges at the SRAM column strip
 06,9b00a30,GDS and full sign-off,0.603,0.000,-0.073,0,0,2277771,sign-off figures of the first complete make signoff from a clean clone; hold missed on 25 scan hops and 2 SRAM pin slews by 2.5 ps; views step out of order
 07,6f7369c,GDS and full sign-off,0.603,0.000,-0.073,0,0,2277771,make signoff end to end from a clean clone in 73 min; the same layout and figures as run 06; every own step and the views pass
-08,116b67f,GDS and full sign-off,-0.294,-0.636,0.083,0,0,2277771,branch hold-margin (not merged): hold margin 0.2 ns; hold met but setup missed on 5 endpoints and 4 SRAM pin slews
+08,6f7369c,GDS and full sign-off,-0.294,-0.636,0.083,0,0,2277771,flow of 6f7369c with HOLD_SLACK_MARGIN = 0.2 (not kept); hold met but setup missed on 5 endpoints and 4 SRAM pin slews

@@ -80,8 +80,8 @@ the tree's power at the tree stage but has not been routed
   tree the flow's estimates put the launching clock 0.27 to 0.30 ns later
   than sign-off's extraction does (run 06, -0.073 ns). Three attempts: run
   04 met hold (+0.028 ns, 0.1 ns margin, before the SRAM clock lead and the
-  wire limit), run 06 missed it with the same margin, and run 08 (branch
-  `hold-margin`, 0.2 ns) met hold (+0.083 ns) but missed setup by 0.294 ns,
+  wire limit), run 06 missed it with the same margin, and run 08 (0.2 ns
+  margin) met hold (+0.083 ns) but missed setup by 0.294 ns,
   since 6,764 delay cells landed on carry inputs again. The estimate of the
   clock tree's wires, or a hold repair on the extracted routed database,
   is what limits it.
