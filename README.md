@@ -91,8 +91,9 @@ the tree's power at the tree stage but has not been routed
 - The routed-database ECO (`make eco`) is not on the path to GDS: its
   detailed route cannot read back the router's own wiring (DRT-1010), so
   its only working form reroutes everything (run 03).
-- About 1,600 of the 2,300 hold delay cells sit on scan data inputs, where
-  the chains, stitched by location, hop between clock-gate branches.
+- Most hold delay cells sit on scan data inputs, where the chains,
+  stitched by location, hop between clock-gate branches: about 1,600 of
+  2,274 at the tree stage of run 04d (runs/04_setup_closure.rst).
 - No own clock-slew check is needed, because the SDC sets no clock-path
   transition limit. Sign-off's clock-pin slew at the typical corner is
   111 ps against its 150 ps bar (run 06).
