@@ -108,8 +108,8 @@ It runs the model's unit tests, checks that the committed vectors equal the
 generator's output, runs each own check on a bad input that it must reject,
 runs `signoff run --only lock,design,bench,mutants,coverage`, takes the flow
 through placement, runs `signoff run --early` on the placed database and
-holds it to the floorplan and scan rules (8 steps, about 10 minutes on
-commit 9b00a30). `make signoff` rebuilds the layout to GDS, runs the whole
+holds it to the floorplan and scan rules (8 steps, 9 minutes on a fresh
+clone of commit 0f450ae). `make signoff` rebuilds the layout to GDS, runs the whole
 sign-off beside the power ratios, then the other own checks, and writes the
 hand-off views (73 minutes in run 07). The flow runs on a
 fixed 7 threads, so that a run repeats.
