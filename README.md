@@ -69,8 +69,8 @@ The power ratios were measured by `make check-power` on the run-06 netlist
 with its extracted parasitics at the typical corner (idle 12.313 mW, half
 load 47.017 mW, full load 82.158 mW, SRAMs excluded). With every lane
 disabled, three quarters of the remaining power is the part of the clock
-tree that keeps running, and 3.9 mW of it are the tree builder's chains of
-sg13g2_buf_16 delay buffers; a tree with sg13g2_buf_4 delay buffers halved
+tree that keeps running; in run 04's idle run, 3.9 of the 12.2 mW were the
+tree builder's chains of sg13g2_buf_16 delay buffers. A tree with sg13g2_buf_4 delay buffers halved
 the tree's power at the tree stage but has not been routed
 ([runs/06_clean_signoff.rst](runs/06_clean_signoff.rst)).
 
