@@ -43,10 +43,12 @@ export SCAN_MODE_PORT         = scan_mode
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Die 1.5:1 with the core on the site and row grid, four bands of 80 rows
-export DIE_AREA               = 0 0 1848.42 1232.28
-export CORE_AREA              = 10.08 11.34 1837.92 1220.94
-export LANE_BAND_ROWS         = 80
+# Die 1.5:1 at 54% of the placed cell and SRAM area, with the core on the
+# site and row grid: four bands of 81 rows from the north edge and two rows
+# along the south edge
+export DIE_AREA               = 0 0 1882.50 1254.96
+export CORE_AREA              = 10.08 11.34 1872.00 1243.62
+export LANE_BAND_ROWS         = 81
 export MACRO_GAP              = 10.56
 export MACRO_HALO             = 4.8 7.56
 export NORTH_PIN_MARGIN       = 60
@@ -83,13 +85,19 @@ export SETUP_SLACK_MARGIN     = 0.1
 export SLEW_MARGIN            = 25
 export CAP_MARGIN             = 25
 export MAX_WIRE_LENGTH_UM     = 500
+# SRAM input drivers stay under their bank, at most this far east of it
+export BANK_CHANNEL_REACH     = 60
 export SCAN_CHAINS_CORE       = 9
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# Leaves of eight sinks for the Liberty fanout limit, a repeater every
+# 100 um, and buf_4 and buf_8 only: with the stock buf_16, run 04's
+# balancing chains of 406 buf_16 took 3.9 of the 12.2 mW at idle
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                                -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+                                -root_buf sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DBR_ROOT)/flow/rc.tcl
 export POST_CTS_TCL           = $(DBR_ROOT)/flow/clock.tcl

@@ -21,4 +21,5 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 source $::env(DBR_ROOT)/flow/bank_pins.tcl
+source $::env(DBR_ROOT)/flow/sram_drivers.tcl
 source $::env(DBR_ROOT)/flow/scan.tcl

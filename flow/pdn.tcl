@@ -22,7 +22,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5    -width 1.60 -pitch 30.24 -offset 5.67
+add_pdn_stripe -grid core -layer Metal5    -width 1.60 -pitch 34.02 -offset 5.67
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 50.40 -offset 12.60
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -21,6 +21,7 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) \
     -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 repair_timing_helper -setup
+source $::env(DBR_ROOT)/flow/sram_drivers.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

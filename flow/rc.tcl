@@ -28,6 +28,14 @@ proc rc_cut_resistance {tech_lef via} {
     return [expr {$ohms / 1000.0}]
 }
 
+# Clock wires take values fitted to sign-off's extraction of run 07's routed
+# tree (kohm/um, pF/um). With the platform's (2.49e-3, 1.45e-4), the sinks
+# of the lane trees arrived 0.28 ns late at the slow corner and those of the
+# top tree 0.12 to 0.24 ns, a skew error that left 25 scan hops short of
+# hold. These put the mean of every group of sinks within 0.02 ns of
+# extraction at both corners.
+set clock_wire_rc {0.9e-3 1.3e-4}
+
 set rc_lines 0
 foreach name [sta::scenes] {
     if {![dict exists $rc_scale $name]} {
@@ -41,8 +49,11 @@ foreach name [sta::scenes] {
             set_layer_rc -corner $name -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
         } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $line -> via r]} {
             set_layer_rc -corner $name -via $via -resistance [rc_cut_resistance $tech_lef $via]
-        } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)$} $line -> kind r c]} {
-            set_wire_rc -corner $name $kind -resistance $r -capacitance [expr {$c * $scale}]
+        } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $line -> r c]} {
+            set_wire_rc -corner $name -signal -resistance $r -capacitance [expr {$c * $scale}]
+        } elseif {[regexp {^set_wire_rc -clock } $line]} {
+            lassign $clock_wire_rc r c
+            set_wire_rc -corner $name -clock -resistance $r -capacitance [expr {$c * $scale}]
         } else {
             error "rc.tcl: unread line of the platform's setRC.tcl: $line"
         }

@@ -3,11 +3,12 @@
 # ==============================================================================
 
 # Hook scripts run inside a procedure, so the values the procedures below use are global
-global block row_height buffer_master domain
+global block buffer_master latch_master tie_master domain core_y1 band_height lockups
 
 set block         [ord::get_db_block]
-set row_height    [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set latch_master  [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master    [[ord::get_db] findMaster sg13g2_tiehi]
 
 # ------------------------------------------------------------------------------
 # Scan flip-flops by clock
@@ -63,36 +64,111 @@ proc first_stage {inst} {
 # ------------------------------------------------------------------------------
 # Chain order
 # ------------------------------------------------------------------------------
-# Rows are walked in alternating directions. Each core chain takes a vertical
-# strip, runs south along its west half and back north along its east half,
-# so that it starts and ends at the scan pins on the north edge.
-proc serpentine {flops direction} {
-    global row_height
-    set keyed {}
-    foreach inst $flops {
-        lassign [$inst getLocation] x y
-        set row [expr {int([ord::dbu_to_microns $y] / $row_height)}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along $inst]
-    }
-    set order [expr {$direction eq "south" ? "-decreasing" : "-increasing"}]
-    set sorted {}
-    foreach item [lsort -integer $order -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend sorted [lindex $item 2]
-    }
-    return $sorted
+# Flip-flops are grouped by the clock net that they sit on before the tree is
+# built, which is the output of their clock gate or the root. The tree
+# balances each such branch on its own, so a shift path between branches
+# carries their skew, and on run 06 a lane branch launched up to 0.3 ns later
+# than the top branch that captured. Each branch is walked whole, and a
+# lockup latch guards every step from one branch to the next.
+proc branch_of {inst} {
+    return [[$inst findITerm CLK] getNet]
 }
 
-proc by_x {flops} {
-    set keyed {}
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nearest neighbour from the entry point, then 2-opt
+proc branch_walk {flops entry} {
+    set points {}
     foreach inst $flops {
-        lappend keyed [list [lindex [$inst getLocation] 0] $inst]
+        lappend points [centre $inst]
     }
-    set sorted {}
-    foreach item [lsort -integer -index 0 $keyed] {
-        lappend sorted [lindex $item 1]
+    set count [llength $flops]
+    set todo  {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend todo $index
     }
-    return $sorted
+    lassign $entry x y
+    set walk {}
+    while {[llength $todo]} {
+        set best_at 0
+        set best_distance inf
+        set at 0
+        foreach index $todo {
+            lassign [lindex $points $index] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best_at $at
+            }
+            incr at
+        }
+        set index [lindex $todo $best_at]
+        set todo [lreplace $todo $best_at $best_at]
+        lappend walk $index
+        lassign [lindex $points $index] x y
+    }
+
+    # A reversal that reaches the end of the walk drops the edge after it
+    set improved 1
+    for {set pass 0} {$improved && $pass < 8} {incr pass} {
+        set improved 0
+        for {set i 0} {$i < $count - 2} {incr i} {
+            lassign [lindex $points [lindex $walk $i]] ax ay
+            lassign [lindex $points [lindex $walk [expr {$i + 1}]]] bx by
+            for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+                lassign [lindex $points [lindex $walk $j]] cx cy
+                set before [expr {abs($bx - $ax) + abs($by - $ay)}]
+                set after  [expr {abs($cx - $ax) + abs($cy - $ay)}]
+                if {$j < $count - 1} {
+                    lassign [lindex $points [lindex $walk [expr {$j + 1}]]] dx dy
+                    set before [expr {$before + abs($dx - $cx) + abs($dy - $cy)}]
+                    set after  [expr {$after + abs($dx - $bx) + abs($dy - $by)}]
+                }
+                if {$after < $before} {
+                    set walk [concat [lrange $walk 0 $i] [lreverse [lrange $walk [expr {$i + 1}] $j]] \
+                        [lrange $walk [expr {$j + 1}] end]]
+                    lassign [lindex $points [lindex $walk [expr {$i + 1}]]] bx by
+                    set improved 1
+                }
+            }
+        }
+    }
+    return [lmap index $walk {lindex $flops $index}]
+}
+
+# Branches follow each other by their centres, in a serpentine over the lane
+# bands, each entered at the flip-flop nearest the end of the one before
+proc branch_order {flops} {
+    global core_y1 band_height block
+    set block_core [$block getCoreArea]
+    set branches [dict create]
+    foreach inst $flops {
+        dict lappend branches [branch_of $inst] $inst
+    }
+    set keyed {}
+    dict for {net members} $branches {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $members {
+            lassign [centre $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        set band [expr {min(3, max(0, int(($core_y1 - $y) / $band_height)))}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $net]
+    }
+    set order {}
+    set entry [list [$block_core xMin] [$block_core yMax]]
+    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend order {*}[branch_walk [dict get $branches [lindex $item 2]] $entry]
+        set entry [centre [lindex $order end]]
+    }
+    return [list $order [dict size $branches]]
 }
 
 proc split_even {items count} {
@@ -117,12 +193,17 @@ proc settle_end {chain} {
     utl::error FLW 921 "chain of [llength $chain] holds only synchronizer first stages"
 }
 
+set core_y1     [[$block getCoreArea] yMax]
+set band_height [expr {$::env(LANE_BAND_ROWS) * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+lassign [branch_order $core_flops] core_order core_branches
+lassign [branch_order $cfg_flops] cfg_order cfg_branches
 set chains {}
-foreach strip [split_even [by_x $core_flops] $::env(SCAN_CHAINS_CORE)] {
-    lassign [split_even $strip 2] west east
-    lappend chains [settle_end [concat [serpentine $west south] [serpentine $east north]]]
+foreach part [split_even $core_order $::env(SCAN_CHAINS_CORE)] {
+    lappend chains [settle_end $part]
 }
-lappend chains [settle_end [serpentine $cfg_flops south]]
+lappend chains [settle_end $cfg_order]
+utl::info FLW 925 "scan flip-flops on [expr {$core_branches + $cfg_branches}] clock branches"
 
 # ------------------------------------------------------------------------------
 # Stitching
@@ -175,6 +256,31 @@ proc release_port {net} {
     }
 }
 
+# The latch is open while the launching branch's clock is low, so the next
+# branch takes the shifted bit half a period after its launch, whatever the
+# skew between the two trees up to that
+set lockups 0
+proc lockup_latch {launch data} {
+    global block latch_master tie_master lockups
+    set name  "scan_lockup_$lockups"
+    set latch [odb::dbInst_create $block $latch_master $name]
+    set tie   [odb::dbInst_create $block $tie_master "${name}_tie"]
+    set high  [odb::dbNet_create $block "${name}_reset_b"]
+    set out   [odb::dbNet_create $block "${name}_q"]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm D] connect $data
+    [$latch findITerm GATE_N] connect [branch_of $launch]
+    [$latch findITerm Q] connect $out
+    lassign [$launch getLocation] x y
+    foreach inst [list $latch $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    incr lockups
+    return $out
+}
+
 # Scan enable, buffered at its pin; repair_design builds the tree below
 set enable [odb::dbNet_create $block scan_enable]
 port_buffer scan_en_buffer scan_en [port_net scan_en] $enable
@@ -191,7 +297,11 @@ foreach chain $chains {
         [$inst findITerm SCE] connect $enable
     }
     foreach previous [lrange $chain 0 end-1] next [lrange $chain 1 end] {
-        [$next findITerm SCD] connect [output_net $previous]
+        set shift [output_net $previous]
+        if {[branch_of $previous] ne [branch_of $next]} {
+            set shift [lockup_latch $previous $shift]
+        }
+        [$next findITerm SCD] connect $shift
     }
 
     # Scan output, in place of the tie cell that held it low
@@ -202,3 +312,4 @@ foreach chain $chains {
     utl::info FLW 923 "scan chain $index: [llength $chain] flip-flops on [dict get $domain [lindex $chain 0]]"
     incr index
 }
+utl::info FLW 926 "$lockups lockup latches between clock branches"

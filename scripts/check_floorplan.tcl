@@ -3,7 +3,7 @@
 # ==============================================================================
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_DB and CHECK_CONFIG set
 
-set utilization_range {52.0 56.0}
+set utilization_range {53.5 54.5}
 set aspect_range      {1.49 1.51}
 set beam_window       60.0
 set scan_chains       10
@@ -30,7 +30,7 @@ foreach line [split [read $config] \n] {
     }
 }
 close $config
-foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER LANE_BAND_ROWS MACRO_HALO SRAM_NAME SCAN_CHAINS_CORE} {
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER LANE_BAND_ROWS MACRO_HALO SRAM_NAME SCAN_CHAINS_CORE BANK_CHANNEL_REACH} {
     if {![dict exists $settings $name]} {
         fail "config.mk sets no $name"
         exit 1
@@ -307,8 +307,10 @@ proc loads_through_buffers {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match *buf* [[$inst getMaster] getName]]} {
-            set output [$inst findITerm X]
+        set master [[$inst getMaster] getName]
+        if {[string match *buf* $master] || [string match *dlygate* $master]
+            || ([string match *dllrq* $master] && [[$iterm getMTerm] getName] eq "D")} {
+            set output [$inst findITerm [expr {[string match *dllrq* $master] ? "Q" : "X"}]]
             if {[$output getNet] ne "NULL"} {
                 lappend found {*}[loads_through_buffers [$output getNet]]
             }
@@ -400,6 +402,142 @@ if {$complete == $scan_chains && $chained == $scan_flops} {
     pass "$scan_chains scan chains hold all $scan_flops scan flip-flops"
 } else {
     fail "$complete complete chains hold $chained of $scan_flops scan flip-flops"
+}
+
+# ------------------------------------------------------------------------------
+# Lockup latches
+# ------------------------------------------------------------------------------
+# Every shift step between clock branches (clock gate outputs or the root)
+# must pass a lockup latch that is clocked by the launching branch.
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![string match *buf* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc shift_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *buf* $master] || [string match *dlygate* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return $inst
+        }
+    }
+    return ""
+}
+
+set lockups 0
+set bare_hops 0
+set bad_lockups 0
+foreach inst [$block getInsts] {
+    set scd [$inst findITerm SCD]
+    if {$scd eq "NULL"} continue
+    set source [shift_source $scd]
+    if {$source eq ""} continue
+    set capture [clock_source [$inst findITerm CLK]]
+    if {[string match *dllrq* [[$source getMaster] getName]]} {
+        incr lockups
+        set launch [shift_source [$source findITerm D]]
+        if {$launch eq "" || [$launch findITerm CLK] eq "NULL"
+            || [clock_source [$launch findITerm CLK]] ne [clock_source [$source findITerm GATE_N]]} {
+            if {[incr bad_lockups] <= 5} {
+                fail "lockup [$source getName] before [$inst getName] is not clocked by its launching branch"
+            }
+        }
+    } elseif {[$source findITerm CLK] ne "NULL" && [clock_source [$source findITerm CLK]] ne $capture} {
+        if {[incr bare_hops] <= 5} {
+            fail "[$source getName] shifts into [$inst getName] across clock branches without a lockup latch"
+        }
+    }
+}
+if {$bare_hops || $bad_lockups} {
+    fail "$bare_hops shift steps across branches without a lockup latch, $bad_lockups lockups on the wrong clock"
+} else {
+    pass "$lockups shift steps across clock branches, each through a lockup latch on the launching branch"
+}
+
+# ------------------------------------------------------------------------------
+# SRAM input drivers
+# ------------------------------------------------------------------------------
+# Each cell that drives an SRAM input lies in its lane's bank channel: in a
+# row that starts below the SRAM pins, inside the band (or below it, for the
+# lowest band), at most BANK_CHANNEL_REACH east of the SRAM pair. Checked on
+# this database and on CHECK_FINAL_DB where given.
+set reach [ord::microns_to_dbu [dict get $settings BANK_CHANNEL_REACH]]
+proc sram_driver_faults {check_block label reach} {
+    global band_height
+    set faults 0
+    set checked 0
+    set pair_east [dict create]
+    foreach sram [$check_block getInsts] {
+        if {![[$sram getMaster] isBlock]} continue
+        set box [$sram getBBox]
+        dict set pair_east [$box yMax] [expr {max([$box xMax], [expr {[dict exists $pair_east [$box yMax]]
+            ? [dict get $pair_east [$box yMax]] : 0}])}]
+    }
+    foreach sram [$check_block getInsts] {
+        if {![[$sram getMaster] isBlock]} continue
+        set box [$sram getBBox]
+        set bottom [expr {[$box yMax] - [ord::microns_to_dbu $band_height]}]
+        if {$bottom - [[$check_block getCoreArea] yMin] < [ord::microns_to_dbu $band_height]} {
+            set bottom [[$check_block getCoreArea] yMin]
+        }
+        set east [expr {[dict get $pair_east [$box yMax]] + $reach}]
+        foreach iterm [$sram getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            incr checked
+            set cell [$inst getBBox]
+            if {[$cell yMin] > [$box yMin] || [$cell yMin] < $bottom || [$cell xMax] > $east} {
+                if {[incr faults] <= 5} {
+                    fail [format "%s: %s drives %s/%s from (%.1f, %.1f) um, outside the bank channel" $label \
+                        [$inst getName] [$sram getName] [[$iterm getMTerm] getName] \
+                        [ord::dbu_to_microns [$cell xMin]] [ord::dbu_to_microns [$cell yMin]]]
+                }
+            }
+        }
+    }
+    return [list $faults $checked]
+}
+
+set driver_blocks [list placed $block]
+if {[info exists ::env(CHECK_FINAL_DB)]} {
+    set final_db [odb::dbDatabase_create]
+    if {[catch {odb::read_db $final_db $::env(CHECK_FINAL_DB)} message]} {
+        fail "cannot read $::env(CHECK_FINAL_DB): $message"
+    } else {
+        lappend driver_blocks final [[$final_db getChip] getBlock]
+    }
+}
+foreach {label check_block} $driver_blocks {
+    lassign [sram_driver_faults $check_block $label $reach] faults checked
+    if {$checked == 0} {
+        fail "$label: no SRAM input drivers found"
+    } elseif {$faults} {
+        fail "$label: $faults of $checked SRAM input pins driven from outside their bank channel"
+    } else {
+        pass "$label: all $checked SRAM input pins driven from their bank channel"
+    }
 }
 
 # ------------------------------------------------------------------------------

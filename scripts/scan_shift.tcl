@@ -98,6 +98,8 @@ for {set index 0} {$index < 10} {incr index} {
         set master [[$inst getMaster] getName]
         if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
             set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^sg13g2_dllrq} $master]} {
+            set net [[$inst findITerm D] getNet]
         } elseif {[regexp {^sg13g2_inv} $master]} {
             set invert [expr {!$invert}]
             set net [[$inst findITerm A] getNet]

@@ -99,3 +99,11 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.49
 max = 1.51
+
+# Outline fixed at RTL freeze: 1.5:1 at the specification's 54% utilization
+# of the frozen design's placed, scan-inserted cells and SRAMs (about
+# 1.22 to 1.23 mm2), within half a point either way
+[[goal]]
+figure = "die_area_um2"
+min = 2310000
+max = 2375000
