@@ -1,66 +1,164 @@
 # ==============================================================================
-# eco.tcl : timing and electrical ECO on the routed database
+# eco.tcl : hold, slew and capacitance ECO on the routed dbr
 # ==============================================================================
 
-# Runs through ORFS's 'run' target, so the platform and corners are set up as
-# in the flow. It starts from the routed and filled 5_3_fillcell.odb, so it
-# can run again, and writes 5_4_eco.odb for the hold step (eco_hold.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 
 set ::clock_tree_built 1
 source $::env(DBR_FLOW_SDC)
+set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# Extracted parasitics
+# Sign-off parasitics
 # ------------------------------------------------------------------------------
-# The routed wires are extracted with the platform's rules, as the final
-# report does, so that the repairs see the slews and loads of sign-off
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+# Extracted as sign-off extracts: the kit's OpenRCX rules, every cut at the
+# technology LEF's resistance, and one result scaled to 1.12 of its
+# capacitance at the slow corner and 0.88 at the fast one. The cut values are
+# put back before the database is written.
+proc eco_cut_resistance {} {
+    set channel [open $::env(TECH_LEF)]
+    set lef [read $channel]
+    close $channel
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "CUT"} continue
+        set name [$layer getName]
+        if {[regexp "\nLAYER $name\n(.*?)\nEND $name\n" $lef -> body]
+            && [regexp {\n\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+            lappend cuts $layer $ohms
+        }
+    }
+    return $cuts
+}
 
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators
+proc eco_extract {name} {
+    set saved {}
+    foreach {layer ohms} [eco_cut_resistance] {
+        lappend saved $layer [$layer getResistance]
+        $layer setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    foreach {layer ohms} $saved {
+        $layer setResistance $ohms
+    }
+
+    set channel [open $::env(RESULTS_DIR)/$name.spef]
+    set spef [read $channel]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled [regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $scale PF"]
+        if {$scaled eq $spef} {
+            error "eco.tcl: no *C_UNIT 1 PF line in $name.spef"
+        }
+        set channel [open $::env(RESULTS_DIR)/${name}_$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
+    }
+}
+
+proc eco_worst {corner delay} {
+    set ends [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -endpoint_path_count 1 \
+        -sort_by_slack]
+    return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e9 : 0.0}]
+}
+
+proc eco_report {label} {
+    foreach corner {slow fast} {
+        utl::info FLW 963 [format "%s, %s corner: worst setup slack %.3f ns, hold %.3f ns" $label $corner \
+            [eco_worst $corner max] [eco_worst $corner min]]
+    }
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+eco_extract 5_4_eco_before
+eco_report before
+
+set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+utl::info FLW 960 "ECO inputs: $setup_misses setup, $hold_misses hold, $slew_misses slew, $cap_misses capacitance misses"
+
+if {$setup_misses + $hold_misses + $slew_misses + $cap_misses == 0} {
+    utl::info FLW 961 "nothing to repair, the routed database goes on unchanged"
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    exit
+}
 
 # ------------------------------------------------------------------------------
 # Repairs
 # ------------------------------------------------------------------------------
+# Only the new and resized cells may move. Every other cell is locked around
+# legalization.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters $inst [$inst getMaster]
+}
+
 remove_fillers
 global_route -start_incremental
 
-# Hold buffers from the tree stage can sit on a net shared by a short and a
-# long branch. Setup repair may take them out again (unbuffer), and hold is
-# then mended at the short branch with a small margin, never at the cost of
-# setup.
-repair_design_helper
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer" -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -setup -setup_margin 0 -verbose
 
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $masters $inst] && [dict get $masters $inst] eq [$inst getMaster]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-global_route -end_incremental
-
-# The router reads back the off-grid jogs of its own pin access as
-# non-orthogonal wires (DRT-1010), on SRAM, clock and port nets alike, so
-# the signal and clock wiring is removed and the design is routed again from
-# a fresh global route with the flow's layer settings
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-        continue
+# Nets whose pins changed or moved lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $masters $inst] && [dict get $masters $inst] eq [$inst getMaster]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched $net 1
+        }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+}
+foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1} {
+        dict set touched $net 1
     }
 }
 
-source $::env(DBR_ROOT)/flow/layers.tcl
-source $::env(DBR_ROOT)/flow/route.tcl
-global_route -congestion_iterations 30 -verbose
-repair_antennas -iterations 5
+# The router reads back its own off-grid access jogs at SRAM pins and ports
+# as non-orthogonal wires and stops (DRT-1010, runs 03 and 07), so those
+# nets are routed again as well
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set jogged [expr {[$net getBTermCount] > 0}]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set jogged 1
+        }
+    }
+    if {$jogged} {
+        dict set touched $net 1
+    }
+}
+foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 962 "[dict size $touched] nets routed again"
+global_route -end_incremental
 
 # ------------------------------------------------------------------------------
 # Detailed routing and antennas
@@ -85,10 +183,7 @@ global_connect
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators
+eco_extract 5_4_eco_after
+eco_report after
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

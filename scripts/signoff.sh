@@ -67,6 +67,9 @@ step floorplan    make check-floorplan
 step topmetal     make check-topmetal
 collect
 
+# Clock tree by branch and SRAM input slews, on sign-off's parasitics
+step clocktree    make clock-tree
+
 # The hand-off views, which take the power reports of the two steps above
 step views        make views
 

@@ -32,6 +32,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and the ten chains are inserted by the flow after synthesis"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches inserted by the flow on each shift step between clock branches; transparent while the launching branch's clock is low, they hold the shifted bit for half a period whatever the skew between the two trees"
+
 # ---------------------------------------------------------------------------
 # Clock-domain crossings
 # ---------------------------------------------------------------------------

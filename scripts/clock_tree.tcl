@@ -1,0 +1,196 @@
+# ===========================================================================
+# clock_tree.tcl : clock tree by branch and SRAM input slews
+# ===========================================================================
+# Run through ORFS's 'run' target (libraries of both corners loaded), with
+# TREE_SPEF_SLOW, TREE_SPEF_FAST and TREE_OUT set.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    set spef $::env(TREE_SPEF_[string toupper $corner])
+    if {![file exists $spef]} {
+        puts "clock_tree error: no parasitics $spef"
+        exit 1
+    }
+    read_spef -corner $corner $spef
+}
+set block [ord::get_db_block]
+report_worst_slack -max -digits 3
+
+# ---------------------------------------------------------------------------
+# Tree walk
+# ---------------------------------------------------------------------------
+# From each clock port down through buffers and clock gates. A branch is the
+# root or a clock gate; a sink is a register, latch or SRAM clock pin. The
+# top branches are the root's own sinks, each lane's tree (below its lane
+# gate) and the gates of the shared logic.
+proc lane_of {name} {
+    if {[regexp {^g_lane\\?\[(\d)\\?\]} $name -> lane]} {
+        return "lane $lane"
+    }
+    return "shared"
+}
+
+set sinks {}
+set buffers [dict create]
+set stack {}
+foreach port {core_clk cfg_clk} {
+    lappend stack [list [[$block findBTerm $port] getNet] $port 0 $port 0]
+}
+while {[llength $stack]} {
+    set stack [lassign $stack item]
+    lassign $item net branch level group gates
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            dict lappend buffers $group $master
+            set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+            lappend stack [list [$output getNet] $branch [expr {$level + 1}] $group $gates]
+        } elseif {[string match *lgcp* $master] && $pin eq "CLK"} {
+            set name [$inst getName]
+            set next_group $group
+            if {$group in {core_clk cfg_clk}} {
+                set next_group [expr {[string match "lane*" [lane_of $name]] ? [lane_of $name] : "$group shared gates"}]
+            }
+            lappend stack [list [[$inst findITerm GCLK] getNet] $name 0 $next_group [expr {$gates + 1}]]
+        } elseif {$pin eq "A_CLK"} {
+            lappend sinks [list $iterm $branch $level "$group SRAMs" $gates]
+        } elseif {$pin in {CLK GATE_N}} {
+            lappend sinks [list $iterm $branch $level $group $gates]
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Latency by sink
+# ---------------------------------------------------------------------------
+proc pin_of {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set out [open $::env(TREE_OUT) w]
+puts $out [format "%-26s %6s %6s %6s  %-17s %-17s %s" group sinks levels gates \
+    "slow min/max ns" "fast min/max ns" "buffers by size"]
+set groups [dict create]
+set branch_spread [dict create]
+foreach sink $sinks {
+    lassign $sink iterm branch level group gates
+    set pin  [pin_of $iterm]
+    set slow [expr {[get_property $pin arrival_max_rise] * 1.0}]
+    set fast [expr {[get_property $pin arrival_min_rise] * 1.0}]
+    dict lappend groups $group [list $level $gates $slow $fast]
+    if {[[$iterm getMTerm] getName] ne "A_CLK"} {
+        dict lappend branch_spread $branch $slow
+    }
+}
+
+proc span {values} {
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+foreach group [lsort [dict keys $groups]] {
+    set members [dict get $groups $group]
+    set levels [lmap member $members {lindex $member 0}]
+    set gates  [lmap member $members {lindex $member 1}]
+    lassign [span [lmap member $members {lindex $member 2}]] slow_min slow_max
+    lassign [span [lmap member $members {lindex $member 3}]] fast_min fast_max
+    set sizes [dict create]
+    if {[dict exists $buffers $group] && ![string match "* SRAMs" $group]} {
+        foreach master [dict get $buffers $group] {
+            dict incr sizes [regsub {^sg13g2_} $master {}]
+        }
+    }
+    set size_text [join [lmap {master count} [lsort -stride 2 -index 0 $sizes] {format "%s %d" $master $count}] ", "]
+    puts $out [format "%-26s %6d %6d %6d  %7.3f / %-7.3f %7.3f / %-7.3f %s" $group [llength $members] \
+        [tcl::mathfunc::max {*}$levels] [tcl::mathfunc::max {*}$gates] \
+        $slow_min $slow_max $fast_min $fast_max $size_text]
+}
+
+# Skew inside a branch, the spread that one clock gate's own tree leaves
+set worst_branch ""
+set worst_skew 0.0
+dict for {branch values} $branch_spread {
+    lassign [span $values] low high
+    if {$high - $low > $worst_skew} {
+        set worst_skew [expr {$high - $low}]
+        set worst_branch $branch
+    }
+}
+puts $out [format "branches %d, sinks %d, worst skew inside a branch %.3f ns at the slow corner (%s)" \
+    [dict size $branch_spread] [llength $sinks] $worst_skew $worst_branch]
+
+set total [dict create]
+dict for {group masters} $buffers {
+    foreach master $masters {
+        dict incr total [regsub {^sg13g2_} $master {}]
+    }
+}
+puts $out "tree buffers: [join [lmap {master count} [lsort -stride 2 -index 0 $total] {format "%s %d" $master $count}] {, }]"
+
+# ---------------------------------------------------------------------------
+# SRAM input slews
+# ---------------------------------------------------------------------------
+# Limits from the SRAM's slow Liberty: the first max_transition inside each
+# top-level pin or bus group
+set sram_lib [lsearch -inline -glob $::env(SLOW_LIB_FILES) *$::env(SRAM_NAME)*]
+if {$sram_lib eq ""} {
+    puts "clock_tree error: no slow Liberty of $::env(SRAM_NAME)"
+    exit 1
+}
+set limits [dict create]
+set depth 0
+set group ""
+set channel [open $sram_lib]
+while {[gets $channel line] >= 0} {
+    if {$depth == 2 && [regexp {^\s*(?:pin|bus)\s*\(\s*([A-Za-z_]+)} $line -> name]} {
+        set group $name
+    }
+    if {$group ne "" && ![dict exists $limits $group]
+        && [regexp {max_transition\s*:\s*"?([0-9.]+)"?} $line -> limit]} {
+        dict set limits $group $limit
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth < 3} {
+        set group ""
+    }
+}
+close $channel
+
+puts $out "\nworst SRAM input slew at the slow corner"
+set unread 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_NAME)} continue
+    set worst ""
+    set worst_margin inf
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set name [[$iterm getMTerm] getName]
+        regsub {\[\d+\]$} $name {} base
+        if {![dict exists $limits $base]} {
+            incr unread
+            continue
+        }
+        set slew [get_property [pin_of $iterm] slew_max]
+        set margin [expr {[dict get $limits $base] - $slew}]
+        if {$margin < $worst_margin} {
+            set worst_margin $margin
+            set worst [format "%-9s %.4f ns, limit %.4f ns, margin %+.4f ns" $name $slew [dict get $limits $base] $margin]
+        }
+    }
+    puts $out [format "  %-52s %s" [$inst getName] $worst]
+}
+close $out
+if {$unread} {
+    puts "clock_tree error: $unread SRAM input pins without a Liberty limit"
+    exit 1
+}
+
+if {[llength $sinks] == 0} {
+    puts "clock_tree error: no clock sinks found"
+    exit 1
+}
+puts "clock_tree written to $::env(TREE_OUT)"
