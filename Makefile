@@ -38,6 +38,23 @@ include flow/Makefile.inc
 include flow/Makefile.views.inc
 
 # ---------------------------------------------------------------------------
+# Synthesized size by unit, written into the specification
+# ---------------------------------------------------------------------------
+SIZE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+SIZE_LABEL   ?= the synthesized netlist
+SIZE_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib
+SIZE_SCRIPT  := $(PYTHON) scripts/size_by_unit.py --liberty $(SIZE_LIBERTY)
+
+.PHONY: size size-bad
+size: $(if $(filter $(FLOW_RESULTS)/1_2_yosys.v,$(SIZE_NETLIST)),$(FLOW_STAMPS)/synth.done)
+	$(SIZE_SCRIPT) --netlist $(SIZE_NETLIST) --label "$(SIZE_LABEL)" --spec doc/spec.rst
+
+# A lane unit's register outside every lane must stop the table
+size-bad:
+	@$(call expect_fail,$(SIZE_SCRIPT) --netlist tests/cases/own/size_lane_register_outside.v,FAIL lane unit dbr_window on window_mode_reg)
+
+# ---------------------------------------------------------------------------
 # The project's own checks
 # ---------------------------------------------------------------------------
 include scripts/Makefile.own.inc

@@ -658,3 +658,140 @@ The budgets below are the specification's.
      - 18 ns
    * - clock crossings and asynchronous inputs
      - at most 8.695 ns
+
+16 Size
+=======
+
+16.1 Planned size
+-----------------
+
+The requirements estimate about 32,000 cells and eight 512x16 SRAMs. The
+locked limits set 64,000 cells, twice the estimate, as the planned size, and
+sign-off's size check accepts a synthesized count of up to 1.5 times that.
+The design is planned at about 45,000 standard cells and the eight SRAMs,
+with the four lanes of section 1.
+
+The count is the one that sign-off's size check takes: every cell of the
+synthesized netlist except buffers and tie cells, because the floorplan
+removes the buffers that technology mapping leaves and places its own ties.
+With the eight SRAMs and the two tie cells, the flow's own count after
+synthesis is 45,053. A cell that synthesis left unnamed is counted in the
+unit of the registers, clock gates and SRAMs that it feeds. Where these lie
+in several units of one lane, the cell is counted with the lane's pointer,
+strobes and shadow bus, and where they lie in several lanes or top-level
+units, with the one unit that drives it.
+
+.. The table below is written by make size from the synthesized netlist.
+
+The table below counts run 07's synthesized netlist (commit 6f7369c), whose
+SHA-256 begins fbc8a4904b635f08. Each lane row is summed over the four
+lanes.
+
+.. list-table:: Synthesized size by unit
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flip-flops
+     - area (um2)
+   * - input registers
+     - 365
+     - 140
+     - 8,711
+   * - bank interfaces
+     - 926
+     - 480
+     - 28,341
+   * - delay and phase evaluators
+     - 11,525
+     - 2,768
+     - 216,659
+   * - pointer, strobes and shadow bus
+     - 4,071
+     - 1,236
+     - 87,277
+   * - windows
+     - 1,867
+     - 552
+     - 38,484
+   * - Farrow interpolators
+     - 7,303
+     - 324
+     - 85,070
+   * - sine tables
+     - 2,194
+     - 140
+     - 24,480
+   * - rotators
+     - 10,765
+     - 512
+     - 123,872
+   * - weights
+     - 3,160
+     - 180
+     - 37,389
+   * - four lanes
+     - 42,176
+     - 6,332
+     - 650,282
+   * - combiner
+     - 757
+     - 230
+     - 16,271
+   * - timebase and swaps
+     - 1,281
+     - 286
+     - 22,950
+   * - register file
+     - 524
+     - 127
+     - 9,931
+   * - control port
+     - 150
+     - 131
+     - 6,644
+   * - BIST port
+     - 149
+     - 78
+     - 4,587
+   * - reset synchronizers
+     - 5
+     - 4
+     - 214
+   * - top-level registers
+     - 1
+     - 1
+     - 49
+   * - standard cells
+     - 45,043
+     - 7,189
+     - 710,930
+   * - SRAMs
+     - 8
+     - 0
+     - 362,474
+
+Lanes 0 to 3 hold 10,550, 10,589, 10,483, 10,554 cells. The counts leave out
+the 8,967 buffers that the floorplan removes and the 2 tie cells.
+
+.. End of the table written by make size.
+
+Running ``make synth`` at commit 3bd90ba gives the same netlist as run 07,
+apart from the checkout path in its source attributes.
+
+16.2 Size against the estimate
+------------------------------
+
+The count is 41% over the estimate, for two reasons.
+
+* Four lanes are built, not three. The lanes hold 94% of the cells, so three
+  lanes would come to about 34,500, near the estimate. Three lanes cannot
+  meet the power ratio with two lanes enabled (design review, R7).
+* The evaluators were widened after review (design review, S6). The value
+  and first difference are 56 bits and the second difference 32 bits, where
+  40 bits were first planned. The 56-bit sums are split at bit 28 for
+  timing, which adds 58 registers. Each evaluator has 346 flip-flops,
+  against 240 for 40-bit registers and their shadow set. Scaled by register
+  bits, 40-bit evaluators would take about 8,000 cells, so the widening costs
+  about 3,500. This figure is an estimate by proportion and was not
+  synthesized.

@@ -61,7 +61,7 @@ figure and the run that made it.
 | SRAM clock lead | 0.4 to 0.6 ns | 0.415 to 0.590 ns at slow | 06 | met |
 | latency | <= 32 cycles | 23 | bench | met |
 | throughput | 2 cycles per output | 2.0 | bench | met |
-| size | about 32,000 cells | 45,053 cells after synthesis, ABC's buffers aside | 06 | over |
+| size | estimate about 32,000 cells, plan about 45,000 (specification, section 16) | 45,043 cells after synthesis, buffers and ties aside | 07 | 41% over the estimate, within the plan |
 | DRC, LVS | kit decks, no waiver | 0 markers, LVS clean | 06 | met |
 | coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | 06 | met |
 
