@@ -9,15 +9,22 @@ Delay Resampler and Beam Combiner: Integration
 1 Block
 =======
 
-``dbr`` is one flat hard macro in IHP SG13G2. The per-antenna downconverters
-connect on its west edge, the recording formatter on its east edge, and the
-control port, clocks, resets, scan and BIST on its north edge. The port list
-and register map are in the interface document.
+``dbr`` is one flat hard macro in IHP SG13G2. It takes four antenna sample
+streams on its west edge from the per-antenna downconverters and gives one
+combined beam on its east edge to the recording formatter. The control port,
+clocks, resets, scan and SRAM BIST enter on the north edge. The port list and
+register map are in the interface document, and the function and its timing
+in the specification.
+
+The block is not signed off. Hold misses at the fast corner on scan hops and
+two SRAM address pins miss their slew limit (section 3). Every figure below
+names the run that made it. Run 07 is ``make signoff`` from a clean clone of
+commit 6f7369c, the build that the hand-off views of these notes come from.
 
 2 Hand-off Views
 ================
 
-``make views`` writes the views below under ``build/views/`` from the signed
+``make views`` writes the views below under ``build/views/`` from the final
 database. None of them is committed.
 
 .. list-table:: Hand-off views
@@ -43,21 +50,292 @@ database. None of them is committed.
 Each timing model is written in an OpenROAD session with that one corner
 loaded, because with several corners loaded the fast model takes the slow
 corner's clock-to-output and hides hold misses at the top. The models are
-written from the functional constraints without a driving cell on the
-inputs, so that the chip's own drivers are not counted twice. The parasitics
-are extracted with the kit's nominal rules, with capacitance scaled by 1.12
-at the slow corner and by 0.88 at the fast corner.
+written from the functional constraints with the clock tree propagated and
+without a driving cell on the inputs, so that the chip's own drivers are not
+counted twice. Their arcs therefore count from the clock pins and include
+the block's clock latency (section 5.2). ``scan_en`` and ``scan_mode`` carry
+no arcs, since the functional constraints hold them at 0, and no model of
+the shift mode is written. The Liberty area is not the outline, which the
+LEF gives.
 
-3 Power
-=======
+The parasitics are extracted with the kit's nominal rules, with capacitance
+scaled by 1.12 at the slow corner and by 0.88 at the fast corner. The power
+reports are those of the testbench's idle, half-load and full-load runs at
+the typical corner, and sign-off's report by instance.
 
-The block's supply pins are vertical TopMetal1 straps, VDD and VSS, each
-2.2 um wide and repeated every 50.4 um per net. The block draws nothing on
-TopMetal2. The chip is expected to run horizontal TopMetal2 straps across the
-block and connect them to the TopMetal1 pins where they cross. The static
-IR-drop figure of the sign-off assumes a feed point at every such crossing
-and nowhere else, with the chip's straps placed as in the table below. Their
-heights count from the block's south edge.
+3 Figures of Run 07
+===================
+
+The figures below follow the layout and will change with the final one. They
+are stated once here, and later sections refer to them. "Sign-off" means the
+report of ``signoff run`` in run 07. The clock arrivals from the pin were
+measured for these notes with OpenSTA (``mean_clock_arrival``) on run 07's
+final database and the views' parasitics, with the functional constraints
+read without their driving cells. The same session with the driving cells
+gives sign-off's figures exactly.
+
+.. list-table:: Layout figures of run 07
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - die
+     - 1,848.42 x 1,232.28 um
+     - LEF
+   * - supply pins
+     - 36 VDD and 37 VSS TopMetal1 straps (section 7.1)
+     - LEF
+   * - static IR drop inside the block, typical corner
+     - VDD 1.36 mV (0.113%), VSS 1.16 mV (0.097%)
+     - sign-off
+   * - share of the 3% budget that the block uses
+     - VDD 3.8%, VSS 3.2%
+     - from the drop
+   * - left to the chip, from its supply to the feed points
+     - VDD 2.89% (34.6 mV), VSS 2.90% (34.8 mV), at 1.2 V
+     - from the drop
+   * - power on the testbench's workload, typical corner
+     - 85.2 mW, of which 4.7 mW in the SRAMs
+     - sign-off
+   * - ``core_clk`` mean arrival at the registers, from the pin
+     - 3.410 ns slow, 1.530 ns fast
+     - OpenSTA, measured
+   * - ``core_clk`` mean arrival, sg13g2_buf_4 at the pin
+     - 3.713 ns slow, 2.363 ns typical, 1.621 ns fast
+     - sign-off
+   * - ``core_clk`` clock tree path in the Liberty, min to max
+     - 2.80 to 3.72 ns slow, 1.25 to 1.67 ns fast (rising)
+     - Liberty
+   * - longest input hold at the pin in the slow Liberty
+     - 2.76 ns (``ant_q``)
+     - Liberty
+   * - ``cfg_clk`` mean arrival at the registers, from the pin
+     - 0.708 ns slow, 0.316 ns fast
+     - OpenSTA, measured
+   * - ``cfg_clk`` mean arrival, sg13g2_buf_4 at the pin
+     - 0.903 ns slow, 0.576 ns typical, 0.385 ns fast
+     - sign-off
+   * - port registers' clock, furthest from the mean
+     - ``core_clk`` 0.209 ns, ``cfg_clk`` 0.029 ns, slow
+     - sign-off
+   * - setup slack, functional, slow
+     - +0.603 ns
+     - sign-off
+   * - hold slack, both modes, fast
+     - -0.073 ns on 25 scan hops (not met)
+     - sign-off
+   * - slew, slow
+     - 2 SRAM address pins at 0.5977 ns against 0.5952 ns (not met)
+     - sign-off
+
+4 Pins
+======
+
+Every signal pin is on the die edge, on Metal3 (0.72 x 0.20 um) on the west
+and east edges and on Metal4 (0.20 x 0.72 um) on the north edge. The south
+edge has no pin. The table below gives the groups in order along each edge,
+read from run 07's LEF, with positions from the die's south-west corner. The
+LEF holds each pin's coordinates.
+
+.. list-table:: Pin groups by edge (run 07's LEF)
+   :header-rows: 1
+
+   * - edge, layer
+     - pins
+     - position (um)
+   * - west, Metal3
+     - lane 3: ``ant_i``, ``ant_q`` [31:24], ``ant_valid[3]``
+     - y 49.56 to 76.44
+   * - west, Metal3
+     - lane 2: [23:16], ``ant_valid[2]``
+     - y 351.96 to 378.84
+   * - west, Metal3
+     - ``epoch``
+     - y 648.06
+   * - west, Metal3
+     - lane 1: [15:8], ``ant_valid[1]``
+     - y 654.36 to 681.24
+   * - west, Metal3
+     - lane 0: [7:0], ``ant_valid[0]``
+     - y 956.76 to 983.64
+   * - east, Metal3
+     - ``beam_q``, ``beam_i``, ``beam_valid``
+     - y 589.26 to 643.02
+   * - north, Metal4
+     - ``bist_dout``, ``bist_din``, ``bist_bm``, ``bist_addr``,
+       ``bist_bank``, ``bist_en``, ``bist_wen``, ``bist_ren``
+     - x 1,006.08 to 1,303.68
+   * - north, Metal4
+     - ``scan_en``, ``scan_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - x 1,308.48 to 1,409.28
+   * - north, Metal4
+     - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``
+     - x 1,414.08 to 1,428.48
+   * - north, Metal4
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
+       ``cfg_ack``, ``cfg_rdata``
+     - x 1,433.28 to 1,788.48
+
+The abstract obstructs Metal1 to TopMetal1 over the whole block above
+10.71 um from its south edge. The chip may route over the block on TopMetal2
+only, which the block leaves empty.
+
+5 Clocks and Resets
+===================
+
+5.1 Clocks
+----------
+
+The block has two clocks, and the chip must supply both.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - relation
+   * - ``core_clk``
+     - 115 MHz (8.695 ns)
+     - 25 MHz (40 ns)
+     - asynchronous to ``cfg_clk``
+   * - ``cfg_clk``
+     - 25 MHz (40 ns)
+     - 25 MHz (40 ns)
+     - asynchronous to ``core_clk``
+
+The block was signed off with 0.26 ns of setup and 0.05 ns of hold
+uncertainty on both clocks and 5% on-chip variation, so the chip's clock
+jitter and the skew that its tree leaves at the block's pins must stay within
+them.
+
+5.2 Clock latency
+-----------------
+
+The port budgets of section 6 count from the mean arrival of the clock at
+the block's own registers, not from its clock pin. The clock reaches those
+registers through the block's tree, whose latency from the pin is given in
+section 3. The chip's tree must therefore deliver ``core_clk`` and
+``cfg_clk`` to the block's pins earlier than to the registers of the
+downconverters, the formatter and the control master, by the block's latency
+from the pin at each corner. A chip tree that balances the pin as a sink
+with the Liberty's clock tree path does this. Without that lead, each port
+sees the whole latency as skew, and the Liberty asks the inputs to hold for
+most of it after the clock edge at the pin (section 3).
+
+5.3 Resets
+----------
+
+Both resets are active low and asserted asynchronously. Each is released
+through a two-flop synchronizer on its own clock, which ``scan_mode`` bypasses.
+The resets may be asserted and released in either order, alone or together.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - alone, it
+   * - ``core_rst_n``
+     - 160 ns with both clocks running
+     - clears every core register. The sample and BIST inputs are ignored,
+       ``beam_valid`` is low and ``beam_i``, ``beam_q`` and ``bist_dout`` are
+       zero. The control port holds a new request until the core is out of
+       reset. An acknowledge for an access performed just before the reset
+       can still rise within three ``cfg_clk`` cycles.
+   * - ``cfg_rst_n``
+     - 160 ns with both clocks running
+     - clears the ``cfg_clk`` half of the control port, and ``cfg_ack`` and
+       ``cfg_rdata`` go low at once. The core keeps running with its registers
+       unchanged, and no register is written by a partial transfer.
+
+The minimum length is four ``cfg_clk`` periods, which covers both
+synchronizers and the handshake. After ``core_rst_n`` every lane is disabled,
+so ``beam_valid`` runs every second cycle with zero samples until the lanes
+are programmed and swapped in. The outcome of each reset in each phase of a
+transfer is in the interface document, section 5.
+
+6 Timing at the Ports
+=====================
+
+6.1 Functional mode
+-------------------
+
+The budgets below are the time outside the block, counted from the mean clock
+arrival at the block's registers (section 5.2). Every input may change at
+that arrival (minimum delay 0). The constraints put a sg13g2_buf_4 on every
+input and 20 fF on every port, and the Liberty covers other loads.
+
+.. list-table:: Functional port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - ``ant_i``, ``ant_q``, ``ant_valid``
+     - ``core_clk``
+     - 3.5 ns input delay
+   * - ``epoch``
+     - ``core_clk``
+     - 4.3 ns input delay
+   * - ``beam_i``, ``beam_q``, ``beam_valid``
+     - ``core_clk``
+     - 3.5 ns output delay
+   * - ``bist_*``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - ``core_clk``
+     - 3.5 ns input or output delay
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``cfg_clk``
+     - 3.5 ns input or output delay
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
+       ``cfg_ack``, ``cfg_rdata``
+     - ``cfg_clk``
+     - 18 ns input or output delay
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - none
+     - at most 8.695 ns from the pin to the first register, no hold
+
+Every input is registered at its edge and every output leaves a register. In
+the functional mode ``scan_mode``, ``scan_en`` and ``bist_en`` must be held
+at 0. While ``bist_en`` is 0 the other BIST inputs are ignored.
+
+6.2 Samples
+-----------
+
+The four downconverters must present their samples in one common phase, one
+valid sample every second core cycle. Output n leaves on ``beam_*`` 23 core
+cycles after sample n was presented, plus the programmed delay
+(specification, sections 2 and 9).
+
+6.3 Scan shift mode
+-------------------
+
+In the shift mode every port has a budget of 18 ns on its clock. Chain 9,
+``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack`` and
+``cfg_rdata`` count on ``cfg_clk``, and every other port on ``core_clk``.
+
+7 Power Grid
+============
+
+7.1 Supply pins
+---------------
+
+The block has one supply pair, VDD and VSS. VDD is 1.2 V nominal (1.08 to
+1.32 V at the corners) and also feeds the SRAMs' array supply. The pins are
+vertical TopMetal1 straps, 2.2 um wide, that run the height of the core. VDD
+straps are centred at x = 47.88 + 50.4 k um and VSS straps at x = 22.68 +
+50.4 k um, so the nets alternate every 25.2 um. The block draws nothing on
+TopMetal2.
+
+7.2 Chip straps and feed points
+-------------------------------
+
+The chip runs horizontal TopMetal2 straps across the block and joins them to
+the TopMetal1 pins with TopVia2 wherever they cross. The block's IR-drop
+figure assumes the straps below, with a feed point at every crossing and
+nowhere else (432 for VDD and 444 for VSS). The heights count from the
+block's south edge.
 
 .. list-table:: Chip TopMetal2 straps assumed for static IR drop
    :header-rows: 1
@@ -65,46 +343,194 @@ heights count from the block's south edge.
    * - net
      - first strap
      - pitch
+     - straps over the block
    * - VDD
      - 50 um
      - 100 um
+     - 12 (50 to 1,150 um)
    * - VSS
      - 100 um
      - 100 um
+     - 12 (100 to 1,200 um)
 
-Any TopMetal2 straps of the chip that run side by side over 50 um must keep
-5 um between them where one is wider than 5 um (the kit's rule TM2.bR).
+The feed points are ideal sources in the analysis, so the drop in the chip's
+straps and vias is the chip's.
 
-4 Clocks and Resets
-===================
+7.3 IR-drop budget
+------------------
 
-``core_clk`` (115 MHz) and ``cfg_clk`` (25 MHz) are asynchronous. Both enter
-on the north edge. Each reset is asserted asynchronously and must stay low
-for at least 160 ns with both clocks running. In scan shift both clocks run at
-40 ns with ``scan_mode`` and ``scan_en`` at 1. ``bist_*`` must be held low in
-functional operation.
+The requirements allow a static drop of 3% per rail. Drops add from the
+chip's supply down to the block's cells, so the 3% is shared between the chip
+and the block. The chip may use what the block's own drop leaves, from its
+supply to the feed points, and section 3 gives both shares for run 07. Note
+that the block's sign-off compared its drop with the whole 3%.
 
-5 Timing at the Ports
-=====================
+7.4 Strap width and spacing
+---------------------------
 
-The block's budgets count from the mean clock arrival at its registers. The
-samples and the combined output are registered at the west and east edges.
+Adjacent VDD and VSS straps of the chip are 50 um apart, centre to centre, and
+run side by side across the whole block. The kit's rule TM2.bR asks for 5 um
+between TopMetal2 lines where one is wider than 5 um and they run side by
+side for more than 50 um. The straps must therefore be at most 45 um wide,
+and at least 2 um wide (TM2.a). Straps of up to 30 um keep a gap of 20 um or
+more and stay below the width at which the kit's maximal rule deck asks for
+slits in TopMetal2. Any other TopMetal2 line of the chip that runs beside a
+strap for more than 50 um needs the same 5 um. The rule must be measured on
+the chip's layout, since the block holds nothing on TopMetal2.
 
-.. list-table:: Port budgets
+8 Scan
+======
+
+Full scan uses mux-D scan flip-flops in ten chains, stitched by placement.
+Chains 0 to 8 hold the ``core_clk`` registers and chain 9 the ``cfg_clk``
+registers, so no chain mixes clocks and none needs a lockup latch. Each core
+chain takes a vertical strip of the core, from west to east in chain order,
+and starts and ends at the north edge.
+
+.. list-table:: Scan chains (run 07)
    :header-rows: 1
 
-   * - ports
-     - budget outside the block
-   * - ``ant_*``
-     - 3.5 ns input delay
-   * - ``epoch``
-     - 4.3 ns input delay
-   * - ``beam_*``
-     - 3.5 ns output delay
-   * - ``cfg_*``
-     - 18 ns on ``cfg_clk``, in and out
-   * - ``bist_*``
-     - 3.5 ns on ``core_clk``
+   * - chain
+     - clock
+     - flip-flops
+     - ports
+   * - 0 to 8
+     - ``core_clk``
+     - 789 (chains 0, 1, 3, 5, 7) or 790 (chains 2, 4, 6, 8)
+     - ``scan_in[k]``, ``scan_out[k]``
+   * - 9
+     - ``cfg_clk``
+     - 84
+     - ``scan_in[9]``, ``scan_out[9]``
 
-The sample latency is 23 core cycles from ``ant_*`` to ``beam_*`` plus the
-programmed delay. The downstream delay model depends on this figure.
+The 7,189 flip-flops are all on a chain. The lengths are those of the flow's
+log (FLW 923) in run 07 and of its shift simulation on the final netlist,
+which shifted 64 bits through every chain without an error.
+
+To shift, hold ``scan_mode`` and ``scan_en`` at 1 and run both clocks at up to
+25 MHz. ``scan_mode`` forces every clock gate on, bypasses the reset
+synchronizers, so that the resets act directly, and disables every SRAM
+(memory enable and BIST enable low). ``scan_en`` selects the scan input of
+every flip-flop. ``scan_in`` and ``scan_out`` pass through a buffer at their
+pins. No scan-chain order file is written, and the order must be traced from
+the netlist (``dbr.v``).
+
+9 Memory BIST
+=============
+
+The ``bist_*`` port gives a BIST controller on the chip direct access to the
+eight SRAM banks. The block holds no controller, no pattern generator and no
+comparator.
+
+9.1 Access
+----------
+
+A request is presented in one core cycle and is registered at the north edge.
+Requests may follow each other in every cycle.
+
+.. list-table:: BIST request fields
+   :header-rows: 1
+
+   * - port
+     - meaning
+   * - ``bist_en``
+     - BIST owns the banks while 1
+   * - ``bist_bank``
+     - lane in [2:1], odd bank when [0] is 1
+   * - ``bist_addr``
+     - word address, 0 to 511
+   * - ``bist_wen``, ``bist_din``, ``bist_bm``
+     - write ``bist_din`` to the bits where ``bist_bm`` is 1
+   * - ``bist_ren``
+     - read, with the word on ``bist_dout`` in cycle c + 6
+
+A request in cycle c returns its read word on ``bist_dout`` in cycle c + 6,
+and ``bist_dout`` holds it until the next read returns. A request with both
+``bist_wen`` and ``bist_ren`` returns the word as written. The BIST ports are
+timed in the functional mode at 115 MHz with the budgets of section 6.1, so
+BIST may run at any core clock up to 115 MHz.
+
+9.2 Procedure
+-------------
+
+1. Release ``core_rst_n`` with ``core_clk`` running and ``scan_mode`` at 0.
+   The lanes may be enabled or disabled, since BIST opens their clock gates.
+2. Raise ``bist_en``. It may rise with the first request.
+3. Present the requests of the controller's algorithm and compare
+   ``bist_dout`` six cycles after each read.
+4. Lower ``bist_en``.
+
+While BIST is enabled, and for 1,024 strobes (about 17.8 us) after it ends,
+every lane contributes zero to the beam and its tap window is emptied,
+because BIST writes overwrite the delay history. Functional reads and
+writes that meet BIST are lost.
+
+10 SRAM Models
+==============
+
+The eight banks are the kit's RM_IHPSG13_1P_512x16_c2_bm_bist. Its Liberty
+models are characterized at three conditions, and the fast one is colder than
+the standard cells' fast corner.
+
+.. list-table:: Corners and models
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAM model
+     - used for
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - setup sign-off, ``dbr_slow.lib``
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - synthesis, power, IR drop, clock slew
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - hold sign-off, ``dbr_fast.lib``
+
+The kit has no SRAM model at -40 C, so the fast corner pairs the cells with
+the -55 C model. That model is expected to read faster than the SRAM would
+at -40 C, which would make hold from the SRAM outputs pessimistic. Neither
+this nor the SRAM's own setup and hold requirements at -40 C were checked.
+
+11 What the Chip Provides
+=========================
+
+The chip must provide the following.
+
+* ``core_clk`` at 115 MHz and ``cfg_clk`` at 25 MHz, asynchronous, each
+  leading at the block's pin by the block's clock latency (section 5.2).
+* Both resets, active low, each asserted for at least 160 ns with both clocks
+  running.
+* VDD and VSS on horizontal TopMetal2 straps every 100 um per net at the
+  heights of section 7.2, joined to every TopMetal1 pin they cross, within
+  the remaining IR-drop budget and the strap width of section 7.4.
+* Registered drivers and receivers on the ports within the budgets of
+  section 6, and the four sample streams in one common phase.
+* ``scan_mode``, ``scan_en`` and ``bist_en`` at 0 in functional operation.
+* The scan test patterns, and a BIST controller with its march algorithm
+  and comparison.
+
+12 What Was Not Measured
+========================
+
+The items below were not read or not measured for these notes.
+
+* The IR drop was analysed only statically, at the typical corner with the
+  testbench's workload power and ideal sources at the feed points. Dynamic
+  drop, the other corners and the chip's TopVia2 were not analysed.
+* The strap width of section 7.4 is derived from the rule's text and the
+  assumed pitch, not measured on a chip layout.
+* The capture cycle of scan (``scan_mode`` 1, ``scan_en`` 0) has no
+  constraints and was not timed. Only shift was signed off.
+* The shift simulation of run 07 reported 6,926 delay annotations that found
+  no instance in the netlist (``SDF ERROR``), so at most 263 of the 7,189
+  flip-flops shifted with their delays.
+* The effect of the -55 C SRAM model at the fast corner was not quantified
+  (section 10).
+* Hold and two slews are not met in run 07 (section 3), so the views come
+  from a layout that is not signed off.
