@@ -20,6 +20,7 @@ import hashlib
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -107,6 +108,8 @@ def read_areas(paths):
 def read_netlist(path, liberty):
     if not os.path.isfile(path):
         fail(f"cannot read {path}")
+    if shutil.which("yosys") is None:
+        fail("yosys not found")
     with tempfile.TemporaryDirectory() as scratch:
         json_path = os.path.join(scratch, "netlist.json")
         commands = [f"read_liberty -lib {lib}" for lib in liberty]
