@@ -71,6 +71,10 @@ export SHARED_COLUMN_WIDTH    = 200
 # Timing-driven placement: on run 03 the evaluators' carry chains spread over
 # 550 um of their lane band, and their wires cost 1.5 ns at sign-off
 export GPL_TIMING_DRIVEN      = 1
+# The placer's timing-driven buffering stays virtual. Kept, its late round at
+# overflow 0.10 added buffers that the placer then spread in ten iterations,
+# and run 09's wirelength rose from 1.60 to 2.75 m (run 07 ended at 1.74 m).
+export GPL_KEEP_OVERFLOW      = 0
 export HELD_NET_FANOUT        = 2000
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(DBR_ROOT)/flow/global_place.tcl
