@@ -99,7 +99,13 @@ foreach inst [$block getInsts] {
     dict set masters $inst [$inst getMaster]
 }
 
+# The incremental global route keeps the route stage's layers and
+# adjustments. Without them it routed every net afresh, and the detailed
+# router, finding the old wires outside the new guides, started from 443,508
+# violations.
 remove_fillers
+source $::env(DBR_ROOT)/flow/layers.tcl
+source $::env(DBR_ROOT)/flow/route.tcl
 global_route -start_incremental
 
 repair_design -slew_margin 5 -cap_margin 5 -verbose
