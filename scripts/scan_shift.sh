@@ -61,7 +61,12 @@ done
 
 # Icarus rejects ifnone on the edge-sensitive paths of the kit's cell models.
 # The keyword is removed in a build copy, which leaves the function alone.
-sed 's/^\([[:space:]]*\)ifnone[[:space:]]*$/\1/' $cells/sg13g2_stdcell.v > $work/sg13g2_stdcell.v
+# Each flip-flop model in the copy also holds a probe that times the first
+# change of its output against its clock.
+sed 's/^\([[:space:]]*\)ifnone[[:space:]]*$/\1/' $cells/sg13g2_stdcell.v \
+    | awk '$1 == "module" { flop = ($2 ~ /^sg13g2_s?df/) }
+           $1 == "endmodule" && flop { print "\tscan_probe probe (.clock(CLK), .data(Q));" }
+           { print }' > $work/sg13g2_stdcell.v
 
 command -v iverilog > /dev/null || fail "iverilog not found"
 iverilog -g2012 -gspecify -DFUNCTIONAL -s scan_shift_tb -o $work/scan_shift.vvp \
@@ -72,16 +77,33 @@ iverilog -g2012 -gspecify -DFUNCTIONAL -s scan_shift_tb -o $work/scan_shift.vvp 
 
 timeout 3600 vvp -n $work/scan_shift.vvp +chains=$work/chains.hex +sdf=$work/flops.sdf \
     > $work/run.log 2>&1 || fail "simulation failed, see $work/run.log"
+grep -q '^scan_shift done' $work/run.log || fail "simulation did not finish, see $work/run.log"
+
+# ---------------------------------------------------------------------------
+# Delays applied
+# ---------------------------------------------------------------------------
+# A flip-flop counts as annotated when its output first changes 0.1 ns after
+# its clock edge. Every flip-flop of the netlist must be probed and annotated,
+# and Icarus must report no cell or path of flops.sdf that it could not match.
+flops=$(awk '/^scan_shift delays:/ { print $3 }' $work/trace.log)
+read probed delayed undelayed <<< "$(awk '/^scan_shift probes/ { print $3, $5, $7 }' $work/run.log)"
+messages=$(grep -c '^SDF \(ERROR\|WARNING\)' $work/run.log)
+[ -n "$flops" ] || fail "no flip-flop count in $work/trace.log"
+[ -n "$undelayed" ] || fail "no probe count in $work/run.log"
 
 # ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
-grep -q '^scan_shift done' $work/run.log || fail "simulation did not finish, see $work/run.log"
 lengths=$(awk '/^scan_shift chain/ && $7 == $5 && $9 == 0 { printf "%s%s", sep, $5; sep = " " }' $work/run.log)
 failed=$(awk '/^scan_shift chain/ && ($7 != $5 || $9 != 0) { printf "%s %d (length %d, arrival %d, %d wrong)", sep, $3, $5, $7, $9; sep = "," }' $work/run.log)
 passed=$(wc -w <<< "$lengths")
 
+echo "scan_shift $delayed of $flops flip-flops annotated ($probed probed, $undelayed without delay), $messages SDF messages"
 echo "scan_shift $passed of 10 chains shift exactly their length ($lengths) in $netlist"
+[ "$messages" = 0 ] || fail "$messages SDF messages, first: $(grep -m 1 '^SDF \(ERROR\|WARNING\)' $work/run.log)"
+[ "$undelayed" = 0 ] && [ "$probed" = "$flops" ] \
+    || fail "$delayed of $flops flip-flops annotated ($probed probed, $undelayed without delay)"
 [ -z "$failed" ] || fail "chain$failed"
 [ "$passed" = 10 ] || fail "$passed of 10 chains checked"
+[ "$delayed" = "$flops" ] || fail "$delayed of $flops flip-flops annotated, the others never changed"
 exit 0

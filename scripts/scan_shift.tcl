@@ -12,14 +12,15 @@ set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_
 # ---------------------------------------------------------------------------
 if {[string match *.odb $netlist]} {
     read_db $netlist
-    write_verilog $work/netlist.v
+    write_verilog $work/written.v
+    set source $work/written.v
 } else {
     read_lef $lef_dir/sg13g2_tech.lef
     read_lef $lef_dir/sg13g2_stdcell.lef
     read_lef $sram_lef
     read_verilog $netlist
     link_design dbr
-    file copy -force $netlist $work/netlist.v
+    set source $netlist
 }
 set block [ord::get_db_block]
 
@@ -139,28 +140,73 @@ for {set index 0} {$index < 10} {incr index} {
 }
 close $chain_file
 puts "scan_shift traced $on_chains of $scan_total scan flops on chains"
+if {$on_chains != $scan_total} {
+    stop "[expr {$scan_total - $on_chains}] scan flops are on no chain"
+}
+
+# ---------------------------------------------------------------------------
+# Simulation copy of the netlist
+# ---------------------------------------------------------------------------
+# The SDF reader of Icarus 13 drops every backslash of an escaped name and then
+# splits the name at each dot, so a flat name such as
+# g_lane[0].u_lane.active_reg is looked up as a hierarchy. Dots in instance
+# names become slashes in the copy that is simulated and in its SDF.
+proc sim_name {inst} {
+    return [string map {. /} [string map {\\ ""} [$inst getName]]]
+}
+
+set masters {}
+set renamed {}
+foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] 1
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string first . $name] >= 0} {
+        dict set renamed $name [sim_name $inst]
+    }
+}
+
+set input [open $source r]
+set output [open $work/netlist.v w]
+set count 0
+while {[gets $input line] >= 0} {
+    if {[regexp {^(\s*)(\S+)(\s+)\\(\S+)(\s.*)?$} $line -> indent master gap name rest]
+        && [dict exists $masters $master] && [dict exists $renamed $name]} {
+        set line "$indent$master$gap\\[dict get $renamed $name]$rest"
+        incr count
+    }
+    puts $output $line
+}
+close $input
+close $output
+if {$count != [dict size $renamed]} {
+    stop "renamed $count of [dict size $renamed] instances with a dot in their name"
+}
 
 # ---------------------------------------------------------------------------
 # Clock-to-output delay for the simulation
 # ---------------------------------------------------------------------------
-# Instance names are written unescaped and then escaped for SDF, since the
-# database may keep a backslash before brackets.
+proc sdf_name {inst} {
+    return [regsub -all {([^A-Za-z0-9_])} [sim_name $inst] {\\\1}]
+}
+
 set sdf [open $work/flops.sdf w]
 puts $sdf "(DELAYFILE\n(SDFVERSION \"3.0\")\n(DESIGN \"dbr\")\n(DIVIDER .)\n(TIMESCALE 1ns)"
+set flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^sg13g2_s?df} $master]} {
         continue
     }
-    set name [regsub -all {([^A-Za-z0-9_])} [string map {\\ ""} [$inst getName]] {\\\1}]
     set paths ""
     foreach output {Q Q_N} {
         if {[$inst findITerm $output] ne "NULL"} {
             append paths " (IOPATH (posedge CLK) $output (0.1) (0.1))"
         }
     }
-    puts $sdf "(CELL (CELLTYPE \"$master\") (INSTANCE $name) (DELAY (ABSOLUTE$paths)))"
+    puts $sdf "(CELL (CELLTYPE \"$master\") (INSTANCE [sdf_name $inst]) (DELAY (ABSOLUTE$paths)))"
+    incr flops
 }
 puts $sdf ")"
 close $sdf
+puts "scan_shift delays: $flops flip-flops at 0.1 ns"
 exit 0

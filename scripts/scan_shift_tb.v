@@ -82,6 +82,9 @@ integer      seed;
 integer      chain;
 integer      step;
 integer      errors;
+integer      probes    = 0;
+integer      delayed   = 0;
+integer      undelayed = 0;
 
 initial begin
   if (!$value$plusargs("chains=%s", chains_file)) begin
@@ -94,8 +97,11 @@ initial begin
 
   // per-flop clock-to-output delay, so that a clock that reaches a flop a
   // few zero-delay gates later never races its scan input
-  if ($value$plusargs("sdf=%s", sdf_file))
-    $sdf_annotate(sdf_file, dut);
+  if (!$value$plusargs("sdf=%s", sdf_file)) begin
+    $display("scan_shift error: no +sdf file");
+    $finish;
+  end
+  $sdf_annotate(sdf_file, dut);
 
   longest = 0;
   for (chain = 0; chain < CHAINS; chain = chain + 1) begin
@@ -138,8 +144,41 @@ initial begin
     $display("scan_shift chain %0d length %0d arrival %0d wrong %0d of %0d", chain, length[chain],
              arrival[chain], wrong[chain], PATTERN_BITS);
   end
+  $display("scan_shift probes %0d delayed %0d undelayed %0d", probes, delayed, undelayed);
   $display("scan_shift done, %0d chains failed", errors);
   $finish;
+end
+
+endmodule
+
+// ===========================================================================
+// Clock-to-output probe, in every flip-flop model
+// ===========================================================================
+module scan_probe (
+  input  clock,
+  input  data
+);
+
+realtime edge_time = -1.0;
+
+initial
+  scan_shift_tb.probes = scan_shift_tb.probes + 1;
+
+initial begin : watch_clock
+  forever begin
+    @(posedge clock);
+    edge_time = $realtime;
+  end
+end
+
+// first output change only
+initial begin
+  @(data);
+  if ($realtime - edge_time > 0.05 && $realtime - edge_time < 0.15)
+    scan_shift_tb.delayed = scan_shift_tb.delayed + 1;
+  else
+    scan_shift_tb.undelayed = scan_shift_tb.undelayed + 1;
+  disable watch_clock;
 end
 
 endmodule
