@@ -33,28 +33,34 @@ proc is_scan_flop {inst} {
     return [expr {[$inst findITerm SCD] ne "NULL"}]
 }
 
+proc is_clock_gate {master} {
+    return [regexp {^sg13g2_s?lgcp_} $master]
+}
+
 # ---------------------------------------------------------------------------
-# Clock port of a flip-flop
+# Clock port of a flip-flop, and the gates on the way
 # ---------------------------------------------------------------------------
-proc clock_port {inst} {
+proc clock_source {inst} {
+    set gates {}
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             set ports [$net getBTerms]
-            return [expr {[llength $ports] ? [[lindex $ports 0] getName] : "none"}]
+            return [list [expr {[llength $ports] ? [[lindex $ports 0] getName] : "none"}] $gates]
         }
         set cell [$driver getInst]
         set master [[$cell getMaster] getName]
         if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
             set net [[$cell findITerm A] getNet]
-        } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
+        } elseif {[is_clock_gate $master]} {
+            lappend gates $cell
             set net [[$cell findITerm CLK] getNet]
         } else {
-            return "cell $master"
+            return [list "cell $master" $gates]
         }
     }
-    return "none"
+    return [list none $gates]
 }
 
 # ---------------------------------------------------------------------------
@@ -72,6 +78,8 @@ if {$scan_total == 0} {
 
 set chain_file [open $work/chains.hex w]
 set on_chains 0
+set chains {}
+set latches 0
 for {set index 0} {$index < 10} {incr index} {
     set port [$block findBTerm "scan_out\[$index\]"]
     if {$port eq "NULL"} {
@@ -100,6 +108,7 @@ for {set index 0} {$index < 10} {incr index} {
         if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
             set net [[$inst findITerm A] getNet]
         } elseif {[regexp {^sg13g2_dllrq} $master]} {
+            incr latches
             set net [[$inst findITerm D] getNet]
         } elseif {[regexp {^sg13g2_inv} $master]} {
             set invert [expr {!$invert}]
@@ -125,7 +134,7 @@ for {set index 0} {$index < 10} {incr index} {
     set expected [expr {$index < 9 ? "core_clk" : "cfg_clk"}]
     set foreign 0
     foreach inst $chain {
-        if {[clock_port $inst] ne $expected} {
+        if {[lindex [clock_source $inst] 0] ne $expected} {
             incr foreign
         }
     }
@@ -137,9 +146,10 @@ for {set index 0} {$index < 10} {incr index} {
         [expr {$invert ? ", inverting" : ""}]]
     puts $chain_file [format "%08x" [expr {($invert << 16) | [llength $chain]}]]
     incr on_chains [llength $chain]
+    lappend chains [lreverse $chain]
 }
 close $chain_file
-puts "scan_shift traced $on_chains of $scan_total scan flops on chains"
+puts "scan_shift traced $on_chains of $scan_total scan flops on chains, through $latches lockup latches"
 if {$on_chains != $scan_total} {
     stop "[expr {$scan_total - $on_chains}] scan flops are on no chain"
 }
@@ -183,10 +193,44 @@ if {$count != [dict size $renamed]} {
 }
 
 # ---------------------------------------------------------------------------
-# Clock-to-output delay for the simulation
+# Delays for the simulation
 # ---------------------------------------------------------------------------
+# Every flip-flop gets a clock-to-output delay, because the kit's models lose
+# bits behind a zero-delay clock tree otherwise. The clock gate next to each
+# chain flop gets a delay of its own, rising in steps of 0.2 ns in the order
+# in which the chains reach the gates, so that a shift step into a later
+# branch carries skew and passes only through a lockup latch on the
+# launching branch. Netlists from before the lockup latches are checked
+# with SCAN_SKEW_STEP=0.
 proc sdf_name {inst} {
     return [regsub -all {([^A-Za-z0-9_])} [sim_name $inst] {\\\1}]
+}
+
+set skew_step [expr {[info exists ::env(SCAN_SKEW_STEP)] ? $::env(SCAN_SKEW_STEP) : 0.2}]
+set skew_levels 8
+set gate_delay {}
+foreach inst [concat {*}$chains] {
+    set gate [lindex [clock_source $inst] 1 0]
+    if {$skew_step > 0 && $gate ne "" && ![dict exists $gate_delay $gate]} {
+        set level [expr {[dict size $gate_delay] % $skew_levels + 1}]
+        dict set gate_delay $gate [format %.3f [expr {$level * $skew_step}]]
+    }
+}
+
+# Latest flop clock, which must stay well before the scan output is sampled
+# 10 ns after the clock edge
+set latest 0.0
+foreach inst [concat {*}$chains] {
+    set arrival 0.0
+    foreach gate [lindex [clock_source $inst] 1] {
+        if {[dict exists $gate_delay $gate]} {
+            set arrival [expr {$arrival + [dict get $gate_delay $gate]}]
+        }
+    }
+    set latest [expr {max($latest, $arrival)}]
+}
+if {$latest > 8.0} {
+    stop "a flop clock arrives [format %.1f $latest] ns late, beyond the 8 ns that the testbench allows"
 }
 
 set sdf [open $work/flops.sdf w]
@@ -206,7 +250,12 @@ foreach inst [$block getInsts] {
     puts $sdf "(CELL (CELLTYPE \"$master\") (INSTANCE [sdf_name $inst]) (DELAY (ABSOLUTE$paths)))"
     incr flops
 }
+dict for {gate delay} $gate_delay {
+    set master [[$gate getMaster] getName]
+    puts $sdf "(CELL (CELLTYPE \"$master\") (INSTANCE [sdf_name $gate]) (DELAY (ABSOLUTE (IOPATH CLK GCLK ($delay) ($delay)))))"
+}
 puts $sdf ")"
 close $sdf
-puts "scan_shift delays: $flops flip-flops at 0.1 ns"
+puts [format "scan_shift delays: %d flip-flops at 0.1 ns, %d clock gates, latest flop clock at %.1f ns" \
+    $flops [dict size $gate_delay] $latest]
 exit 0

@@ -45,7 +45,7 @@ module dbr (ant_i, ant_q, ant_valid, epoch, beam_i, beam_q, beam_valid, core_clk
   wire c5_0, c5_1, c5_2;
   wire c6_0, c6_1;
   wire c7_0, c7_1;
-  wire c8_0, c8_1, c8_2;
+  wire c8_0, c8_l, c8_1, c8_2, high_8;
   wire c9_0, c9_1, c9_2;
 
   // Clocks and scan enable
@@ -98,9 +98,11 @@ module dbr (ant_i, ant_q, ant_valid, epoch, beam_i, beam_q, beam_valid, core_clk
   sg13g2_sdfrbpq_1 f7_1 (.CLK(lane_leaf), .D(ant_i[18]), .RESET_B(core_rst_n), .SCD(c7_0), .SCE(shift), .Q(c7_1));
   sg13g2_buf_1     o7   (.A(c7_1), .X(scan_out[7]));
 
-  // Chain 8, from the root to behind the gate
+  // Chain 8, from the root through a lockup latch to behind the gate
   sg13g2_sdfrbpq_1 f8_0 (.CLK(core_clk), .D(ant_i[19]), .RESET_B(core_rst_n), .SCD(scan_in[8]), .SCE(shift), .Q(c8_0));
-  sg13g2_sdfrbpq_1 f8_1 (.CLK(lane_clk), .D(ant_i[20]), .RESET_B(core_rst_n), .SCD(c8_0), .SCE(shift), .Q(c8_1));
+  sg13g2_tiehi     t8   (.L_HI(high_8));
+  sg13g2_dllrq_1   l8   (.D(c8_0), .GATE_N(core_clk), .RESET_B(high_8), .Q(c8_l));
+  sg13g2_sdfrbpq_1 f8_1 (.CLK(lane_clk), .D(ant_i[20]), .RESET_B(core_rst_n), .SCD(c8_l), .SCE(shift), .Q(c8_1));
   sg13g2_sdfrbpq_1 f8_2 (.CLK(lane_leaf), .D(ant_i[21]), .RESET_B(core_rst_n), .SCD(c8_1), .SCE(shift), .Q(c8_2));
   sg13g2_buf_1     o8   (.A(c8_2), .X(scan_out[8]));
 
