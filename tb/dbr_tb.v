@@ -174,6 +174,7 @@ integer          nonzero_outputs;
 integer          impulse_out_cycle;
 reg  [31:0]      impulse_out_value;
 integer          beam_index;
+integer          beam_index_cycle;
 integer          constant_first;
 reg  [31:0]      constant_value;
 
@@ -547,7 +548,8 @@ task watch_beam;
           report_error;
         end
       end
-      beam_index = beam_index + 1;
+      beam_index_cycle = core_cycle;
+      beam_index       = beam_index + 1;
     end
   end
 endtask
@@ -1630,6 +1632,51 @@ task bist_patterns;
   end
 endtask
 
+// Four lanes at delay 0 are enabled after a core reset by a swap at T, and
+// BIST is last enabled in the window decision of output T + last. BIST leaves
+// the windows empty, so the first live output T + 1,024 reloads, and sets
+// RELOAD, only if it is the first output after BIST.
+task bist_warm_up_end;
+  input integer last;
+  input [15:0]  expected;
+  integer       lane;
+  integer       swap_count;
+  integer       decision_cycle;
+  begin
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_core_cycles(20);
+    core_rst_n = 1'b1;
+    wait_beam;
+    shadow_reset;
+
+    for (lane = 0; lane < 4; lane = lane + 1)
+      cfg_write_reg(lane_reg(lane, LANE_CTRL), {16'd0, 8'd64 + 8'd32 * lane, 8'd1});
+    swap_count = beam_index + 200;
+    cfg_write_reg(REG_SWAP_TIME_LO, swap_count);
+    cfg_write_reg(REG_SWAP_TIME_HI, 32'd0);
+    cfg_write_reg(REG_SWAP_CTRL, 32'd1);
+    wait_lane_active(4'hF);
+
+    // Output m leaves 2 (m - n) cycles after output n and 23 after its sample,
+    // and its window decision takes cycles 5 and 6. The registered bist_en
+    // covers that decision and none of the next output's.
+    decision_cycle = beam_index_cycle + 2 * (swap_count + last - (beam_index - 1)) - LATENCY + 5;
+    while (core_cycle < decision_cycle - 8)
+      @(negedge core_clk);
+    bist_en = 1'b1;
+    while (core_cycle < decision_cycle + 1)
+      @(negedge core_clk);
+    bist_en = 1'b0;
+
+    // status of the first live outputs
+    while (beam_index < swap_count + 1040)
+      @(negedge core_clk);
+    cfg_check_reg(REG_STATUS, {16'd0, expected}, 32'h0000_FFFF);
+    $display("bist: last BIST output T + %0d, STATUS[15:0] %h expected", last, expected);
+  end
+endtask
+
 task run_bist;
   integer bank;
   integer n;
@@ -1741,6 +1788,12 @@ task run_bist;
       report_error;
     end
     $display("bist: beam zero during BIST and 1,024 strobes after, %0d reads checked", bist_reads);
+
+    // BIST up to the last warm-up output, then up to the one before
+    zero_window = 1'b1;
+    bist_warm_up_end(1023, 16'hF000);
+    bist_warm_up_end(1022, 16'h0000);
+    zero_window = 1'b0;
   end
 endtask
 
@@ -1800,6 +1853,7 @@ initial begin
   impulse_out_cycle = -1;
   impulse_out_value = 32'd0;
   beam_index      = 0;
+  beam_index_cycle = -1;
   constant_first  = -1;
   constant_value  = 32'd0;
   sample_count    = 0;
