@@ -544,8 +544,18 @@ is inactive (``bist_en`` low) in both signed-off modes.
 
 Full scan uses mux-D scan flip-flops, inserted after synthesis, in ten chains.
 Chains 0 to 8 hold ``core_clk`` registers and chain 9 holds the ``cfg_clk``
-registers, so no chain mixes clocks and no lockup latches are needed. No
-chain ends on a synchronizer's first stage. ``scan_mode`` forces every clock
+registers, so no chain mixes clocks. A chain takes the flip-flops of one clock
+branch (those behind one clock gate, or on the root) in a row, in order of
+location, and the branches follow each other across the lane bands. Every
+shift step from one branch to the next passes a lockup latch
+(``sg13g2_dllrq_1`` with its reset tied inactive), clocked by the launching
+branch and placed beside the launching flip-flop. The latch is open while that
+clock is low, so the next branch takes the shifted bit half a period after it
+was launched, and the step holds for any skew between the two trees below
+half a period. A delay cell would cover only the skew that the flow
+estimates, and on such steps the estimate was 0.27 to 0.30 ns off in run 06.
+The 7,189 scan flip-flops sit on 201 branches, which gives 200 latches (run
+09). No chain ends on a synchronizer's first stage. ``scan_mode`` forces every clock
 gate on through its test enable, bypasses the reset synchronizers and
 disables every SRAM (memory enable and BIST enable low). In the ``shift``
 mode both clocks run at 40 ns and ``scan_en`` and ``scan_mode`` are 1. In the
@@ -588,8 +598,18 @@ flip-flops must sit behind a clock gate.
 
 The die is a rectangle of 1.5:1, long side west to east, sized at 54%
 utilization, where utilization is standard-cell area (no fill, decap or tap)
-plus SRAM area over core area on the placed, scan-inserted design. The
-outline was fixed at RTL freeze as the table below gives.
+plus SRAM area over core area on the placed, scan-inserted design. The core
+sits 10.08 um inside the west edge, 10.50 um inside the east edge and
+11.34 um inside the north and south edges. Its height is a whole number of
+3.78 um rows and its width a whole number of 0.48 um sites.
+
+The outline was derived from the placed area expected of the frozen design:
+run 07's 1,233,411 um2 (870,937 um2 of cells and 362,474 um2 of SRAM) plus
+200 lockup latches and their tie cells (7,258 um2), 1,240,669 um2 in all.
+At 54.0% this needs 2,297,535 um2 of core. One row more or less moves the
+utilization by about 0.33 points. Of the row counts whose 1.5:1 die lies
+inside the locked die area of 2,310,000 to 2,375,000 um2, 326 rows came
+nearest (54.07% expected).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -597,24 +617,34 @@ outline was fixed at RTL freeze as the table below gives.
    * - item
      - figure
    * - die
-     - 1,848.42 x 1,232.28 um (2,277,771 um2)
+     - 1,882.50 x 1,254.96 um (2,362,462 um2, aspect 1.5000)
    * - core
-     - 1,827.84 x 1,209.6 um, four lane bands of 80 rows (302.4 um)
+     - 1,861.92 x 1,232.28 um (3,879 sites by 326 rows, 2,294,407 um2)
+   * - lane bands
+     - four of 81 rows (306.18 um) from the north edge, two rows below them
    * - placed utilization
-     - 55.3% (859,608 um2 of cells and 362,474 um2 of SRAM)
+     - 53.8% in run 09 (872,309 um2 of cells and 362,474 um2 of SRAM)
+
+The placed area of run 09 came out 5,886 um2 below the expectation, because
+the wire-length repair after placement added 440 buffers where run 07 added
+532.
 
 14.2 Placement
 --------------
 
-The core is divided into four horizontal lane bands of about 270 um, lane 0
-at the north. Each band holds its two banks side by side at its west end,
-flush with the west core edge and the top of the band, in R0 orientation, so
-that their pins face south into a channel of about 75 um. The channel holds
-the bank interfaces and read capture registers, and the lane's sample pins
-enter it from the west edge. East of the banks each band holds its lane's
-evaluators, Farrow, rotator and weight in data-flow order. The combiner sits
-about 100 um short of the east edge at mid-height beside the output pins.
-The control port, register file, clock entry, scan and BIST pins are on the
+The core is divided into four horizontal lane bands of 81 rows (306.18 um),
+lane 0 at the north, and two rows along the south edge that belong to no
+band. Each band holds its two banks (236.8 x 191.34 um) side by side at its
+west end, flush with the west core edge and the top of the band, in R0
+orientation, so that their pins face south into a channel of 114.84 um. The
+channel holds the bank interfaces and read capture registers, and the lane's
+sample pins enter it from the west edge. Every cell that drives an SRAM input
+must lie in its lane's channel, in a row that starts below the SRAM pins and
+at most 60 um east of the bank pair, so that no SRAM input net is routed
+round a macro. East of the banks each band holds its lane's evaluators,
+Farrow, rotator and weight in data-flow order. The combiner sits about
+100 um short of the east edge at mid-height beside the output pins. The
+control port, register file, clock entry, scan and BIST pins are on the
 north edge east of lane 0's banks.
 
 14.3 Power grid and layers
