@@ -33,6 +33,7 @@ step cases-check    make cases-check
 
 # The own checks, each on a bad input that it must reject
 step own-bad        make check-own-bad
+step own-cases      make check-scan-own
 
 # Testbench, mutants
 step bench          signoff run signoff/dbr.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
