@@ -16,22 +16,10 @@ source $::env(DBR_ROOT)/flow/sram_lead.tcl
 # ------------------------------------------------------------------------------
 repair_timing_helper -setup
 
-# Delay cells on the evaluators' sum inputs come straight off their setup
-# slack (run 08), so those nets are held from hold repair
-set evaluator_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {\.u_(delay|phase)\.\S+_reg$} [$inst getName]]} continue
-    set data [$inst findITerm D]
-    if {$data ne "NULL" && [$data getNet] ne "NULL" && ![[$data getNet] isDoNotTouch]} {
-        lappend evaluator_nets [$data getNet]
-        [$data getNet] setDoNotTouch 1
-    }
-}
-utl::info FLW 942 "[llength $evaluator_nets] evaluator input nets held from hold repair"
+source $::env(DBR_ROOT)/flow/evaluator_nets.tcl
+utl::info FLW 942 "[hold_evaluator_nets 1] evaluator input nets held from hold repair"
 repair_timing_helper -hold
-foreach net $evaluator_nets {
-    $net setDoNotTouch 0
-}
+hold_evaluator_nets 0
 
 source $::env(DBR_ROOT)/flow/sram_drivers.tcl
 detailed_placement

@@ -17,3 +17,7 @@ set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05
+
+# The repairs after global routing and the ECO keep off the evaluators' inputs
+source $::env(DBR_ROOT)/flow/evaluator_nets.tcl
+utl::info FLW 943 "[hold_evaluator_nets 1] evaluator input nets held from the repairs after global routing"
