@@ -17,36 +17,58 @@ and register map are in the interface document.
 2 Hand-off Views
 ================
 
-``make views`` writes the views below under ``build/views/`` from the signed
-database. None of them is committed.
+``make views`` writes the views below under ``build/views/`` from the routed
+database. The abstract and the two timing models are also kept in ``views/``
+(``make views-commit`` copies them there), and sign-off confirms that a build
+gives them again. The rest is built, never committed.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - view
      - file
+     - contents
    * - layout
      - ``dbr.gds``
+     - final layout with the SRAM layouts merged and metal fill on Metal1 to
+       TopMetal1 (datatype 22, in cell ``dbr_fill``)
    * - abstract
      - ``dbr.lef``
-   * - timing models, one per corner
+     - pins on their edges and layers, obstructions on Metal1 to Metal5 and
+       TopMetal1 outside the pins, nothing on TopMetal2
+   * - timing models
      - ``dbr_slow.lib``, ``dbr_fast.lib``
+     - functional mode, setup and hold of each input against its clock,
+       clock-to-output, pin capacitance, transition and capacitance limits,
+       area and leakage
    * - netlist
      - ``dbr.v``
-   * - parasitics, one per corner
-     - ``dbr_slow.spef``, ``dbr_fast.spef``
-   * - constraints, one per mode
+     - without fill cells, with the antenna diodes (the first lines say which)
+   * - parasitics
+     - ``dbr_slow.spef``, ``dbr_typ.spef``, ``dbr_fast.spef``
+     - extracted from the routed database
+   * - constraints
      - ``func.sdc``, ``shift.sdc``
+     - the block's sign-off constraints
    * - power reports
-     - ``power_*.rpt``
+     - ``power_idle.rpt``, ``power_half.rpt``, ``power_workload.rpt``
+     - by group and by lane at the typical corner, with slow-corner totals
 
 Each timing model is written in an OpenROAD session with that one corner
 loaded, because with several corners loaded the fast model takes the slow
 corner's clock-to-output and hides hold misses at the top. The models are
-written from the functional constraints without a driving cell on the
-inputs, so that the chip's own drivers are not counted twice. The parasitics
-are extracted with the kit's nominal rules, with capacitance scaled by 1.12
-at the slow corner and by 0.88 at the fast corner.
+written from the functional constraints without their driving cells and port
+loads, so that the chip's own drivers and wires are not counted twice. The
+parasitics are extracted with the kit's nominal rules, with capacitance scaled
+by 1.12 at the slow corner and by 0.88 at the fast corner. ``make
+check-views`` reads the abstract and both models with a wrapper that
+instantiates the block, and holds their ports to the netlist and their pins
+to the pin plan.
+
+The constraints use the sign-off command's ``at_mean_arrival``, which refers
+the port delays to a register clock pin inside the block. ``scan_en`` and
+``scan_mode`` are held at 0 in the functional mode, so the models give them no
+arcs, and scan shift has no model.
 
 3 Power
 =======
