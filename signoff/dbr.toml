@@ -63,3 +63,18 @@ reason = "read word held by the core until the acknowledge falls; the configurat
 workload = "test=workload"
 from_ns  = 45000
 to_ns    = 78000
+
+# ---------------------------------------------------------------------------
+# Committed hand-off views, written by make views
+# ---------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/dbr.lef"
+built     = "build/views/dbr.lef"
+
+[[rebuilt]]
+committed = "views/dbr_slow.lib"
+built     = "build/views/dbr_slow.lib"
+
+[[rebuilt]]
+committed = "views/dbr_fast.lib"
+built     = "build/views/dbr_fast.lib"
