@@ -56,6 +56,10 @@ collect() {
 # Layout
 step final        make final
 
+# The timing models and the abstract, which sign-off compares with the
+# committed ones
+step models       make views-models
+
 # The sign-off command with every check, and the power ratios (the two
 # longest steps) side by side, then the shorter own checks
 start signoff     signoff run signoff/dbr.toml -j "$jobs" --out build/signoff/dbr
@@ -69,6 +73,7 @@ collect
 
 # The hand-off views, which take the power reports of the two steps above
 step views        make views
+step check-views  make check-views
 
 echo "sign-off: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -120,7 +120,9 @@ fixed 7 threads, so that a run repeats.
 | `make bench` | the testbench's runs on the RTL, through `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each restarting from the stage whose inputs changed |
 | `make eco` | the routed-database ECO, not yet on the path to GDS (see run 03) |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC under `build/views/` |
+| `make views` | GDS with fill, LEF, Liberty, netlist, SPEF, SDC and power reports under `build/views/` |
+| `make views-commit` | copies the LEF and the slow and fast Liberty models into `views/` |
+| `make check-views` | reads LEF and Liberty with a wrapper, checks ports against the netlist and pins against the pin plan |
 | `make check-own` | scan shift, four-state reset, power ratios, clock-gate coverage |
 | `make check-floorplan`, `check-topmetal` | outline, utilization, pins, layers and scan chains on the placed design; nothing on TopMetal2 in the final GDS |
 | `make signoff` | everything above from a clean checkout |
@@ -148,3 +150,4 @@ fixed 7 threads, so that a run repeats.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, review and integration notes |
 | `runs/` | run table, run records and pictures |
+| `views/` | the committed abstract and timing models, written by `make views-commit` |
