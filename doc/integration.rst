@@ -65,6 +65,14 @@ check-views`` reads the abstract and both models with a wrapper that
 instantiates the block, and holds their ports to the netlist and their pins
 to the pin plan.
 
+The fill is added to the signed-off layout, so the sign-off DRC does not see
+it. On run 07's database the kit's KLayout rule tables for Metal1 to Metal5,
+TopMetal1 and their fillers found no violation in the filled layout. The
+kit's density rules, run on the block alone, leave Metal1 to Metal3 under
+their 35% global minimum (29.8%, 20.8% and 25.9%), with 20 windows of
+800 um on Metal2 and Metal3 under 25%. Metal4, Metal5 and TopMetal1 meet their
+minimum.
+
 The constraints use the sign-off command's ``at_mean_arrival``, which refers
 the port delays to a register clock pin inside the block. ``scan_en`` and
 ``scan_mode`` are held at 0 in the functional mode, so the models give them no
