@@ -198,11 +198,54 @@ set band_height [expr {$::env(LANE_BAND_ROWS) * [[[lindex [$block getRows] 0] ge
 
 lassign [branch_order $core_flops] core_order core_branches
 lassign [branch_order $cfg_flops] cfg_order cfg_branches
+# A first stage whose output feeds one flip-flop, the next stage, is a
+# synchronizer's. Scan loads aside, it must feed nothing else.
+proc synchronizer_stage {inst} {
+    if {![first_stage $inst]} {
+        return 0
+    }
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL"} {
+        return 0
+    }
+    set loads 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+            incr loads
+        }
+    }
+    return [expr {$loads == 1}]
+}
+
+# A lockup latch after a synchronizer's first stage would be a second load
+# on its output, so no branch may end on one. The nearest earlier flip-flop
+# of the branch that is none takes its place at the step.
+proc settle_steps {chain} {
+    for {set index 0} {$index < [llength $chain] - 1} {incr index} {
+        set inst [lindex $chain $index]
+        if {[branch_of $inst] eq [branch_of [lindex $chain [expr {$index + 1}]]]
+            || ![synchronizer_stage $inst]} continue
+        for {set earlier [expr {$index - 1}]} {$earlier >= 0} {incr earlier -1} {
+            set other [lindex $chain $earlier]
+            if {[branch_of $other] ne [branch_of $inst]} {
+                set earlier -1
+                break
+            }
+            if {![synchronizer_stage $other]} break
+        }
+        if {$earlier < 0} {
+            utl::error FLW 927 "branch of [$inst getName] ends on synchronizer first stages only"
+        }
+        set chain [linsert [lreplace $chain $earlier $earlier] $index $other]
+    }
+    return $chain
+}
+
 set chains {}
 foreach part [split_even $core_order $::env(SCAN_CHAINS_CORE)] {
-    lappend chains [settle_end $part]
+    lappend chains [settle_steps [settle_end $part]]
 }
-lappend chains [settle_end $cfg_order]
+lappend chains [settle_steps [settle_end $cfg_order]]
 utl::info FLW 925 "scan flip-flops on [expr {$core_branches + $cfg_branches}] clock branches"
 
 # ------------------------------------------------------------------------------
