@@ -581,14 +581,93 @@ period and eases the SRAM's input hold times. The lead is built on the
 finished tree by moving each bank's gate up its lane's tree
 (``flow/sram_lead.tcl``).
 
-13.2 Power targets
+13.2 Clock tree
+---------------
+
+The tree is built by the flow's tree builder. Leaf clusters hold at most
+eight sinks, the cells' fanout limit, a repeater is placed at least every
+100 um, and only ``sg13g2_buf_4`` and ``sg13g2_buf_8`` are used, with an
+``sg13g2_buf_8`` at the root. The builder balances every sink of
+``core_clk`` to one insertion delay: the root's own registers (ports,
+timebase), the shared gates (shadow write gates, register file, combiner,
+output registers) and the four lane trees below their lane gates. Its
+balancing chains use the same two buffers, and no delay cell. The top tree
+must match the lane trees within the hold margin of the paths between them
+(shadow bus, pointer and strobes into the lanes, lane outputs into the
+combiner), which the flow repairs to 0.1 ns, and at the mean latency to
+which the port budgets refer. Shift steps between branches pass lockup
+latches (section 12). With the stock buffer list, 2,758 of run 07's tree
+buffers were ``sg13g2_buf_16``, and at idle its tree drew 9.23 mW of the
+12.31 mW.
+
+The combiner and the output registers sit behind gates enabled by the
+strobe, not by any lane enable, so their clock keeps running while every
+lane is disabled. A lane's tree stops with its lane gate (section 7.4).
+
+The flow estimates clock wires at 0.9 ohm/um and 0.13 fF/um before
+extraction, fitted to sign-off's extraction of run 07's tree
+(``make clock-rc-fit``). The platform's values put the lane trees' sinks
+0.28 ns late at the slow corner and the shadow registers 0.12 ns late. With
+the fitted values every group of sinks is within 0.02 ns of extraction.
+
+The table below gives the tree of run 09 by group, from ``make clock-tree``
+on sign-off's parasitics.
+
+.. list-table:: Clock tree of run 09
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - buffer levels
+     - buffers
+     - insertion delay, slow (ns)
+     - insertion delay, fast (ns)
+   * - root registers
+     - 288
+     - 29
+     - 337 buf_8, 54 inverters
+     - 3.556 to 3.812
+     - 1.337 to 1.440
+   * - shared gates
+     - 711
+     - 3 below the gate
+     - 199 buf_8, 92 inverters
+     - 3.632 to 4.087
+     - 1.399 to 1.556
+   * - each lane (registers)
+     - 1,575 to 1,576
+     - 16 below the lane gate
+     - 569 to 581 buf_8, 145 to 153 inverters
+     - 3.314 to 4.065
+     - 1.245 to 1.550
+   * - each lane (SRAMs)
+     - 2
+     - 2 below the bank gate
+     - none of their own
+     - 3.111 to 3.183
+     - 1.178 to 1.203
+   * - ``cfg_clk``
+     - 87
+     - 7
+     - 29 buf_8, 15 inverters
+     - 0.856 to 0.889
+     - 0.322 to 0.338
+
+The tree holds 2,868 ``sg13g2_buf_8`` and 757 inverters. The worst spread
+inside one branch is 0.275 ns at the slow corner (lane 3's lane gate). At
+idle the tree draws 5.31 mW of 8.41 mW (run 09).
+
+13.3 Power targets
 ------------------
 
 The standard-cell power with every lane disabled must be at most 15% of
 full load, and with two of four lanes enabled at most 60%. Both are measured
 from the testbench's idle, half-load and full-load runs on the final netlist
 with extracted parasitics and the SRAMs' Liberty models. At least 90% of the
-flip-flops must sit behind a clock gate.
+flip-flops must sit behind a clock gate. Run 09 gives 12.6% idle and 56.2%
+at half load (8.41, 39.79 and 71.21 mW at the typical corner, SRAMs
+included in the totals and excluded from the ratios), with 95.9% of the
+flip-flops gated.
 
 14 Floorplan
 ============
