@@ -208,13 +208,14 @@ proc synchronizer_stage {inst} {
     if {$output eq "NULL"} {
         return 0
     }
-    set loads 0
+    set loads {}
     foreach iterm [$output getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
-            incr loads
+            lappend loads $iterm
         }
     }
-    return [expr {$loads == 1}]
+    return [expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"
+                  && [[[[lindex $loads 0] getInst] getMaster] isSequential]}]
 }
 
 # A lockup latch after a synchronizer's first stage would be a second load
