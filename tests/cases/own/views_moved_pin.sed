@@ -1,5 +1,5 @@
 # ==============================================================================
-# views_moved_pin.sed : epoch moved east in the LEF, beam_valid dropped
+# views_moved_pin.sed : epoch moved south in the LEF, beam_valid dropped
 # ==============================================================================
-/^  PIN epoch$/,/^  END epoch$/ s/RECT  0 \([0-9.]*\) 0\.72 \([0-9.]*\) ;/RECT  1847.7 \1 1848.42 \2 ;/
+/^  PIN epoch$/,/^  END epoch$/ s/RECT  0 \([0-9.]*\) 0\.72 \([0-9.]*\) ;/RECT  500 0 500.72 0.2 ;/
 /^    pin("beam_valid") {$/,/^    }$/d
