@@ -610,10 +610,10 @@ extraction, fitted to sign-off's extraction of run 07's tree
 0.28 ns late at the slow corner and the shadow registers 0.12 ns late. With
 the fitted values every group of sinks is within 0.02 ns of extraction.
 
-The table below gives the tree of run 09 by group, from ``make clock-tree``
+The table below gives the tree of run 10 by group, from ``make clock-tree``
 on sign-off's parasitics.
 
-.. list-table:: Clock tree of run 09
+.. list-table:: Clock tree of run 10
    :header-rows: 1
 
    * - group
@@ -624,38 +624,39 @@ on sign-off's parasitics.
      - insertion delay, fast (ns)
    * - root registers
      - 288
-     - 29
-     - 337 buf_8, 54 inverters
-     - 3.556 to 3.812
-     - 1.337 to 1.440
+     - 30
+     - 369 buf_8, 43 inverters
+     - 3.614 to 3.833
+     - 1.367 to 1.445
    * - shared gates
      - 711
      - 3 below the gate
      - 199 buf_8, 92 inverters
-     - 3.632 to 4.087
-     - 1.399 to 1.556
+     - 3.580 to 3.967
+     - 1.369 to 1.502
    * - each lane (registers)
      - 1,575 to 1,576
-     - 16 below the lane gate
-     - 569 to 581 buf_8, 145 to 153 inverters
-     - 3.314 to 4.065
-     - 1.245 to 1.550
+     - 15 to 16 below the lane gate
+     - 568 to 584 buf_8, 144 to 155 inverters
+     - 3.227 to 3.910
+     - 1.210 to 1.486
    * - each lane (SRAMs)
      - 2
      - 2 below the bank gate
      - none of their own
-     - 3.111 to 3.183
-     - 1.178 to 1.203
+     - 3.084 to 3.191
+     - 1.153 to 1.176
    * - ``cfg_clk``
      - 87
      - 7
      - 29 buf_8, 15 inverters
-     - 0.856 to 0.889
-     - 0.322 to 0.338
+     - 0.855 to 0.890
+     - 0.319 to 0.339
 
-The tree holds 2,868 ``sg13g2_buf_8`` and 757 inverters. The worst spread
-inside one branch is 0.275 ns at the slow corner (lane 3's lane gate). At
-idle the tree draws 5.31 mW of 8.41 mW (run 09).
+The tree holds 2,899 ``sg13g2_buf_8`` and 746 inverters; the builder used
+no ``sg13g2_buf_4``. The worst spread inside one branch is 0.260 ns at the
+slow corner (lane 0's lane gate). At idle the tree draws 5.63 mW of 8.70 mW
+(run 10).
 
 13.3 Power targets
 ------------------
@@ -664,8 +665,8 @@ The standard-cell power with every lane disabled must be at most 15% of
 full load, and with two of four lanes enabled at most 60%. Both are measured
 from the testbench's idle, half-load and full-load runs on the final netlist
 with extracted parasitics and the SRAMs' Liberty models. At least 90% of the
-flip-flops must sit behind a clock gate. Run 09 gives 12.6% idle and 56.2%
-at half load (8.41, 39.79 and 71.21 mW at the typical corner, SRAMs
+flip-flops must sit behind a clock gate. Run 10 gives 13.0% idle and 56.5%
+at half load (8.70, 40.17 and 71.52 mW at the typical corner, SRAMs
 included in the totals and excluded from the ratios), with 95.9% of the
 flip-flops gated.
 
@@ -702,11 +703,11 @@ nearest (54.07% expected).
    * - lane bands
      - four of 81 rows (306.18 um) from the north edge, two rows below them
    * - placed utilization
-     - 53.8% in run 09 (872,309 um2 of cells and 362,474 um2 of SRAM)
+     - 53.8% in run 10 (872,304 um2 of cells and 362,474 um2 of SRAM)
 
-The placed area of run 09 came out 5,886 um2 below the expectation, because
-the wire-length repair after placement added 440 buffers where run 07 added
-532.
+The placed area of runs 09 and 10 came out about 5,900 um2 below the
+expectation, because the wire-length repair after placement added 440
+buffers where run 07 added 532.
 
 14.2 Placement
 --------------

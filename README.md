@@ -17,86 +17,102 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The figures below come from runs 06 and
-07 in [runs/](runs/): `make signoff` from clean clones of commits 9b00a30
-and 6f7369c, which built the same layout (the same netlist, byte for byte)
-and ran `signoff run` with every check and the project's own checks. Run
-07 ran every step end to end, the hand-off views included. 27 checks pass,
-among them setup at every corner and mode, DRC, LVS, equivalence, gate
-simulation, coverage, mutants, crossings, routing, antennas, the grid, IR
-drop and power. Hold misses by 0.073 ns on 25 scan hops at the fast corner,
-two SRAM address pins miss their slew limit by 2.5 ps at the slow corner,
-and the record check failed in those runs because the figures had moved
-from run 03 (runs/signoff.csv now holds run 07's). Each open item, with its
-figure and cause, is in [signoff/pending](signoff/pending). The RTL is
-frozen at commit b8215c4, and the outline is fixed at 1,848.42 x
-1,232.28 um (die, 2,277,771 um2) with a core of 1,827.84 x 1,209.6 um.
+The design is **signed off**. On run 10's layout, `signoff run --release`
+and `make signoff` both end in SIGNOFF PASS (31 checks pass; frozen, levels
+and faults have nothing to judge), every own check of `make signoff`
+passes, and [signoff/pending](signoff/pending) is empty.
 
-Run 04, the same flow without the SRAM clock lead and the 500 um wire
-limit, met setup (+0.846 ns) and hold (+0.028 ns) at sign-off with one
-capacitance pin over its limit (339.5 fF against 300).
+The figures below come from run 10 in [runs/](runs/): the flow from a
+clean clone of commit a04bbac, continued at commit 5fe639e from placement
+(synthesis and floorplan were the same for both), and `make signoff` and
+`signoff run --release` on that build at commit 096a05a. The build's stage
+keys, hashes of each stage's scripts and settings, matched that commit, so
+no flow stage ran again. The RTL is frozen at commit b8215c4. The outline
+is 1,882.50 x 1,254.96 um (2,362,462 um2), with a core of 1,861.92 x
+1,232.28 um in four lane bands of 81 rows.
 
 ## Targets and results
 
 The table gives each target of the requirements against the measured
-figure and the run that made it.
+figure of run 10.
 
-| target | required | measured | run | state |
-| --- | --- | --- | --- | --- |
-| core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.603 ns | 06 | met |
-| hold, every mode and corner | slack >= 0 | -0.073 ns at fast (25 endpoints), -0.068 ns at slow (3) | 06 | open |
-| scan shift, 25 MHz | slack >= 0 | setup +5.292 ns, hold as above | 06 | setup met |
-| uncertainty, OCV, port budgets | 260/50 ps, 5%, as specified | sdc and constrained checks pass | 06 | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 2 SRAM pins 0.5977 ns against 0.5952 | 06 | open |
-| clock-pin slew (sign-off, typical) | 150 ps | 111 ps | 06 | met |
-| outline | 1.5:1, long side west-east | 1.500 (1,848.42 x 1,232.28 um) | 06 | met |
-| utilization, placed with scan | 54% | 55.8% | 06 | 1.8 points over, outline fixed |
-| pin edges and layers | as specified | check_floorplan passes | 06 | met |
-| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | no signal wire above Metal5; nothing on TopMetal2 or TopVia2 in the GDS | 06 | met |
-| static IR drop | 3% per rail | 0.113% (1.36 mV), fed at the chip's TopMetal2 crossings | 06 | met |
-| power, all lanes disabled | <= 15% of full load | 15.0% (14.99%) | 06 | met, no margin |
-| power, two of four lanes | <= 60% of full load | 57.2% | 06 | met |
-| flip-flops behind a clock gate | >= 90% | 95.9% (6,891 of 7,189) | 06 | met |
-| scan chains | full scan | 10 chains shift exactly (9 x 789 or 790, 84) | 06 | met |
-| SRAM clock lead | 0.4 to 0.6 ns | 0.415 to 0.590 ns at slow | 06 | met |
-| latency | <= 32 cycles | 23 | bench | met |
-| throughput | 2 cycles per output | 2.0 | bench | met |
-| size | estimate about 32,000 cells, plan about 45,000 (specification, section 16) | 45,043 cells after synthesis, buffers and ties aside | 07 | 41% over the estimate, within the plan |
-| DRC, LVS | kit decks, no waiver | 0 markers, LVS clean | 06 | met |
-| coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | 06 | met |
+| target | required | measured | state |
+| --- | --- | --- | --- |
+| core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.523 ns (sine table path of lane 1) | met |
+| hold, every mode and corner | slack >= 0 | +0.035 ns at fast (port `bist_ren`), +0.238 ns at slow | met |
+| scan shift, 25 MHz | slack >= 0 | setup +3.498 ns at slow, hold +0.035 ns at fast; 200 lockup latches between clock branches | met |
+| uncertainty, OCV, port budgets | 260/50 ps, 5%, as specified | sdc and constrained checks pass | met |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical check passes; worst SRAM input 0.5156 ns of 0.5952 (lane 1, odd bank, `A_MEN`) | met |
+| clock-pin slew (sign-off, typical) | 150 ps | 81.6 ps | met |
+| outline | 1.5:1, long side west-east | 1.500 (1,882.50 x 1,254.96 um) | met |
+| utilization, placed with scan | 54% | 53.8% | met (53.5 to 54.5) |
+| pin edges and layers | as specified | check_floorplan and check-views pass | met |
+| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | no signal wire above Metal5; nothing on TopMetal2 or TopVia2 in the GDS | met |
+| static IR drop | 3% per rail | 0.072% (0.87 mV), fed at the chip's TopMetal2 crossings | met |
+| power, all lanes disabled | <= 15% of full load | 13.0% | met |
+| power, two of four lanes | <= 60% of full load | 56.5% | met |
+| flip-flops behind a clock gate | >= 90% | 95.9% (6,891 of 7,189) | met |
+| scan chains | full scan | 10 chains shift exactly (9 x 789 or 790, 84) | met |
+| SRAM clock lead | 0.4 to 0.6 ns | 0.451 to 0.510 ns at slow | met |
+| latency | <= 32 cycles | 23 | met |
+| throughput | 2 cycles per output | 2.0 | met |
+| size | estimate about 32,000 cells, plan about 45,000 (specification, section 16) | 45,043 cells after synthesis, buffers and ties aside | 41% over the estimate, within the plan |
+| DRC, LVS | kit decks, no waiver | 0 markers, LVS clean | met |
+| coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | met |
 
-The power ratios were measured by `make check-power` on the run-06 netlist
-with its extracted parasitics at the typical corner (idle 12.313 mW, half
-load 47.017 mW, full load 82.158 mW, SRAMs excluded). With every lane
-disabled, three quarters of the remaining power is the part of the clock
-tree that keeps running; in run 04's idle run, 3.9 of the 12.2 mW were the
-tree builder's chains of sg13g2_buf_16 delay buffers. A tree with sg13g2_buf_4 delay buffers halved
-the tree's power at the tree stage but has not been routed
-([runs/06_clean_signoff.rst](runs/06_clean_signoff.rst)).
+The power ratios are measured by `make check-power` on run 10's netlist with
+its extracted parasitics at the typical corner (idle 8.70 mW, half load 40.17 mW, full load 71.52 mW with the SRAMs, which the ratios leave out). At idle the
+clock tree draws 5.63 mW, against 9.23 mW in run 07, whose tree was built
+of 2,758 `sg13g2_buf_16`
+([runs/09_closure.rst](runs/09_closure.rst)).
 
-## Not done
+## Release 1.0
 
-- Hold at sign-off. On scan hops from a lane's tree to the top register
-  tree the flow's estimates put the launching clock 0.27 to 0.30 ns later
-  than sign-off's extraction does (run 06, -0.073 ns). Three attempts: run
-  04 met hold (+0.028 ns, 0.1 ns margin, before the SRAM clock lead and the
-  wire limit), run 06 missed it with the same margin, and run 08 (0.2 ns
-  margin) met hold (+0.083 ns) but missed setup by 0.294 ns,
-  since 6,764 delay cells landed on carry inputs again. The estimate of the
-  clock tree's wires, or a hold repair on the extracted routed database,
-  is what limits it.
-- Two SRAM address pins of lane 3's odd bank miss their slew limit in runs
-  06 and 08: their driver sits above the SRAM while the pins are on its
-  bottom edge, so the net detours round the SRAM.
-- The routed-database ECO (`make eco`) is not on the path to GDS: its
-  detailed route cannot read back the router's own wiring (DRT-1010), so
-  its only working form reroutes everything (run 03).
-- Most hold delay cells sit on scan data inputs, where the chains,
-  stitched by location, hop between clock-gate branches: about 1,600 of
-  2,274 at the tree stage of run 04d (runs/04_setup_closure.rst).
+Release 1.0 is the layout signed off at commit 096a05a: run 10, the flow
+of commit 5fe639e, whose views and record of figures were committed in
+0da9219 and 096a05a, and which `make signoff` and
+`signoff run signoff/dbr.toml --release` passed on a fresh clone of 096a05a
+([runs/10_release.rst](runs/10_release.rst)). The commits after it change
+only documents, run records and one bad-input case of the own checks. Nothing is open in
+[signoff/pending](signoff/pending). The known weaknesses below are not
+sign-off misses.
+
+The package is built by one command from a clean checkout:
+
+    make signoff
+
+It writes the layout and runs every check, then writes the views under
+`build/views/`: the GDS with the SRAM layouts merged and metal fill, the
+LEF abstract, Liberty models at the slow and fast corners, the netlist,
+SPEF at slow, typical and fast, `func.sdc` and `shift.sdc`, and the power
+reports by group and by lane. The LEF and the two Liberty models are also
+committed under `views/`, and sign-off confirms that the build gives them
+again. The notes for chip integration are in
+[doc/integration.rst](doc/integration.rst).
+
+## Not done and known weaknesses
+
+- Mutants 26 and 104 (read window, `odd_decided` inverted and
+  `fetch_decided` never reset) survive every run. They are equivalent to
+  the design at the ports; the reasons are in
+  [runs/10_release.rst](runs/10_release.rst). The bars pass with 29 of 30
+  and 19 of 20.
+- The metal fill of the hand-off GDS leaves Metal1 to Metal3 under the
+  kit's 35% global density for the block alone (29.8%, 20.8%, 25.9% on run
+  07's layout). Sign-off's DRC does not see the fill. Activ and GatPoly fill
+  are not added.
+- The packaged `func.sdc` and `shift.sdc` source the sign-off command's
+  `sdc.tcl` and refer the port delays to a clock pin inside the block. The
+  timing models cover the functional mode only.
+- The ECO stage was proved on run 07's database (25 hold and 2 slew misses
+  repaired, detailed routing clean), which was not taken through DRC, LVS
+  or the sign-off command. On run 10 it found nothing to repair.
+- The scan-shift check simulates clock skew by stepping the clock gates in
+  0.2 ns steps. It is not the layout's timing, and steps into an earlier
+  branch get negative skew, so a wrong latch there would go unseen in
+  simulation. The structural lockup rule in `check_floorplan` covers them.
 - No own clock-slew check is needed, because the SDC sets no clock-path
-  transition limit. Sign-off's clock-pin slew at the typical corner is
-  111 ps against its 150 ps bar (run 06).
+  transition limit.
 
 ## Test and build
 
@@ -111,7 +127,8 @@ through placement, runs `signoff run --early` on the placed database and
 holds it to the floorplan and scan rules (8 steps, 9 minutes on a fresh
 clone of commit 0f450ae). `make signoff` rebuilds the layout to GDS, runs the whole
 sign-off beside the power ratios, then the other own checks, and writes the
-hand-off views (73 minutes in run 07). The flow runs on a
+hand-off views. In run 10 the flow took about 47 minutes from synthesis to
+GDS and the checks and views 28 minutes after it. The flow runs on a
 fixed 7 threads, so that a run repeats.
 
 | target | what it does |
@@ -119,12 +136,16 @@ fixed 7 threads, so that a run repeats.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench's runs on the RTL, through `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each restarting from the stage whose inputs changed |
-| `make eco` | the routed-database ECO, not yet on the path to GDS (see run 03) |
+| `make eco` | hold, slew and capacitance ECO on the routed database with sign-off's extraction, on the path to GDS |
 | `make views` | GDS with fill, LEF, Liberty, netlist, SPEF, SDC and power reports under `build/views/` |
 | `make views-commit` | copies the LEF and the slow and fast Liberty models into `views/` |
 | `make check-views` | reads LEF and Liberty with a wrapper, checks ports against the netlist and pins against the pin plan |
 | `make check-own` | scan shift, four-state reset, power ratios, clock-gate coverage |
-| `make check-floorplan`, `check-topmetal` | outline, utilization, pins, layers and scan chains on the placed design; nothing on TopMetal2 in the final GDS |
+| `make check-floorplan`, `check-topmetal` | outline, utilization, pins, layers, scan chains and lockup latches on the placed design, SRAM input drivers on the placed and final ones; nothing on TopMetal2 in the final GDS |
+| `make clock-tree` | the clock tree by branch and the worst SRAM input slew of each bank, on sign-off's parasitics |
+| `make clock-rc-fit` | the flow's clock-wire estimate against sign-off's extraction |
+| `make size` | the synthesized size by unit, written into the specification |
+| `make layout-picture` | `runs/layout.png` from the final report's picture |
 | `make signoff` | everything above from a clean checkout |
 
 ## Required tools
