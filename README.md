@@ -93,7 +93,7 @@ again. The notes for chip integration are in
 ## Not done and known weaknesses
 
 - Mutants 26 and 104 (read window, `odd_decided` inverted and
-  `fetch_decided` never reset) survive every run. They are equivalent to
+  `fetch_decided` never reset) survived in runs 09 and 10. They are equivalent to
   the design at the ports; the reasons are in
   [runs/10_release.rst](runs/10_release.rst). The bars pass with 29 of 30
   and 19 of 20.
@@ -101,9 +101,11 @@ again. The notes for chip integration are in
   kit's 35% global density for the block alone (29.8%, 20.8%, 25.9% on run
   07's layout). Sign-off's DRC does not see the fill. Activ and GatPoly fill
   are not added.
-- The packaged `func.sdc` and `shift.sdc` source the sign-off command's
-  `sdc.tcl` and refer the port delays to a clock pin inside the block. The
-  timing models cover the functional mode only.
+- The packaged `func.sdc` and `shift.sdc` are the project's constraints
+  resolved into plain SDC on the final layout at the slow corner; their port
+  delays refer to a register clock pin inside the block
+  (`-reference_pin`), as sign-off times them. The timing models cover the
+  functional mode only.
 - The ECO stage was proved on run 07's database (25 hold and 2 slew misses
   repaired, detailed routing clean), which was not taken through DRC, LVS
   or the sign-off command. On run 10 it found nothing to repair.
