@@ -16,10 +16,15 @@ clocks, resets, scan and SRAM BIST enter on the north edge. The port list and
 register map are in the interface document, and the function and its timing
 in the specification.
 
-The block is not signed off. Hold misses at the fast corner on scan hops and
-two SRAM address pins miss their slew limit (section 3). Every figure below
-names the run that made it. Run 07 is ``make signoff`` from a clean clone of
-commit 6f7369c, the build that the hand-off views of these notes come from.
+Run 10 is the final layout. ``make final`` built it from a clean clone of
+commit a04bbac, continued from the placement stage at commit 5fe639e (the
+synthesis and floorplan stages are the same at both commits). ``make
+signoff`` at commit 096a05a then ran the sign-off and the project's own
+checks on it and built the hand-off views of these notes. Run 10's sign-off,
+``signoff run`` with every check, gives SIGNOFF PASS with 31 checks passed
+(the frozen, levels and faults checks do not apply to this block), and the
+own checks of the same run passed. Every figure below names the run that made
+it.
 
 2 Hand-off Views
 ================
@@ -73,12 +78,13 @@ instantiates the block, and holds their ports to the netlist and their pins
 to the pin plan.
 
 The fill is added to the signed-off layout, so the sign-off DRC does not see
-it. On run 07's database the kit's KLayout rule tables for Metal1 to Metal5,
-TopMetal1 and their fillers found no violation in the filled layout. The
-kit's density rules, run on the block alone, leave Metal1 to Metal3 under
-their 35% global minimum (29.8%, 20.8% and 25.9%), with 20 windows of
-800 um on Metal2 and Metal3 under 25%. Metal4, Metal5 and TopMetal1 meet their
-minimum.
+it. On run 10's filled layout the kit's KLayout rule tables for Metal1 to
+Metal5, TopMetal1 and their fillers found no violation. The kit's density
+rules, run on the block alone, leave Metal1 to Metal3 under their 35% global
+minimum (28.1%, 22.1% and 26.5%), with 18 windows of 800 um under 25% (one on
+Metal1, nine on Metal2 and eight on Metal3). Metal4, Metal5 and TopMetal1 meet
+their minimum (35.2%, 39.2% and 38.1%). Activ, which the block does not fill,
+is at 34.1% against its 35% minimum. TopMetal2 is left to the chip.
 
 The constraints use the sign-off command's ``at_mean_arrival``, which refers
 the port delays to a register clock pin inside the block. ``scan_en`` and
@@ -90,70 +96,70 @@ scaled by 1.12 at the slow corner and by 0.88 at the fast corner. The power
 reports are those of the testbench's idle, half-load and full-load runs at
 the typical corner, and sign-off's report by instance.
 
-3 Figures of Run 07
+3 Figures of Run 10
 ===================
 
-The figures below follow the layout and will change with the final one. They
-are stated once here, and later sections refer to them. "Sign-off" means the
-report of ``signoff run`` in run 07. The clock arrivals from the pin were
-measured for these notes with OpenSTA (``mean_clock_arrival``) on run 07's
-final database and the views' parasitics, with the functional constraints
-read without their driving cells. The same session with the driving cells
-gives sign-off's figures exactly.
+The figures below are those of run 10, the final layout. They are stated
+once here, and later sections refer to them. "Sign-off" means the report of
+``signoff run`` in run 10. The clock arrivals from the pin were measured for
+these notes with OpenSTA (``mean_clock_arrival``) on run 10's final database
+and the views' parasitics, with the functional constraints read without their
+driving cells. The same session with the driving cells gives sign-off's
+figures exactly.
 
-.. list-table:: Layout figures of run 07
+.. list-table:: Layout figures of run 10
    :header-rows: 1
 
    * - figure
      - value
      - source
    * - die
-     - 1,848.42 x 1,232.28 um
+     - 1,882.50 x 1,254.96 um
      - LEF
    * - supply pins
-     - 36 VDD and 37 VSS TopMetal1 straps (section 7.1)
+     - 37 VDD and 37 VSS TopMetal1 straps (section 7.1)
      - LEF
    * - static IR drop inside the block, typical corner
-     - VDD 1.36 mV (0.113%), VSS 1.16 mV (0.097%)
+     - VDD 0.869 mV (0.072%), VSS 0.847 mV (0.071%)
      - sign-off
    * - share of the 3% budget that the block uses
-     - VDD 3.8%, VSS 3.2%
+     - VDD 2.4%, VSS 2.4%
      - from the drop
    * - left to the chip, from its supply to the feed points
-     - VDD 2.89% (34.6 mV), VSS 2.90% (34.8 mV), at 1.2 V
+     - VDD 2.93% (35.1 mV), VSS 2.93% (35.2 mV), at 1.2 V
      - from the drop
    * - power on the testbench's workload, typical corner
-     - 85.2 mW, of which 4.7 mW in the SRAMs
+     - 70.0 mW, of which 4.7 mW in the SRAMs
      - sign-off
    * - ``core_clk`` mean arrival at the registers, from the pin
-     - 3.410 ns slow, 1.530 ns fast
+     - 3.193 ns slow, 1.355 ns fast
      - OpenSTA, measured
    * - ``core_clk`` mean arrival, sg13g2_buf_4 at the pin
-     - 3.713 ns slow, 2.363 ns typical, 1.621 ns fast
+     - 3.458 ns slow, 2.156 ns typical, 1.437 ns fast
      - sign-off
    * - ``core_clk`` clock tree path in the Liberty, min to max
-     - 2.80 to 3.72 ns slow, 1.25 to 1.67 ns fast (rising)
+     - 2.67 to 3.51 ns slow, 1.13 to 1.50 ns fast (rising)
      - Liberty
    * - longest input hold at the pin in the slow Liberty
-     - 2.76 ns (``ant_q``)
+     - 2.60 ns (``ant_i``)
      - Liberty
    * - ``cfg_clk`` mean arrival at the registers, from the pin
-     - 0.708 ns slow, 0.316 ns fast
+     - 0.678 ns slow, 0.294 ns fast
      - OpenSTA, measured
    * - ``cfg_clk`` mean arrival, sg13g2_buf_4 at the pin
-     - 0.903 ns slow, 0.576 ns typical, 0.385 ns fast
+     - 0.832 ns slow, 0.522 ns typical, 0.346 ns fast
      - sign-off
    * - port registers' clock, furthest from the mean
-     - ``core_clk`` 0.209 ns, ``cfg_clk`` 0.029 ns, slow
+     - ``core_clk`` 0.318 ns, ``cfg_clk`` 0.017 ns, slow
      - sign-off
    * - setup slack, functional, slow
-     - +0.603 ns
+     - +0.523 ns
      - sign-off
-   * - hold slack, both modes, fast
-     - -0.073 ns on 25 scan hops (not met)
+   * - hold slack, both modes
+     - +0.035 ns fast, +0.238 ns slow
      - sign-off
    * - slew, slow
-     - 2 SRAM address pins at 0.5977 ns against 0.5952 ns (not met)
+     - no pin over its limit, worst 0.516 ns against 0.595 ns (SRAM ``A_MEN``)
      - sign-off
 
 4 Pins
@@ -162,10 +168,10 @@ gives sign-off's figures exactly.
 Every signal pin is on the die edge, on Metal3 (0.72 x 0.20 um) on the west
 and east edges and on Metal4 (0.20 x 0.72 um) on the north edge. The south
 edge has no pin. The table below gives the groups in order along each edge,
-read from run 07's LEF, with positions from the die's south-west corner. The
+read from run 10's LEF, with positions from the die's south-west corner. The
 LEF holds each pin's coordinates.
 
-.. list-table:: Pin groups by edge (run 07's LEF)
+.. list-table:: Pin groups by edge (run 10's LEF)
    :header-rows: 1
 
    * - edge, layer
@@ -173,40 +179,40 @@ LEF holds each pin's coordinates.
      - position (um)
    * - west, Metal3
      - lane 3: ``ant_i``, ``ant_q`` [31:24], ``ant_valid[3]``
-     - y 49.56 to 76.44
+     - y 59.22 to 86.10
    * - west, Metal3
      - lane 2: [23:16], ``ant_valid[2]``
-     - y 351.96 to 378.84
+     - y 365.40 to 392.28
    * - west, Metal3
      - ``epoch``
-     - y 648.06
+     - y 664.86
    * - west, Metal3
      - lane 1: [15:8], ``ant_valid[1]``
-     - y 654.36 to 681.24
+     - y 671.58 to 698.46
    * - west, Metal3
      - lane 0: [7:0], ``ant_valid[0]``
-     - y 956.76 to 983.64
+     - y 977.76 to 1,004.64
    * - east, Metal3
      - ``beam_q``, ``beam_i``, ``beam_valid``
-     - y 589.26 to 643.02
+     - y 600.60 to 654.36
    * - north, Metal4
      - ``bist_dout``, ``bist_din``, ``bist_bm``, ``bist_addr``,
        ``bist_bank``, ``bist_en``, ``bist_wen``, ``bist_ren``
-     - x 1,006.08 to 1,303.68
+     - x 1,040.16 to 1,337.76
    * - north, Metal4
      - ``scan_en``, ``scan_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
-     - x 1,308.48 to 1,409.28
+     - x 1,342.56 to 1,443.36
    * - north, Metal4
      - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``
-     - x 1,414.08 to 1,428.48
+     - x 1,448.16 to 1,462.56
    * - north, Metal4
      - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
        ``cfg_ack``, ``cfg_rdata``
-     - x 1,433.28 to 1,788.48
+     - x 1,467.36 to 1,822.56
 
-The abstract obstructs Metal1 to TopMetal1 over the whole block above
-10.71 um from its south edge. The chip may route over the block on TopMetal2
-only, which the block leaves empty.
+The abstract obstructs Metal1 to TopMetal1 over the whole block and leaves
+only a clearance around each pin on its own layer. The chip may route over the
+block on TopMetal2 only, which the block leaves empty.
 
 5 Clocks and Resets
 ===================
@@ -361,8 +367,8 @@ TopMetal2.
 The chip runs horizontal TopMetal2 straps across the block and joins them to
 the TopMetal1 pins with TopVia2 wherever they cross. The block's IR-drop
 figure assumes the straps below, with a feed point at every crossing and
-nowhere else (432 for VDD and 444 for VSS). The heights count from the
-block's south edge.
+nowhere else (444 for each net). The heights count from the block's south
+edge.
 
 .. list-table:: Chip TopMetal2 straps assumed for static IR drop
    :header-rows: 1
@@ -389,7 +395,7 @@ straps and vias is the chip's.
 The requirements allow a static drop of 3% per rail. Drops add from the
 chip's supply down to the block's cells, so the 3% is shared between the chip
 and the block. The chip may use what the block's own drop leaves, from its
-supply to the feed points, and section 3 gives both shares for run 07. Note
+supply to the feed points, and section 3 gives both shares for run 10. Note
 that the block's sign-off compared its drop with the whole 3%.
 
 7.4 Strap width and spacing
@@ -408,13 +414,26 @@ the chip's layout, since the block holds nothing on TopMetal2.
 8 Scan
 ======
 
-Full scan uses mux-D scan flip-flops in ten chains, stitched by placement.
-Chains 0 to 8 hold the ``core_clk`` registers and chain 9 the ``cfg_clk``
-registers, so no chain mixes clocks and none needs a lockup latch. Each core
-chain takes a vertical strip of the core, from west to east in chain order,
-and starts and ends at the north edge.
+Full scan uses mux-D scan flip-flops in ten chains, stitched after global
+placement. Chains 0 to 8 hold the ``core_clk`` registers and chain 9 the
+``cfg_clk`` registers, so no chain mixes clocks. The chains walk the clock
+branches, the flip-flops behind one clock gate or on the root, one branch at
+a time and in order of location. The branches follow each other west to east
+and back across the lane bands, starting at the north-west corner of the
+core, and chains 0 to 8 take equal shares of that order. Every chain enters
+and leaves through its own pins on the north edge.
 
-.. list-table:: Scan chains (run 07)
+A shift step from one branch to the next passes a lockup latch
+(``sg13g2_dllrq_1`` with its reset tied inactive), clocked by the launching
+branch and placed beside the launching flip-flop. The latch is open while
+that clock is low, so it passes the bit on half a period after its launch and
+the next branch captures it at the following rising edge. At the 40 ns shift
+period the step therefore holds for up to 20 ns of skew between the two
+branches. The latches add no shift cycle, and each chain is exactly as long as
+its number of flip-flops. The table gives the chains of run 10, whose
+flip-flops sit on 201 clock branches joined by 200 lockup latches.
+
+.. list-table:: Scan chains (run 10)
    :header-rows: 1
 
    * - chain
@@ -430,9 +449,10 @@ and starts and ends at the north edge.
      - 84
      - ``scan_in[9]``, ``scan_out[9]``
 
-The 7,189 flip-flops are all on a chain. The lengths are those of the flow's
-log (FLW 923) in run 07 and of its shift simulation on the final netlist,
-which shifted 64 bits through every chain without an error.
+The 7,189 flip-flops are all on a chain. The lengths and the latch count are
+those of the flow's log in run 10 (FLW 923 and FLW 926) and of its shift
+simulation on the final netlist, which shifted 64 bits through every chain at
+40 ns without an error.
 
 To shift, hold ``scan_mode`` and ``scan_en`` at 1 and run both clocks at up to
 25 MHz. ``scan_mode`` forces every clock gate on, bypasses the reset
@@ -440,7 +460,7 @@ synchronizers, so that the resets act directly, and disables every SRAM
 (memory enable and BIST enable low). ``scan_en`` selects the scan input of
 every flip-flop. ``scan_in`` and ``scan_out`` pass through a buffer at their
 pins. No scan-chain order file is written, and the order must be traced from
-the netlist (``dbr.v``).
+the netlist (``dbr.v``), through the lockup latches (``scan_lockup_*``).
 
 9 Memory BIST
 =============
@@ -554,10 +574,9 @@ The items below were not read or not measured for these notes.
   assumed pitch, not measured on a chip layout.
 * The capture cycle of scan (``scan_mode`` 1, ``scan_en`` 0) has no
   constraints and was not timed. Only shift was signed off.
-* The shift simulation of run 07 reported 6,926 delay annotations that found
-  no instance in the netlist (``SDF ERROR``), so at most 263 of the 7,189
-  flip-flops shifted with their delays.
+* The shift simulation of run 10 gave every flip-flop 0.1 ns from clock to
+  output and delayed the clock gates in fixed steps of 0.2 ns, so that steps
+  between branches carry skew. It used no delays of the layout, which are
+  covered by sign-off's shift mode alone.
 * The effect of the -55 C SRAM model at the fast corner was not quantified
   (section 10).
-* Hold and two slews are not met in run 07 (section 3), so the views come
-  from a layout that is not signed off.
