@@ -86,10 +86,13 @@ Metal1, nine on Metal2 and eight on Metal3). Metal4, Metal5 and TopMetal1 meet
 their minimum (35.2%, 39.2% and 38.1%). Activ, which the block does not fill,
 is at 34.1% against its 35% minimum. TopMetal2 is left to the chip.
 
-The constraints use the sign-off command's ``at_mean_arrival``, which refers
-the port delays to a register clock pin inside the block. ``scan_en`` and
-``scan_mode`` are held at 0 in the functional mode, so the models give them no
-arcs, and scan shift has no model.
+The packaged ``func.sdc`` and ``shift.sdc`` are the project's constraints
+resolved into plain SDC on the final layout at the slow corner
+(``flow/views_sdc.tcl``). Their port delays refer to a register clock pin
+inside the block near the mean clock arrival (``-reference_pin``), as
+sign-off times them. ``scan_en`` and ``scan_mode`` are held at 0 in the
+functional mode, so the models give them no arcs, and scan shift has no
+model.
 
 The parasitics are extracted with the kit's nominal rules, with capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast corner. The power

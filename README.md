@@ -98,9 +98,11 @@ again. The notes for chip integration are in
   [runs/10_release.rst](runs/10_release.rst). The bars pass with 29 of 30
   and 19 of 20.
 - The metal fill of the hand-off GDS leaves Metal1 to Metal3 under the
-  kit's 35% global density for the block alone (29.8%, 20.8%, 25.9% on run
-  07's layout). Sign-off's DRC does not see the fill. Activ and GatPoly fill
-  are not added.
+  kit's 35% global density for the block alone (28.1%, 22.1%, 26.5% on run
+  10's layout, 18 windows of 800 um under 25%), and Activ, which is not
+  filled, is at 34.1% against 35%. Sign-off's DRC does not see the fill; the
+  kit's rule tables for Metal1 to TopMetal1 found no violation in it. The
+  chip's fill must make up the density.
 - The packaged `func.sdc` and `shift.sdc` are the project's constraints
   resolved into plain SDC on the final layout at the slow corner; their port
   delays refer to a register clock pin inside the block
