@@ -135,6 +135,11 @@ corner, where the port budget counts from the mean clock arrival:
    ok   nothing on TopMetal2 or TopVia2 in dbr
    power_ratio idle/full 13.0 % (target 15.0 %), half/full 56.5 % (target 60.0 %), typical corner
 
+Run 10 has 985 hold cells (run 07: 2,570). Followed to the pins where
+their chains end, they load 7 scan inputs (run 07: 1,907) and no
+evaluator register input (run 09: one, from the repair after global
+routing, now held).
+
 The power ratios come from the testbench's runs on the final netlist with
 its extracted parasitics (idle 8.703 mW, half load 40.166 mW, full load
 71.515 mW, SRAMs 0.002, 2.413 and 4.709 mW, left out of the ratios). The
@@ -211,8 +216,8 @@ totals lie up to 2% below the power-ratio check's.
 
 * The ECO's repair path was exercised on run 07's database only; on run 10
   it had nothing to repair.
-* The fill of the hand-off GDS is not seen by sign-off's DRC. On run 07's
-  layout the kit's rule tables for Metal1 to TopMetal1 found no violation in
-  the filled layout, and Metal1 to Metal3 stayed under the kit's 35% global
-  density for the block alone.
+* The fill of the hand-off GDS is not seen by sign-off's DRC. On run 10's
+  filled layout the kit's rule tables for Metal1 to TopMetal1 found no
+  violation, while Metal1 to Metal3 (28.1%, 22.1%, 26.5%) and Activ (34.1%)
+  stay under the kit's 35% global density for the block alone.
 * The timing models cover the functional mode only.
