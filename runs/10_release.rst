@@ -211,6 +211,12 @@ logic draws 5.69 mW, 4.55 mW of it in the clock tree above the lane gates.
 These reports use the views' own extraction and propagated clocks, so their
 totals lie up to 2% below the power-ratio check's.
 
+After the sign-off, commit 66799fb had ``make views`` resolve the packaged
+constraints into plain SDC, and ``make views`` and ``make check-views`` ran
+again on run 10's build at commit 547aad5 (5 minutes, 0 failures). The
+rebuilt LEF and Liberty models were equal byte for byte to the committed
+ones.
+
 6 Not Checked
 =============
 
