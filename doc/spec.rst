@@ -554,8 +554,8 @@ clock is low, so the next branch takes the shifted bit half a period after it
 was launched, and the step holds for any skew between the two trees below
 half a period. A delay cell would cover only the skew that the flow
 estimates, and on such steps the estimate was 0.27 to 0.30 ns off in run 06.
-The 7,189 scan flip-flops sit on 201 branches, which gives 200 latches (run
-09). No chain ends on a synchronizer's first stage. ``scan_mode`` forces every clock
+The 7,189 scan flip-flops sit on 201 branches, which gives 200 latches (runs
+09 and 10). No chain ends on a synchronizer's first stage. ``scan_mode`` forces every clock
 gate on through its test enable, bypasses the reset synchronizers and
 disables every SRAM (memory enable and BIST enable low). In the ``shift``
 mode both clocks run at 40 ns and ``scan_en`` and ``scan_mode`` are 1. In the
