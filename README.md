@@ -53,7 +53,7 @@ figure of run 10.
 | power, two of four lanes | <= 60% of full load | 56.5% | met |
 | flip-flops behind a clock gate | >= 90% | 95.9% (6,891 of 7,189) | met |
 | scan chains | full scan | 10 chains shift exactly (9 x 789 or 790, 84) | met |
-| SRAM clock lead | 0.4 to 0.6 ns | 0.451 to 0.510 ns at slow | met |
+| SRAM clock lead | 0.4 to 0.6 ns | 0.451 to 0.510 ns at slow, the flow's figure after the tree | met |
 | latency | <= 32 cycles | 23 | met |
 | throughput | 2 cycles per output | 2.0 | met |
 | size | estimate about 32,000 cells, plan about 45,000 (specification, section 16) | 45,043 cells after synthesis, buffers and ties aside | 41% over the estimate, within the plan |
@@ -126,10 +126,11 @@ The test command, which continuous integration runs through `.ci/run`:
 
 It runs the model's unit tests, checks that the committed vectors equal the
 generator's output, runs each own check on a bad input that it must reject,
+runs the scan-shift check on its own small netlists with lockup latches,
 runs `signoff run --only lock,design,bench,mutants,coverage`, takes the flow
 through placement, runs `signoff run --early` on the placed database and
-holds it to the floorplan and scan rules (8 steps, 9 minutes on a fresh
-clone of commit 0f450ae). `make signoff` rebuilds the layout to GDS, runs the whole
+holds it to the floorplan, scan and lockup rules (9 steps, 10 minutes on a
+fresh clone of commit 547aad5 with an empty HOME). `make signoff` rebuilds the layout to GDS, runs the whole
 sign-off beside the power ratios, then the other own checks, and writes the
 hand-off views. In run 10 the flow took about 47 minutes from synthesis to
 GDS and the checks and views 28 minutes after it. The flow runs on a
