@@ -34,7 +34,7 @@ is 1,882.50 x 1,254.96 um (2,362,462 um2), with a core of 1,861.92 x
 ## Targets and results
 
 The table gives each target of the requirements against the measured
-figure of run 10.
+figure of run 10 (sign-off at commit 096a05a).
 
 | target | required | measured | state |
 | --- | --- | --- | --- |
