@@ -608,7 +608,10 @@ The flow estimates clock wires at 0.9 ohm/um and 0.13 fF/um before
 extraction, fitted to sign-off's extraction of run 07's tree
 (``make clock-rc-fit``). The platform's values put the lane trees' sinks
 0.28 ns late at the slow corner and the shadow registers 0.12 ns late. With
-the fitted values every group of sinks is within 0.02 ns of extraction.
+the fitted values every group of sinks is within 0.02 ns of extraction on
+run 07's tree, and within 0.042 ns on run 10's, where the lane registers and
+the shadow registers, the two ends of run 06's failing scan hops, differ by
+0.001 ns at the slow corner and 0.013 ns at the fast corner.
 
 The table below gives the tree of run 10 by group, from ``make clock-tree``
 on sign-off's parasitics.

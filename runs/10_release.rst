@@ -183,6 +183,17 @@ register values, live lanes, four core resets and a strobe stretch (about
 mutant differed in 450 to 3,910. Run 10's mutation check gives 29 of 30 and
 19 of 20, with 26 and 104 as the survivors.
 
+``make clock-rc-fit`` on run 10's layout compares the flow's clock-wire
+estimate with sign-off's extraction on the new tree:
+
+.. code-block:: text
+
+   estimate     corner    mean     sd  mean error by group (ns)
+   2.486_1.448  slow    +0.286  0.060  SRAM +0.291  evaluators +0.319  lane +0.290  shadow +0.141  shared +0.230
+   2.486_1.448  fast    +0.215  0.042  SRAM +0.222  evaluators +0.239  lane +0.220  shadow +0.097  shared +0.161
+   0.9_1.3      slow    +0.018  0.034  SRAM +0.009  evaluators +0.013  lane +0.016  shadow +0.015  shared +0.042
+   0.9_1.3      fast    +0.014  0.012  SRAM +0.011  evaluators +0.013  lane +0.015  shadow +0.002  shared +0.019
+
 5 Hand-off Package
 ==================
 
