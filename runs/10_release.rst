@@ -228,7 +228,27 @@ again on run 10's build at commit 547aad5 (5 minutes, 0 failures). The
 rebuilt LEF and Liberty models were equal byte for byte to the committed
 ones.
 
-6 Not Checked
+6 Run 11: from an Empty Build Folder
+===================================
+
+Run 11 ran ``make signoff`` from a fresh clone of commit 5233bac, whose
+changes after 096a05a are documents, run records, a bad-input case and the
+packaging of the hand-off constraints, into an empty build folder. It took
+70 minutes: 43 for the flow from synthesis to GDS, the rest for the checks
+and the views. The synthesized netlist equals run 10's apart from the
+checkout path in its source attributes, the flow's slacks and the ECO's
+sign-off figures are run 10's to the last digit, and the rebuilt LEF and
+Liberty models equal the committed ones byte for byte.
+
+.. code-block:: text
+
+   [INFO FLW-0963] 5_4_eco_before, slow corner: worst setup slack 0.523 ns, hold 0.224 ns
+   [INFO FLW-0963] 5_4_eco_before, fast corner: worst setup slack 3.339 ns, hold 0.028 ns
+   SIGNOFF PASS dbr: 31 passed; not applicable: frozen, levels, faults
+   power_ratio idle/full 13.0 % (target 15.0 %), half/full 56.5 % (target 60.0 %)
+   sign-off: 12 passed, 0 failed
+
+7 Not Checked
 =============
 
 * The ECO's repair path was exercised on run 07's database only; on run 10

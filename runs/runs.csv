@@ -10,3 +10,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,die area um2,n
 09a,90a3fa6,tree stage,-1.024,-12.755,0.100,,,2362462,first placement of run 09 kept the placer's timing-driven buffers and blew up at the end of global placement (2.75 m against 1.74 m); stopped after the tree stage
 09,726bc23,GDS and full sign-off,0.615,0.000,0.052,0,0,2362462,54% outline with lockup latches and the fitted clock estimate; hold and SRAM slews met; crossings failed on a lockup latch after the configuration reset synchronizer; idle ratio 12.6%
 10,096a05a,GDS and full sign-off,0.523,0.000,0.035,0,0,2362462,flow of 5fe639e from a clean clone (continued from placement); make signoff and signoff run --release both SIGNOFF PASS; idle ratio 13.0%, half 56.5%; release 1.0
+11,5233bac,GDS and full sign-off,0.523,0.000,0.035,0,0,2362462,make signoff from a fresh clone into an empty build folder in 70 min; the same layout and figures as run 10; SIGNOFF PASS and every own step

@@ -20,7 +20,9 @@ integration in [doc/integration.rst](doc/integration.rst).
 The design is **signed off**. On run 10's layout, `signoff run --release`
 and `make signoff` both end in SIGNOFF PASS (31 checks pass; frozen, levels
 and faults have nothing to judge), every own check of `make signoff`
-passes, and [signoff/pending](signoff/pending) is empty.
+passes, and [signoff/pending](signoff/pending) is empty. Run 11, `make
+signoff` from a fresh clone of commit 5233bac into an empty build folder,
+built the same layout in 70 minutes and ended the same way.
 
 The figures below come from run 10 in [runs/](runs/): the flow from a
 clean clone of commit a04bbac, continued at commit 5fe639e from placement
@@ -73,7 +75,9 @@ of commit 5fe639e, whose views and record of figures were committed in
 0da9219 and 096a05a, and which `make signoff` and
 `signoff run signoff/dbr.toml --release` passed on a fresh clone of 096a05a
 ([runs/10_release.rst](runs/10_release.rst)). The commits after it change
-only documents, run records and one bad-input case of the own checks. Nothing is open in
+documents, run records, one bad-input case of the own checks and the
+packaging of the hand-off constraints; run 11 built the same layout from
+commit 5233bac with nothing reused and passed again. Nothing is open in
 [signoff/pending](signoff/pending). The known weaknesses below are not
 sign-off misses.
 
@@ -132,8 +136,8 @@ through placement, runs `signoff run --early` on the placed database and
 holds it to the floorplan, scan and lockup rules (9 steps, 10 minutes on a
 fresh clone of commit 547aad5 with an empty HOME). `make signoff` rebuilds the layout to GDS, runs the whole
 sign-off beside the power ratios, then the other own checks, and writes the
-hand-off views. In run 10 the flow took about 47 minutes from synthesis to
-GDS and the checks and views 28 minutes after it. The flow runs on a
+hand-off views. In run 11 this took 70 minutes from an empty build folder,
+43 of them for the flow from synthesis to GDS. The flow runs on a
 fixed 7 threads, so that a run repeats.
 
 | target | what it does |
