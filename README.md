@@ -63,10 +63,10 @@ figure of run 10 (sign-off at commit 096a05a).
 | coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | met |
 
 The power ratios are measured by `make check-power` on run 10's netlist with
-its extracted parasitics at the typical corner (idle 8.70 mW, half load 40.17 mW, full load 71.52 mW with the SRAMs, which the ratios leave out). At idle the
-clock tree draws 5.63 mW, against 9.23 mW in run 07, whose tree was built
-of 2,758 `sg13g2_buf_16`
-([runs/09_closure.rst](runs/09_closure.rst)).
+its extracted parasitics at the typical corner (idle 8.70 mW, half load
+40.17 mW, full load 71.52 mW with the SRAMs, which the ratios leave out). At
+idle the clock tree draws 5.63 mW, against 9.23 mW in run 07, whose tree was
+built of 2,758 `sg13g2_buf_16` ([runs/09_closure.rst](runs/09_closure.rst)).
 
 ## Release 1.0
 
@@ -97,8 +97,8 @@ again. The notes for chip integration are in
 ## Not done and known weaknesses
 
 - Mutants 26 and 104 (read window, `odd_decided` inverted and
-  `fetch_decided` never reset) survived in runs 09 and 10. They are equivalent to
-  the design at the ports; the reasons are in
+  `fetch_decided` never reset) survived in runs 09 to 11. They are
+  equivalent to the design at the ports; the reasons are in
   [runs/10_release.rst](runs/10_release.rst). The bars pass with 29 of 30
   and 19 of 20.
 - The metal fill of the hand-off GDS leaves Metal1 to Metal3 under the
