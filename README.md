@@ -133,8 +133,8 @@ generator's output, runs each own check on a bad input that it must reject,
 runs the scan-shift check on its own small netlists with lockup latches,
 runs `signoff run --only lock,design,bench,mutants,coverage`, takes the flow
 through placement, runs `signoff run --early` on the placed database and
-holds it to the floorplan, scan and lockup rules (9 steps, 10 minutes on a
-fresh clone of commit 547aad5 with an empty HOME). `make signoff` rebuilds the layout to GDS, runs the whole
+holds it to the floorplan, scan and lockup rules (9 steps, 11 minutes on a
+fresh clone of commit 4e30b55 with an empty HOME). `make signoff` rebuilds the layout to GDS, runs the whole
 sign-off beside the power ratios, then the other own checks, and writes the
 hand-off views. In run 11 this took 70 minutes from an empty build folder,
 43 of them for the flow from synthesis to GDS. The flow runs on a
