@@ -1,10 +1,11 @@
 # ==============================================================================
-# views_corner.tcl : parasitics and timing model of dbr at one corner
+# views_corner.tcl : parasitics and timing model of dbr, one corner and mode
 # ==============================================================================
 
 # Only this corner's Liberty is loaded. With both corners in one session the
 # fast model takes the slow corner's clock-to-output.
 set corner $::env(VIEWS_CORNER)
+set mode   $::env(VIEWS_MODE)
 if {![llength $::env(VIEWS_LIBS)]} {
     error "views: no Liberty files for the $corner corner"
 }
@@ -16,38 +17,43 @@ read_db $::env(VIEWS_ODB)
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
-# The flow's set_layer_rc leaves the cut resistances at a tenth of the kit's,
-# and the extraction rules hold none, so they are taken from the technology LEF
-set channel [open $::env(VIEWS_TECH_LEF)]
-set tech_lef [read $channel]
-close $channel
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] ne "CUT"} continue
-    set name [$layer getName]
-    if {![regexp "\nLAYER $name\n(.*?)\nEND $name\n" $tech_lef -> body]
-        || ![regexp {\n\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
-        error "views: no resistance of $name in $::env(VIEWS_TECH_LEF)"
-    }
-    $layer setResistance $ohms
-}
-
-# The kit's rules are nominal. Capacitance follows the spread of its other
-# rule sets, 12% up at the slow corner and 12% down at the fast one.
-set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEWS_RCX)
-adjust_rc -cc_factor $capacitance_scale -gndc_factor $capacitance_scale
+# The shift models read the parasitics that the functional session of the
+# same corner extracted
 set spef_file $::env(VIEWS_DIR)/dbr_$corner.spef
-write_spef $spef_file
+if {$mode eq "func"} {
+    # The flow's set_layer_rc leaves the cut resistances at a tenth of the
+    # kit's, and the extraction rules hold none, so they are taken from the
+    # technology LEF
+    set channel [open $::env(VIEWS_TECH_LEF)]
+    set tech_lef [read $channel]
+    close $channel
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "CUT"} continue
+        set name [$layer getName]
+        if {![regexp "\nLAYER $name\n(.*?)\nEND $name\n" $tech_lef -> body]
+            || ![regexp {\n\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+            error "views: no resistance of $name in $::env(VIEWS_TECH_LEF)"
+        }
+        $layer setResistance $ohms
+    }
+
+    # The kit's rules are nominal. Capacitance follows the spread of its
+    # other rule sets, 12% up at the slow corner and 12% down at the fast one.
+    set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(VIEWS_RCX)
+    adjust_rc -cc_factor $capacitance_scale -gndc_factor $capacitance_scale
+    write_spef $spef_file
+}
 read_spef $spef_file
 
 # ------------------------------------------------------------------------------
 # Timing model
 # ------------------------------------------------------------------------------
 # write_timing_model adds the driving cell of the clock port to every arc and
-# the port loads to the pin capacitances, so the functional SDC is read with
-# its set_driving_cell and set_load commands skipped
+# the port loads to the pin capacitances, so the mode's SDC is read with its
+# set_driving_cell and set_load commands skipped
 set ::clock_tree_built 1
 foreach command {set_driving_cell set_load} {
     rename $command views_$command
@@ -60,8 +66,11 @@ foreach command {set_driving_cell set_load} {
 }
 
 report_checks -path_delay min_max -format end -group_path_count 3
-set lib_file $::env(VIEWS_DIR)/dbr_$corner.lib
-write_timing_model -library_name dbr_$corner -cell_name dbr $lib_file
+# The library name tells the shift models from the functional ones, and the
+# cell keeps the name dbr, so that the same netlist links to either
+set model [expr {$mode eq "func" ? "dbr_$corner" : "dbr_${mode}_$corner"}]
+set lib_file $::env(VIEWS_DIR)/$model.lib
+write_timing_model -library_name $model -cell_name dbr $lib_file
 
 # ------------------------------------------------------------------------------
 # Limits, area, leakage and supplies
@@ -135,5 +144,5 @@ dict for {name limit} $limits {
 }
 
 set channel [open $lib_file w]
-puts -nonewline $channel "/* dbr_$corner.lib : written by make views, committed by make views-commit */\n$lib"
+puts -nonewline $channel "/* $model.lib : written by make views, committed by make views-commit */\n$lib"
 close $channel

@@ -2,7 +2,8 @@
 # check_views.tcl : hand-off LEF and Liberty against netlist and pin plan
 # ==============================================================================
 # openroad -exit scripts/check_views.tcl, with CHECK_TECH_LEF, CHECK_LEF,
-# CHECK_LIBS (slow and fast), CHECK_NETLIST and CHECK_TOP set
+# CHECK_LIBS (slow and fast), CHECK_SHIFT_LIBS (shift mode, slow and fast),
+# CHECK_NETLIST and CHECK_TOP set
 
 set failures 0
 proc fail {message} {
@@ -64,8 +65,9 @@ foreach {command file} [list read_lef $::env(CHECK_TECH_LEF) read_lef $::env(CHE
         incr read_faults
     }
 }
+set models [concat $::env(CHECK_LIBS) $::env(CHECK_SHIFT_LIBS)]
 set libraries {}
-foreach file $::env(CHECK_LIBS) {
+foreach file $models {
     set known [lmap library [get_libs -quiet *] {get_name $library}]
     if {[catch {read_liberty $file} message]} {
         fail "read_liberty [file tail $file]: $message"
@@ -80,6 +82,9 @@ foreach file $::env(CHECK_LIBS) {
 }
 if {[llength $::env(CHECK_LIBS)] != 2} {
     fail "[llength $::env(CHECK_LIBS)] Liberty models given, slow and fast expected"
+}
+if {[llength $::env(CHECK_SHIFT_LIBS)] != 2} {
+    fail "[llength $::env(CHECK_SHIFT_LIBS)] shift models given, slow and fast expected"
 }
 if {$read_faults} {
     exit 1
@@ -131,7 +136,7 @@ foreach mterm [$master getMTerms] {
 }
 compare [file tail $::env(CHECK_LEF)] $lef_ports
 
-foreach library $libraries file $::env(CHECK_LIBS) {
+foreach library $libraries file $models {
     set cell [get_lib_cells -quiet $library/dbr]
     if {$cell eq ""} {
         fail "[file tail $file] has no cell dbr"
@@ -215,7 +220,7 @@ if {!$pin_faults} {
 # ------------------------------------------------------------------------------
 # Not checked here
 # ------------------------------------------------------------------------------
-puts "not checked: timing, capacitance, limit and leakage figures of the models"
+puts "not checked: timing, capacitance, limit and leakage figures of the models, except the scan ports of the shift models (check_views_shift.tcl)"
 puts "not checked: pin positions along their edges (lane channels, mid-height, clear of lane 0's SRAMs)"
 puts "not checked: LEF obstructions against the layout, the GDS, the SPEF and the SDC"
 

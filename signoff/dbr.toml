@@ -83,3 +83,11 @@ built     = "build/views/dbr_slow.lib"
 [[rebuilt]]
 committed = "views/dbr_fast.lib"
 built     = "build/views/dbr_fast.lib"
+
+[[rebuilt]]
+committed = "views/dbr_shift_slow.lib"
+built     = "build/views/dbr_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/dbr_shift_fast.lib"
+built     = "build/views/dbr_shift_fast.lib"
