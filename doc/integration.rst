@@ -30,7 +30,7 @@ it.
 ================
 
 ``make views`` writes the views below under ``build/views/`` from the routed
-database. The abstract and the two timing models are also kept in ``views/``
+database. The abstract and the four timing models are also kept in ``views/``
 (``make views-commit`` copies them there), and sign-off confirms that a build
 gives them again. The rest is built, never committed.
 
@@ -53,6 +53,9 @@ gives them again. The rest is built, never committed.
      - functional mode, setup and hold of each input against its clock,
        clock-to-output, pin capacitance, transition and capacitance limits,
        area and leakage
+   * - shift timing models
+     - ``dbr_shift_slow.lib``, ``dbr_shift_fast.lib``
+     - scan shift mode, with the same contents (section 8.2)
    * - netlist
      - ``dbr.v``
      - without fill cells, with the antenna diodes (the first lines say which)
@@ -69,13 +72,14 @@ gives them again. The rest is built, never committed.
 Each timing model is written in an OpenROAD session with that one corner
 loaded, because with several corners loaded the fast model takes the slow
 corner's clock-to-output and hides hold misses at the top. The models are
-written from the functional constraints with the clock tree propagated and
+written from the constraints of their mode with the clock tree propagated and
 without their driving cells and port loads, so that the chip's own drivers
 and wires are not counted twice. Their arcs therefore count from the clock
 pins and include the block's clock latency (section 5.2). ``make
-check-views`` reads the abstract and both models with a wrapper that
+check-views`` reads the abstract and the four models with a wrapper that
 instantiates the block, and holds their ports to the netlist and their pins
-to the pin plan.
+to the pin plan. It also times the scan ports from each shift model
+(section 8.2).
 
 The fill is added to the signed-off layout, so the sign-off DRC does not see
 it. On run 10's filled layout the kit's KLayout rule tables for Metal1 to
@@ -91,8 +95,7 @@ resolved into plain SDC on the final layout at the slow corner
 (``flow/views_sdc.tcl``). Their port delays refer to a register clock pin
 inside the block near the mean clock arrival (``-reference_pin``), as
 sign-off times them. ``scan_en`` and ``scan_mode`` are held at 0 in the
-functional mode, so the models give them no arcs, and scan shift has no
-model.
+functional mode and at 1 in the shift mode, so no model gives them arcs.
 
 The parasitics are extracted with the kit's nominal rules, with capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast corner. The power
@@ -350,6 +353,7 @@ cycles after sample n was presented, plus the programmed delay
 In the shift mode every port has a budget of 18 ns on its clock. Chain 9,
 ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack`` and
 ``cfg_rdata`` count on ``cfg_clk``, and every other port on ``core_clk``.
+The shift models give the arcs of this mode (section 8.2).
 
 7 Power Grid
 ============
@@ -417,6 +421,9 @@ the chip's layout, since the block holds nothing on TopMetal2.
 8 Scan
 ======
 
+8.1 Chains
+----------
+
 Full scan uses mux-D scan flip-flops in ten chains, stitched after global
 placement. Chains 0 to 8 hold the ``core_clk`` registers and chain 9 the
 ``cfg_clk`` registers, so no chain mixes clocks. The chains walk the clock
@@ -464,6 +471,88 @@ synchronizers, so that the resets act directly, and disables every SRAM
 every flip-flop. ``scan_in`` and ``scan_out`` pass through a buffer at their
 pins. No scan-chain order file is written, and the order must be traced from
 the netlist (``dbr.v``), through the lockup latches (``scan_lockup_*``).
+
+8.2 Shift Timing Models
+-----------------------
+
+The chip times its scan ports in the shift mode from ``dbr_shift_slow.lib``
+and ``dbr_shift_fast.lib``. They are written like the functional models
+(section 2), each in an OpenROAD session of its own with one corner loaded,
+from the block's shift constraints (``scan_mode`` and ``scan_en`` at 1, both
+clocks at 40 ns) and on the parasitics that the functional session of the
+same corner extracted. The library is named after the mode and the corner
+(``dbr_shift_slow`` and ``dbr_shift_fast``, against ``dbr_slow`` and
+``dbr_fast``), and the cell is ``dbr`` in all four models, so that the
+chip's netlist links to any of them unchanged.
+
+A timing session of the chip must read exactly one of the four models, the
+one of its mode and corner. Given several libraries that hold ``dbr``,
+OpenSTA 3.1 links the instance to the first one read but takes its arcs from
+the last one, without a warning. Note also that with ideal clocks OpenSTA
+moves the clock edge at the block's pin earlier by the model's clock tree
+path (``macro clock tree delay`` in its reports), as if the chip's tree were
+already balanced to the block's registers. Once the clocks are propagated,
+the arcs count from the pin.
+
+The chip's shift constraints hold ``scan_mode`` and ``scan_en`` at 1 and run
+both clocks at 40 ns (25 MHz). ``scan_in[k]`` and ``scan_out[k]`` belong to
+``core_clk`` for chains 0 to 8 and to ``cfg_clk`` for chain 9, with 18 ns
+outside the block (section 6.3). The other ports carry no shift data. Their
+arcs in the shift models agree with the functional ones within 0.31 ps,
+except at the resets. Because ``scan_mode`` bypasses the reset
+synchronizers, ``core_rst_n`` and ``cfg_rst_n`` reach the flip-flops
+directly. The setup of ``core_rst_n`` at the pin is therefore 2.038 ns at
+slow and 0.568 ns at fast, against -2.921 ns and -1.260 ns in the functional
+models.
+
+The table gives the scan port figures of the shift models that
+``make views-models`` built from run 10's final database, which are the
+models committed in ``views/``. Setup and hold are at the block's pin against
+the rising clock edge there, and clock-to-output is at 20 fF.
+
+.. list-table:: Scan ports in the shift models (run 10's layout)
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - ``core_clk`` clock tree path, min to max
+     - 2.672 to 3.512 ns
+     - 1.132 to 1.500 ns
+   * - ``cfg_clk`` clock tree path, min to max
+     - 0.660 to 0.692 ns
+     - 0.284 to 0.304 ns
+   * - ``scan_in[8:0]`` setup, worst
+     - -1.690 ns
+     - -0.760 ns
+   * - ``scan_in[8:0]`` hold, worst
+     - 2.269 ns (``scan_in[5]``)
+     - 0.967 ns (``scan_in[5]``)
+   * - ``scan_in[9]`` setup and hold
+     - 0.416 ns and -0.292 ns
+     - 0.143 ns and -0.104 ns
+   * - ``scan_out[8:0]`` clock-to-output
+     - 3.95 to 4.70 ns
+     - 1.63 to 1.96 ns
+   * - ``scan_out[9]`` clock-to-output
+     - 1.32 to 1.34 ns
+     - 0.55 to 0.56 ns
+   * - worst setup slack in ``make check-views``
+     - +19.708 ns (``scan_out[6]``)
+     - +20.913 ns (``scan_out[8]``)
+   * - worst hold slack in ``make check-views``
+     - +0.351 ns (``scan_out[1]``)
+     - +0.076 ns (``scan_out[1]``)
+
+``make check-views`` times every scan port from each shift model in an
+OpenSTA session of its own, with the constraints above, 0.26 ns of setup and
+0.05 ns of hold uncertainty and 20 fF on the outputs. Its clocks are
+propagated from the block's pins, and the chip's port registers are clocked
+anywhere from the minimum to the maximum clock tree path after the pin
+(section 5.2), each check taking the worse end. It fails on a library that
+is not named as a shift model, on a port without a setup or a hold check, on
+a port timed on the other clock and on a negative slack. ``make
+check-views-bad`` shows each of these faults on a copy of the slow model.
 
 9 Memory BIST
 =============
@@ -532,7 +621,7 @@ the standard cells' fast corner.
    * - slow
      - 1.08 V, 125 C
      - 1.08 V, 125 C
-     - setup sign-off, ``dbr_slow.lib``
+     - setup sign-off, ``dbr_slow.lib``, ``dbr_shift_slow.lib``
    * - typical
      - 1.20 V, 25 C
      - 1.20 V, 25 C
@@ -540,7 +629,7 @@ the standard cells' fast corner.
    * - fast
      - 1.32 V, -40 C
      - 1.32 V, -55 C
-     - hold sign-off, ``dbr_fast.lib``
+     - hold sign-off, ``dbr_fast.lib``, ``dbr_shift_fast.lib``
 
 The kit has no SRAM model at -40 C, so the fast corner pairs the cells with
 the -55 C model. That model is expected to read faster than the SRAM would
@@ -576,7 +665,11 @@ The items below were not read or not measured for these notes.
 * The strap width of section 7.4 is derived from the rule's text and the
   assumed pitch, not measured on a chip layout.
 * The capture cycle of scan (``scan_mode`` 1, ``scan_en`` 0) has no
-  constraints and was not timed. Only shift was signed off.
+  constraints and was not timed, and has no model. Only shift was signed
+  off.
+* The shift models were timed at the scan ports alone, in a wrapper without
+  the chip's wires. Their other arcs were compared with the functional
+  models, not timed.
 * The shift simulation of run 10 gave every flip-flop 0.1 ns from clock to
   output and delayed the clock gates in fixed steps of 0.2 ns, so that steps
   between branches carry skew. It used no delays of the layout, which are

@@ -87,10 +87,10 @@ The package is built by one command from a clean checkout:
 
 It writes the layout and runs every check, then writes the views under
 `build/views/`: the GDS with the SRAM layouts merged and metal fill, the
-LEF abstract, Liberty models at the slow and fast corners, the netlist,
-SPEF at slow, typical and fast, `func.sdc` and `shift.sdc`, and the power
-reports by group and by lane. The LEF and the two Liberty models are also
-committed under `views/`, and sign-off confirms that the build gives them
+LEF abstract, Liberty models of the functional and shift modes at the slow
+and fast corners, the netlist, SPEF at slow, typical and fast, `func.sdc`
+and `shift.sdc`, and the power reports by group and by lane. The LEF and
+the four Liberty models are also committed under `views/`, and sign-off confirms that the build gives them
 again. The notes for chip integration are in
 [doc/integration.rst](doc/integration.rst).
 
@@ -110,8 +110,8 @@ again. The notes for chip integration are in
 - The packaged `func.sdc` and `shift.sdc` are the project's constraints
   resolved into plain SDC on the final layout at the slow corner; their port
   delays refer to a register clock pin inside the block
-  (`-reference_pin`), as sign-off times them. The timing models cover the
-  functional mode only.
+  (`-reference_pin`), as sign-off times them. The shift-mode timing models
+  are timed by `make check-views` at the scan ports only.
 - The ECO stage was proved on run 07's database (25 hold and 2 slew misses
   repaired, detailed routing clean), which was not taken through DRC, LVS
   or the sign-off command. On run 10 it found nothing to repair.
@@ -147,8 +147,8 @@ fixed 7 threads, so that a run repeats.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each restarting from the stage whose inputs changed |
 | `make eco` | hold, slew and capacitance ECO on the routed database with sign-off's extraction, on the path to GDS |
 | `make views` | GDS with fill, LEF, Liberty, netlist, SPEF, SDC and power reports under `build/views/` |
-| `make views-commit` | copies the LEF and the slow and fast Liberty models into `views/` |
-| `make check-views` | reads LEF and Liberty with a wrapper, checks ports against the netlist and pins against the pin plan |
+| `make views-commit` | copies the LEF and the functional and shift Liberty models into `views/` |
+| `make check-views` | reads LEF and Liberty with a wrapper, checks ports against the netlist and pins against the pin plan, times the scan ports from the shift models |
 | `make check-own` | scan shift, four-state reset, power ratios, clock-gate coverage |
 | `make check-floorplan`, `check-topmetal` | outline, utilization, pins, layers, scan chains and lockup latches on the placed design, SRAM input drivers on the placed and final ones; nothing on TopMetal2 in the final GDS |
 | `make clock-tree` | the clock tree by branch and the worst SRAM input slew of each bank, on sign-off's parasitics |
