@@ -96,17 +96,35 @@ export SCAN_CHAINS_CORE       = 9
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# Leaves of eight sinks for the Liberty fanout limit, a repeater every
-# 100 um, and buf_4 and buf_8 only: with the stock buf_16, run 04's
-# balancing chains of 406 buf_16 took 3.9 of the 12.2 mW at idle
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-                                -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-                                -root_buf sg13g2_buf_8
+# The core clock tree is built by flow/clock_build.tcl ahead of the tree
+# builder, which then builds only the configuration clock's small tree.
+# Without dummy loads, and without its latency balancing, which put chains
+# of up to 30 buffers ahead of the shallow groups (specification, clock tree)
+export CTS_ARGS               = -clk_nets cfg_clk -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 8 -distance_between_buffers 100 \
+                                -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+                                -dont_use_dummy_load -no_insertion_delay
+export CLOCK_TREE_PORT        = core_clk
+export CLOCK_TREE_BUFFER      = sg13g2_buf_8
+export CLOCK_TREE_FANOUT      = 8
+# Slow-corner delays of one spine buffer, one fanout level and a clock
+# gate with one buffer on its output, in ns, as timed on the placed tree
+export CLOCK_TREE_STAGE_DELAY = 0.19
+export CLOCK_TREE_LEVEL_DELAY = 0.28
+export CLOCK_TREE_GATE_DELAY  = 0.2
+# Branches are aligned halfway between their mean and latest register
+export CLOCK_TREE_ALIGN       = 0.5
+# A group of sinks wider than this gets a buffer of its own, in um
+export CLOCK_TREE_REACH       = 600
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(DBR_ROOT)/flow/rc.tcl
+export PRE_CTS_TCL            = $(DBR_ROOT)/flow/clock_build.tcl
 export POST_CTS_TCL           = $(DBR_ROOT)/flow/clock.tcl
-# Useful skew at the SRAM clock pins, in ns at the slow corner
+# Useful skew at the SRAM clock pins, in ns at the slow corner: built at
+# the target, and a bank outside the range is moved in its lane's tree
 export SRAM_CLOCK_LEAD        = 0.5
+export SRAM_CLOCK_LEAD_MIN    = 0.4
+export SRAM_CLOCK_LEAD_MAX    = 0.6
+export SRAM_CLOCK_BUFFERS     = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # Hold margin over the flow's estimates, which now match sign-off's
 # parasitics (flow/rc.tcl); with the platform's nominal estimates, run 03
 # needed 0.2 ns to end at +0.027 ns

@@ -6,10 +6,11 @@
 # corner, so each bank's clock is made to lead its lane's registers by
 # SRAM_CLOCK_LEAD: the read gains that time, the SRAM inputs' hold times are
 # eased by it, and the SRAM inputs, driven by registers under their pins,
-# have setup slack to give. The tree builder balances the SRAMs with the
-# registers, so the lead is built on the finished tree: each bank's clock
-# gate is moved up its lane's tree, buffer by buffer, to the first net that
-# arrives at least the missing lead earlier. Arrivals are the slow corner's.
+# have setup slack to give. flow/clock_build.tcl builds the tree with the
+# lead. A bank that ends outside SRAM_CLOCK_LEAD_MIN to SRAM_CLOCK_LEAD_MAX
+# has its clock gate moved to the net of its lane's tree that gives the lead
+# nearest SRAM_CLOCK_LEAD and has a load to spare, and then the buffer on
+# its SRAM clock pins sized for the rest. Arrivals are the slow corner's.
 
 set lead_target $::env(SRAM_CLOCK_LEAD)
 set lead_block  [ord::get_db_block]
@@ -92,28 +93,78 @@ foreach inst [$lead_block getInsts] {
     }
     set gate_clock [[$driver getInst] findITerm CLK]
 
-    # How much earlier the gate's clock must come
-    set missing [expr {[lead_arrival $sram_clock] - ([dict get $means $lane,slow] - $lead_target)}]
-    if {$missing <= 0} continue
-    set wanted [expr {[lead_arrival $gate_clock] - $missing}]
+    # Only a bank outside the lead's range moves
+    set lead [expr {[dict get $means $lane,slow] - [lead_arrival $sram_clock]}]
+    if {$lead >= $::env(SRAM_CLOCK_LEAD_MIN) && $lead <= $::env(SRAM_CLOCK_LEAD_MAX)} continue
 
-    # Up the lane's tree, buffer by buffer
-    set net [$gate_clock getNet]
-    while {1} {
-        set upper [$net getFirstOutput]
-        if {$upper eq "NULL"} break
-        set input [lead_buffer_input [$upper getInst]]
-        if {$input eq ""} break
-        set net [$input getNet]
-        if {[lead_arrival $input] <= $wanted} break
+    # Up to the lane gate, then every buffered net of its tree
+    set below [expr {[lead_arrival $sram_clock] - [lead_arrival $gate_clock]}]
+    set top [[$gate_clock getNet] getFirstOutput]
+    while {$top ne "NULL" && [lead_buffer_input [$top getInst]] ne ""} {
+        set top [[[lead_buffer_input [$top getInst]] getNet] getFirstOutput]
     }
-    if {$net ne [$gate_clock getNet]} {
+    if {$top eq "NULL"} {
+        error "sram_lead.tcl: no lane gate found above [$inst getName]"
+    }
+    set nets [list [$top getNet]]
+    set candidates {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set net [lindex $nets $index]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set buffer [$iterm getInst]
+            if {[lead_buffer_input $buffer] ne ""} {
+                lappend nets [[$buffer findITerm X] getNet]
+            }
+        }
+        # Never on a gate's own output, which drives one buffer only
+        if {$loads >= $::env(CLOCK_TREE_FANOUT) || $net eq [$gate_clock getNet]
+            || [[[[$net getFirstOutput] getInst] getMaster] getName] eq $gate_master} continue
+        set arrival [expr {[lead_arrival [$net getFirstOutput]] + $below}]
+        lappend candidates [list $net [expr {abs([dict get $means $lane,slow] - $arrival - $lead_target)}]]
+    }
+
+    # The nearest few by estimate, each timed in place; the best one stays
+    set home [$gate_clock getNet]
+    set best $home
+    set best_error [expr {abs($lead - $lead_target)}]
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 3] {
+        set net [lindex $candidate 0]
         $gate_clock disconnect
         $gate_clock connect $net
+        estimate_parasitics -placement
+        set error [expr {abs([dict get $means $lane,slow] - [lead_arrival $sram_clock] - $lead_target)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    $gate_clock disconnect
+    $gate_clock connect $best
+    if {$best ne $home} {
         incr moved
     }
+    estimate_parasitics -placement
+
+    # The finer step: the size of the buffer that drives the two SRAMs
+    set head [[[$sram_clock getNet] getFirstOutput] getInst]
+    if {[lead_buffer_input $head] eq ""} continue
+    set best [$head getMaster]
+    foreach size $::env(SRAM_CLOCK_BUFFERS) {
+        $head swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set error [expr {abs([dict get $means $lane,slow] - [lead_arrival $sram_clock] - $lead_target)}]
+        if {$error < $best_error} {
+            set best [$head getMaster]
+            set best_error $error
+        }
+    }
+    $head swapMaster $best
+    estimate_parasitics -placement
 }
-utl::info FLW 951 "SRAM clock lead: $moved bank clock gates moved up their lane's tree"
+utl::info FLW 951 "SRAM clock lead: $moved bank clock gates moved in their lane's tree"
 
 estimate_parasitics -placement
 lead_report $lead_block "SRAM clock with the lead"

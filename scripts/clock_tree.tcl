@@ -2,18 +2,28 @@
 # clock_tree.tcl : clock tree by branch and SRAM input slews
 # ===========================================================================
 # Run through ORFS's 'run' target (libraries of both corners loaded), with
-# TREE_SPEF_SLOW, TREE_SPEF_FAST and TREE_OUT set.
+# TREE_OUT set, and TREE_SPEF_SLOW and TREE_SPEF_FAST for the final layout
+# or TREE_STAGE for an earlier database (4_cts) on the flow's estimate.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+set tree_stage [expr {[info exists ::env(TREE_STAGE)] ? $::env(TREE_STAGE) : "6_final"}]
+load_design $tree_stage.odb $tree_stage.sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    set spef $::env(TREE_SPEF_[string toupper $corner])
-    if {![file exists $spef]} {
-        puts "clock_tree error: no parasitics $spef"
-        exit 1
+
+# A tree stage is read with the flow's fitted estimate, the final layout
+# with sign-off's parasitics
+if {$tree_stage ne "6_final"} {
+    source $::env(DBR_ROOT)/flow/rc.tcl
+    estimate_parasitics -placement
+} else {
+    foreach corner {slow fast} {
+        set spef $::env(TREE_SPEF_[string toupper $corner])
+        if {![file exists $spef]} {
+            puts "clock_tree error: no parasitics $spef"
+            exit 1
+        }
+        read_spef -corner $corner $spef
     }
-    read_spef -corner $corner $spef
 }
 set block [ord::get_db_block]
 report_worst_slack -max -digits 3
