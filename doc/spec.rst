@@ -575,91 +575,126 @@ has a gate enabled once per strobe. The shadow registers hang on their own
 write gates beside the lane gates. Other register enables become clock gates
 in synthesis. ``cfg_clk`` has its own small tree on the north edge.
 
-The SRAM clock pins lead the lane's registers by about 0.4 to 0.6 ns at the
-slow corner, which gives the 6.31 ns slow-corner read access more of the
-period and eases the SRAM's input hold times. The lead is built on the
-finished tree by moving each bank's gate up its lane's tree
-(``flow/sram_lead.tcl``).
+The SRAM clock pins lead the lane's registers by 0.4 to 0.6 ns at the slow
+corner, which gives the 6.31 ns slow-corner read access more of the period
+and eases the SRAM's input hold times. The lead is part of the tree's design
+(section 13.2).
 
 13.2 Clock tree
 ---------------
 
-The tree is built by the flow's tree builder. Leaf clusters hold at most
-eight sinks, the cells' fanout limit, a repeater is placed at least every
-100 um, and only ``sg13g2_buf_4`` and ``sg13g2_buf_8`` are used, with an
-``sg13g2_buf_8`` at the root. The builder balances every sink of
-``core_clk`` to one insertion delay: the root's own registers (ports,
-timebase), the shared gates (shadow write gates, register file, combiner,
-output registers) and the four lane trees below their lane gates. Its
-balancing chains use the same two buffers, and no delay cell. The top tree
-must match the lane trees within the hold margin of the paths between them
-(shadow bus, pointer and strobes into the lanes, lane outputs into the
-combiner), which the flow repairs to 0.1 ns, and at the mean latency to
-which the port budgets refer. Shift steps between branches pass lockup
-latches (section 12). With the stock buffer list, 2,758 of run 07's tree
-buffers were ``sg13g2_buf_16``, and at idle its tree drew 9.23 mW of the
-12.31 mW.
+The ``core_clk`` tree is built by the flow's own script
+(``flow/clock_build.tcl``) ahead of the tool's tree builder, which builds
+only the small ``cfg_clk`` tree. The design follows from four facts of the
+kit and the floorplan. Every cell, clock gates included, may drive at most
+eight loads, which sign-off applies to clock nets. The only clock gate,
+``sg13g2_slgcp_1``, is a weak cell, so each gate drives one buffer. Wire is
+cheap against a buffer stage. With the fitted clock wire estimate
+(0.9 ohm/um and 0.13 fF/um) one millimetre of unbuffered wire adds about
+0.06 ns, while a ``sg13g2_buf_8`` stage takes 0.10 to 0.30 ns at the slow
+corner. Finally, the registers behind one gate are often spread over most of
+a lane band (1,862 by 306 um).
+
+The sinks of ``core_clk`` are given in the table below, from the placed
+design.
+
+.. list-table:: Sinks of core_clk
+   :header-rows: 1
+
+   * - branch
+     - clock gates below it
+     - registers and SRAM pins
+   * - root
+     - 4 lane gates, 48 shadow and control gates (12 a lane), 33 shared
+       gates
+     - 288 registers (ports, timebase, BIST)
+   * - each lane gate
+     - 2 evaluator gates, 2 bank gates, 24 other gates
+     - 447 registers
+   * - each evaluator gate
+     - 1 gate of 33 registers
+     - 113 registers
+   * - each bank gate
+     - none
+     - 1 register and 1 SRAM clock pin
+   * - the 33 shared gates
+     - none
+     - 711 registers
+
+The deepest path has three gates: lane gate, evaluator gate and the
+evaluator's own gate. Its least number of buffer stages follows from the
+fanout limit. A gate drives one head buffer, and a group of n sinks below a
+buffer that also drives the next buffer of its spine needs the smallest
+number of levels k with 7 x 8^k >= n, so 33 registers need one level, 113
+and 447 need two. From the pin that gives a head near the pin, the lane
+gate, its head, the evaluator gate, its head, the inner gate, its head and
+one level: eight stages, about 1.9 ns at the slow corner with the gates'
+0.2 ns each. Every other sink is later in the tree's order and is given
+delay to meet that path, never the other way round.
+
+The tree is built in these steps.
+
+1. Placement of the gates. Each clock gate is moved to the centroid of the
+   registers below it, found by query, before its tree is built. Its tree
+   then spreads from the middle of its registers, and the enable wire grows
+   instead, which has most of the period to spare. The lane gates end at
+   x = 910 to 960 um in the middle of their bands.
+2. Gates from the deepest up. A gate's output drives one head buffer
+   (``sg13g2_buf_8``) beside it. Its sinks are grouped by the delay that
+   brings each in line with its deepest sink, where a register counts 0, an
+   SRAM clock pin the lead of 0.5 ns, and a gate the latency of its own
+   tree, timed on the built tree with the fitted estimate (halfway between
+   the mean and the latest register). A spine of buffers at the centroid of
+   the sinks carries the delay. Each group hangs on the spine buffer at
+   which its own fanout tree ends on time, with one buffer at the centroid
+   of each equal part of the group and the same depth to every sink. The
+   nominal delays are 0.19 ns a spine buffer and 0.28 ns a fanout level at
+   the slow corner, read off the timed tree. The deepest group takes the
+   spine buffer's own pins where it fits.
+3. The root. The same build from a head 20 um below the pin. The four lane
+   gates are its deepest sinks and take the head's own pins. The shadow,
+   control and shared gates and the 288 root registers share one spine, so
+   the shallow groups are delayed by where they hang, not by chains of their
+   own.
+4. The SRAM lead. After the tree, each bank whose lead over its lane's mean
+   register lies outside 0.4 to 0.6 ns has its gate moved to the net of its
+   lane's tree that brings the lead nearest 0.5 ns and has a load to spare,
+   each candidate timed in place, and the buffer on its two SRAM clock pins
+   is then sized (``sg13g2_buf_4``, ``_8`` or ``_16``) for the rest.
+
+No inverter is in the tree, and no delay cell. The tool's dummy loads (746
+inverters on run 10's tree) and its latency balancing (chains of up to 30
+buffers ahead of the root registers on run 10's tree) are off
+(``-dont_use_dummy_load``, ``-no_insertion_delay``). Its long-wire repair
+adds one ``sg13g2_buf_16`` on the root's net to the lane gates.
+
+The clock nets are routed on Metal2 to Metal5 with the signals, at the
+minimum width. A double-width rule (``-apply_ndr``) would save under 0.03 ns
+on the longest net while taking routing tracks, and own clock layers
+(``set_routing_layers -clock``) would change the wire's resistance and
+capacitance, which the estimate was fitted to (``make clock-rc-fit``). The
+tool's cluster options (``-sink_clustering_max_diameter``) apply to the
+``cfg_clk`` tree only, which keeps its clusters of eight within 50 um, and
+``-balance_levels`` is obsolete in the installed tool (CTS-0132). The
+``core_clk`` pin stays where it was on the north edge (x = 1,448 um). The
+head's wires to the four lane gates are 0.5 to 1.6 mm long, and a pin above
+the lane gates would shorten them by 0.5 mm, worth about 0.03 ns.
+
+The latency budget at the slow corner is 2.2 ns from the pin to every
+register. The tree's figures by group, from ``make clock-tree`` on
+sign-off's parasitics, are given in the table below.
+
+CLOCK_TREE_TABLE
 
 The combiner and the output registers sit behind gates enabled by the
 strobe, not by any lane enable, so their clock keeps running while every
 lane is disabled. A lane's tree stops with its lane gate (section 7.4).
+Shift steps between branches pass lockup latches (section 12).
 
 The flow estimates clock wires at 0.9 ohm/um and 0.13 fF/um before
 extraction, fitted to sign-off's extraction of run 07's tree
 (``make clock-rc-fit``). The platform's values put the lane trees' sinks
-0.28 ns late at the slow corner and the shadow registers 0.12 ns late. With
-the fitted values every group of sinks is within 0.02 ns of extraction on
-run 07's tree, and within 0.042 ns on run 10's, where the lane registers and
-the shadow registers, the two ends of run 06's failing scan hops, differ by
-0.001 ns at the slow corner and 0.013 ns at the fast corner.
-
-The table below gives the tree of run 10 by group, from ``make clock-tree``
-on sign-off's parasitics.
-
-.. list-table:: Clock tree of run 10
-   :header-rows: 1
-
-   * - group
-     - sinks
-     - buffer levels
-     - buffers
-     - insertion delay, slow (ns)
-     - insertion delay, fast (ns)
-   * - root registers
-     - 288
-     - 30
-     - 369 buf_8, 43 inverters
-     - 3.614 to 3.833
-     - 1.367 to 1.445
-   * - shared gates
-     - 711
-     - 3 below the gate
-     - 199 buf_8, 92 inverters
-     - 3.580 to 3.967
-     - 1.369 to 1.502
-   * - each lane (registers)
-     - 1,575 to 1,576
-     - 15 to 16 below the lane gate
-     - 568 to 584 buf_8, 144 to 155 inverters
-     - 3.227 to 3.910
-     - 1.210 to 1.486
-   * - each lane (SRAMs)
-     - 2
-     - 2 below the bank gate
-     - none of their own
-     - 3.084 to 3.191
-     - 1.153 to 1.176
-   * - ``cfg_clk``
-     - 87
-     - 7
-     - 29 buf_8, 15 inverters
-     - 0.855 to 0.890
-     - 0.319 to 0.339
-
-The tree holds 2,899 ``sg13g2_buf_8`` and 746 inverters; the builder used
-no ``sg13g2_buf_4``. The worst spread inside one branch is 0.260 ns at the
-slow corner (lane 0's lane gate). At idle the tree draws 5.63 mW of 8.70 mW
-(run 10).
+0.28 ns late at the slow corner. CLOCK_FIT_SENTENCE
 
 13.3 Power targets
 ------------------
