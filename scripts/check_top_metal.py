@@ -7,7 +7,7 @@ datatype, through the whole cell hierarchy of a GDS, SRAM cells included.
 The chip's own TopMetal2 straps cross the block, so the block must leave the
 layer empty. Exits 1 on any shape, and on a file or top cell that can't be read.
 
-    $PYTHON_EXE scripts/check_top_metal.py build/flow/results/.../6_final.gds
+    $PYTHON_EXE scripts/check_top_metal.py build/flow/results/.../6_fill.gds
     $PYTHON_EXE scripts/check_top_metal.py --bad-case build/top_metal_bad.gds
 """
 import argparse

@@ -53,8 +53,9 @@ collect() {
     running=()
 }
 
-# Layout
+# Layout, and its density fill, which sign-off reads
 step final        make final
+step fill         make fill
 
 # The timing models and the abstract, which sign-off compares with the
 # committed ones

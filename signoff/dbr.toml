@@ -7,10 +7,14 @@ design  = "design.json"
 [files]
 synth = "build/flow/results/ihp-sg13g2/dbr/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/dbr/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/dbr/base/6_final.gds"
+gds   = "build/flow/results/ihp-sg13g2/dbr/base/6_fill.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# The kit's density rules run on the filled GDS
+[decks]
+density = true
 
 # ---------------------------------------------------------------------------
 # Modes
