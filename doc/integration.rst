@@ -42,8 +42,8 @@ gives them again. The rest is built, never committed.
      - contents
    * - layout
      - ``dbr.gds``
-     - final layout with the SRAM layouts merged and metal fill on Metal1 to
-       TopMetal1 (datatype 22, in cell ``dbr_fill``)
+     - final layout with the SRAM layouts merged and density fill on Activ,
+       GatPoly, Metal1 to Metal5 and TopMetal1 (datatype 22, in the top cell)
    * - abstract
      - ``dbr.lef``
      - pins on their edges and layers, obstructions on Metal1 to Metal5 and
@@ -77,14 +77,98 @@ check-views`` reads the abstract and both models with a wrapper that
 instantiates the block, and holds their ports to the netlist and their pins
 to the pin plan.
 
-The fill is added to the signed-off layout, so the sign-off DRC does not see
-it. On run 10's filled layout the kit's KLayout rule tables for Metal1 to
-Metal5, TopMetal1 and their fillers found no violation. The kit's density
-rules, run on the block alone, leave Metal1 to Metal3 under their 35% global
-minimum (28.1%, 22.1% and 26.5%), with 18 windows of 800 um under 25% (one on
-Metal1, nine on Metal2 and eight on Metal3). Metal4, Metal5 and TopMetal1 meet
-their minimum (35.2%, 39.2% and 38.1%). Activ, which the block does not fill,
-is at 34.1% against its 35% minimum. TopMetal2 is left to the chip.
+``make fill`` adds density fill to the final GDS, and sign-off's DRC reads
+the filled file with the kit's density rules, so the chip receives the
+layout that was checked. The fill is drawn on datatype 22 of each layer as
+plain shapes in the top cell ``dbr``. Activ and GatPoly fill keep 1.1 um from
+the outline of every cell and SRAM, so that no device layer lies over a cell,
+and fill on Metal1 to Metal4 keeps off the SRAMs. Each layer's fill keeps the
+distance in the table below from the block's own shapes on that layer and
+from the block's edge, so that shapes which the chip places against the edge
+see the same distance. The extracted parasitics of sign-off and of the views
+do not include the fill, and its effect on timing was not measured.
+
+The kit's density rules (sections 5.6 to 5.25 of the kit's layout rules) set
+a global minimum and maximum for each layer (AFil.g and AFil.g1, GFil.g,
+M1.j and M1.k, Mn.j and Mn.k, TM1.c and TM1.d, TM2.c and TM2.d) and bound the
+coverage of every 800 x 800 um window for Activ (AFil.g2 and AFil.g3) and
+Metal1 to Metal5 (MnFil.h and MnFil.k). The table gives the figures of run
+10's layout with the fill of ``make fill``. The global figures are those of
+the kit's density deck in sign-off's DRC, which found no other marker. The
+window figures span the deck's twelve windows of 800 um, stepped by 400 um
+and aligned to the block's edges, and were measured with KLayout on the
+same file.
+
+.. list-table:: Density of run 10's layout with fill
+   :header-rows: 1
+
+   * - layer
+     - fill keeps
+     - global limits
+     - global
+     - windows, limits
+     - windows
+   * - Activ
+     - 1.1 um
+     - 35 to 55%
+     - 36.5%
+     - 25 to 65%
+     - 35.6 to 37.7%
+   * - GatPoly
+     - 1.1 um
+     - 15% or more
+     - 23.1%
+     - none
+     - 21.0 to 25.2%
+   * - Metal1
+     - 0.42 um
+     - 35 to 60%
+     - 45.0%
+     - 25 to 75%
+     - 42.8 to 46.3%
+   * - Metal2
+     - 0.5 um
+     - 35 to 60%
+     - 38.2%
+     - 25 to 75%
+     - 31.1 to 40.7%
+   * - Metal3
+     - 0.5 um
+     - 35 to 60%
+     - 38.0%
+     - 25 to 75%
+     - 29.8 to 41.6%
+   * - Metal4
+     - 0.8 um
+     - 35 to 60%
+     - 39.1%
+     - 25 to 75%
+     - 34.3 to 41.7%
+   * - Metal5
+     - 0.8 um
+     - 35 to 60%
+     - 42.5%
+     - 25 to 75%
+     - 37.3 to 44.4%
+   * - TopMetal1
+     - 3.0 um
+     - 25 to 70%
+     - 32.1%
+     - none
+     - 30.7 to 33.7%
+   * - TopMetal2
+     - no fill
+     - 25 to 70%
+     - 0.0%
+     - none
+     - 0.0%
+
+TopMetal2 belongs to the chip, so the block alone breaks TM2.c, the global
+minimum of 25% on TopMetal2, with none over its 2,362,462 um2. Sign-off
+lists the rule as open. The chip must bring TopMetal2 to at least 25% of its
+whole die with its straps and TopMetal2 fill. Over the block the straps of
+section 7.2 cover 24 times their width in every 1,254.96 um of height, so
+straps of 13.1 um or wider give the block's area 25% without fill.
 
 The packaged ``func.sdc`` and ``shift.sdc`` are the project's constraints
 resolved into plain SDC on the final layout at the slow corner

@@ -86,7 +86,7 @@ The package is built by one command from a clean checkout:
     make signoff
 
 It writes the layout and runs every check, then writes the views under
-`build/views/`: the GDS with the SRAM layouts merged and metal fill, the
+`build/views/`: the GDS with the SRAM layouts merged and density fill, the
 LEF abstract, Liberty models at the slow and fast corners, the netlist,
 SPEF at slow, typical and fast, `func.sdc` and `shift.sdc`, and the power
 reports by group and by lane. The LEF and the two Liberty models are also
@@ -101,12 +101,13 @@ again. The notes for chip integration are in
   equivalent to the design at the ports; the reasons are in
   [runs/10_release.rst](runs/10_release.rst). The bars pass with 29 of 30
   and 19 of 20.
-- The metal fill of the hand-off GDS leaves Metal1 to Metal3 under the
-  kit's 35% global density for the block alone (28.1%, 22.1%, 26.5% on run
-  10's layout, 18 windows of 800 um under 25%), and Activ, which is not
-  filled, is at 34.1% against 35%. Sign-off's DRC does not see the fill; the
-  kit's rule tables for Metal1 to TopMetal1 found no violation in it. The
-  chip's fill must make up the density.
+- The block alone breaks one of the kit's density rules, TM2.c (no
+  TopMetal2 against a 25% global minimum), because TopMetal2 belongs to the
+  chip. It stands in [signoff/pending](signoff/pending), and the
+  integration notes say what the chip must add. With the block's own fill,
+  which sign-off's DRC reads, Activ is at 36.5% and Metal1 to Metal5 at
+  38.3% to 45.0% on run 10's layout. The fill is not in the extracted
+  parasitics.
 - The packaged `func.sdc` and `shift.sdc` are the project's constraints
   resolved into plain SDC on the final layout at the slow corner; their port
   delays refer to a register clock pin inside the block
@@ -146,11 +147,12 @@ fixed 7 threads, so that a run repeats.
 | `make bench` | the testbench's runs on the RTL, through `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each restarting from the stage whose inputs changed |
 | `make eco` | hold, slew and capacitance ECO on the routed database with sign-off's extraction, on the path to GDS |
+| `make fill` | Activ, GatPoly and metal fill of the final GDS, which sign-off reads and the chip receives |
 | `make views` | GDS with fill, LEF, Liberty, netlist, SPEF, SDC and power reports under `build/views/` |
 | `make views-commit` | copies the LEF and the slow and fast Liberty models into `views/` |
 | `make check-views` | reads LEF and Liberty with a wrapper, checks ports against the netlist and pins against the pin plan |
 | `make check-own` | scan shift, four-state reset, power ratios, clock-gate coverage |
-| `make check-floorplan`, `check-topmetal` | outline, utilization, pins, layers, scan chains and lockup latches on the placed design, SRAM input drivers on the placed and final ones; nothing on TopMetal2 in the final GDS |
+| `make check-floorplan`, `check-topmetal` | outline, utilization, pins, layers, scan chains and lockup latches on the placed design, SRAM input drivers on the placed and final ones; nothing on TopMetal2 in the filled GDS |
 | `make clock-tree` | the clock tree by branch and the worst SRAM input slew of each bank, on sign-off's parasitics |
 | `make clock-rc-fit` | the flow's clock-wire estimate against sign-off's extraction |
 | `make size` | the synthesized size by unit, written into the specification |
