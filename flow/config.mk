@@ -100,7 +100,7 @@ export SCAN_CHAINS_CORE       = 9
 # builder, which then builds only the configuration clock's small tree.
 # Without dummy loads, and without its latency balancing, which put chains
 # of up to 30 buffers ahead of the shallow groups (specification, clock tree)
-export CTS_ARGS               = -clk_nets cfg_clk -sink_clustering_enable -repair_clock_nets \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 8 -distance_between_buffers 100 \
                                 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
                                 -dont_use_dummy_load -no_insertion_delay
