@@ -133,6 +133,19 @@ dict for {branch values} $branch_spread {
 puts $out [format "branches %d, sinks %d, worst skew inside a branch %.3f ns at the slow corner (%s)" \
     [dict size $branch_spread] [llength $sinks] $worst_skew $worst_branch]
 
+# SRAM lead over the mean of the lane's registers
+foreach group [lsort [dict keys $groups]] {
+    if {![regexp {^(lane \d) SRAMs$} $group -> lane]} continue
+    set registers [dict get $groups $lane]
+    foreach corner {2 3} name {slow fast} {
+        set mean [expr {[tcl::mathop::+ {*}[lmap member $registers {lindex $member $corner}]] / [llength $registers]}]
+        set leads [lmap member [dict get $groups $group] {expr {$mean - [lindex $member $corner]}}]
+        dict set lead_text $lane $name [format "%.3f to %.3f" {*}[span $leads]]
+    }
+    puts $out [format "%s SRAM clock lead over the lane's mean register: %s ns slow, %s ns fast" $lane \
+        [dict get $lead_text $lane slow] [dict get $lead_text $lane fast]]
+}
+
 set total [dict create]
 dict for {group masters} $buffers {
     foreach master $masters {
