@@ -119,13 +119,14 @@ export CLOCK_TREE_REACH       = 600
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DBR_ROOT)/flow/clock_build.tcl
 export POST_CTS_TCL           = $(DBR_ROOT)/flow/clock.tcl
-# Useful skew at the SRAM clock pins, in ns at the slow corner: built at
-# the target, and a bank outside the range is moved in its lane's tree.
-# The specified 0.4 to 0.6 ns less 0.04 ns, by which the fitted estimate
-# reads the lead short of extraction (make clock-rc-fit on run 12)
-export SRAM_CLOCK_LEAD        = 0.46
-export SRAM_CLOCK_LEAD_MIN    = 0.36
-export SRAM_CLOCK_LEAD_MAX    = 0.56
+# Useful skew at the SRAM clock pins, in ns at the slow corner. The tree is
+# built for the lead below, and a bank outside the range is moved to the
+# middle of it. The range is the specified 0.4 to 0.6 ns less 0.08 ns at the
+# top, by which the flow's estimate reads the lead short of extraction
+# (make clock-rc-fit on run 12)
+export SRAM_CLOCK_LEAD        = 0.5
+export SRAM_CLOCK_LEAD_MIN    = 0.40
+export SRAM_CLOCK_LEAD_MAX    = 0.52
 export SRAM_CLOCK_BUFFERS     = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # Hold margin over the flow's estimates, which now match sign-off's
 # parasitics (flow/rc.tcl); with the platform's nominal estimates, run 03

@@ -28,14 +28,13 @@ proc rc_cut_resistance {tech_lef via} {
     return [expr {$ohms / 1000.0}]
 }
 
-# Clock wires take values fitted to sign-off's extraction of run 12's routed
-# tree (kohm/um, pF/um). With the platform's (2.49e-3, 1.45e-4), run 07's
-# lane sinks arrived 0.28 ns late at the slow corner, a skew error that left
-# 25 scan hops short of hold. Run 07's fit (0.9e-3, 1.3e-4) read run 12's
-# tree, with its longer wires and fewer buffers, 0.064 ns early at the slow
-# corner; these put the mean of every group of sinks within 0.041 ns of
-# extraction at both corners.
-set clock_wire_rc {1.0e-3 1.4e-4}
+# Clock wires take values fitted to sign-off's extraction of run 07's routed
+# tree (kohm/um, pF/um). With the platform's (2.49e-3, 1.45e-4), the sinks
+# of the lane trees arrived 0.28 ns late at the slow corner, a skew error
+# that left 25 scan hops short of hold. On run 12's tree these read the lane
+# registers 0.070 ns and the SRAM clock pins 0.021 ns early at the slow
+# corner, and every group within 0.010 ns at the fast corner.
+set clock_wire_rc {0.9e-3 1.3e-4}
 
 set rc_lines 0
 foreach name [sta::scenes] {

@@ -9,10 +9,10 @@
 # have setup slack to give. flow/clock_build.tcl builds the tree with the
 # lead. A bank that ends outside SRAM_CLOCK_LEAD_MIN to SRAM_CLOCK_LEAD_MAX
 # has its clock gate moved to the net of its lane's tree that gives the lead
-# nearest SRAM_CLOCK_LEAD and has a load to spare, and then the buffer on
+# nearest the middle of that range and has a load to spare, and then the buffer on
 # its SRAM clock pins sized for the rest. Arrivals are the slow corner's.
 
-set lead_target $::env(SRAM_CLOCK_LEAD)
+set lead_target [expr {($::env(SRAM_CLOCK_LEAD_MIN) + $::env(SRAM_CLOCK_LEAD_MAX)) / 2.0}]
 set lead_block  [ord::get_db_block]
 set gate_master $::env(CLOCK_GATE_CELL)
 
