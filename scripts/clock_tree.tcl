@@ -133,6 +133,22 @@ dict for {branch values} $branch_spread {
 puts $out [format "branches %d, sinks %d, worst skew inside a branch %.3f ns at the slow corner (%s)" \
     [dict size $branch_spread] [llength $sinks] $worst_skew $worst_branch]
 
+# Mean arrival at each clock's registers, to which the port budgets refer
+foreach clock {core_clk cfg_clk} {
+    set slow {}
+    set fast {}
+    dict for {group members} $groups {
+        if {[string match "* SRAMs" $group]} continue
+        set owner [expr {[string match "cfg_clk*" $group] ? "cfg_clk" : "core_clk"}]
+        if {$owner ne $clock} continue
+        lappend slow {*}[lmap member $members {lindex $member 2}]
+        lappend fast {*}[lmap member $members {lindex $member 3}]
+    }
+    puts $out [format "%s mean arrival at its registers: %.3f ns slow, %.3f ns fast, latest %.3f ns slow" $clock \
+        [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}] [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}] \
+        [tcl::mathfunc::max {*}$slow]]
+}
+
 # SRAM lead over the mean of the lane's registers
 foreach group [lsort [dict keys $groups]] {
     if {![regexp {^(lane \d) SRAMs$} $group -> lane]} continue
