@@ -84,10 +84,11 @@ proc pin_of {iterm} {
 }
 
 set out [open $::env(TREE_OUT) w]
-puts $out [format "%-26s %6s %6s %6s  %-17s %-17s %s" group sinks levels gates \
-    "slow min/max ns" "fast min/max ns" "buffers by size"]
+puts $out [format "%-26s %6s %6s %6s  %-17s %-17s %7s  %s" group sinks levels gates \
+    "slow min/max ns" "fast min/max ns" "spread" "buffers by size"]
 set groups [dict create]
 set branch_spread [dict create]
+set branch_group  [dict create]
 foreach sink $sinks {
     lassign $sink iterm branch level group gates
     set pin  [pin_of $iterm]
@@ -96,11 +97,21 @@ foreach sink $sinks {
     dict lappend groups $group [list $level $gates $slow $fast]
     if {[[$iterm getMTerm] getName] ne "A_CLK"} {
         dict lappend branch_spread $branch $slow
+        dict set branch_group $branch $group
     }
 }
 
 proc span {values} {
     return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+# Worst spread inside one branch of each group, at the slow corner
+set group_spread [dict create]
+dict for {branch values} $branch_spread {
+    lassign [span $values] low high
+    set group [dict get $branch_group $branch]
+    if {![dict exists $group_spread $group] || $high - $low > [dict get $group_spread $group]} {
+        dict set group_spread $group [expr {$high - $low}]
+    }
 }
 foreach group [lsort [dict keys $groups]] {
     set members [dict get $groups $group]
@@ -115,9 +126,13 @@ foreach group [lsort [dict keys $groups]] {
         }
     }
     set size_text [join [lmap {master count} [lsort -stride 2 -index 0 $sizes] {format "%s %d" $master $count}] ", "]
-    puts $out [format "%-26s %6d %6d %6d  %7.3f / %-7.3f %7.3f / %-7.3f %s" $group [llength $members] \
+    set spread [format "%7s" -]
+    if {[dict exists $group_spread $group]} {
+        set spread [format "%7.3f" [dict get $group_spread $group]]
+    }
+    puts $out [format "%-26s %6d %6d %6d  %7.3f / %-7.3f %7.3f / %-7.3f %s  %s" $group [llength $members] \
         [tcl::mathfunc::max {*}$levels] [tcl::mathfunc::max {*}$gates] \
-        $slow_min $slow_max $fast_min $fast_max $size_text]
+        $slow_min $slow_max $fast_min $fast_max $spread $size_text]
 }
 
 # Skew inside a branch, the spread that one clock gate's own tree leaves
