@@ -16,15 +16,17 @@ clocks, resets, scan and SRAM BIST enter on the north edge. The port list and
 register map are in the interface document, and the function and its timing
 in the specification.
 
-Run 10 is the final layout. ``make final`` built it from a clean clone of
-commit a04bbac, continued from the placement stage at commit 5fe639e (the
-synthesis and floorplan stages are the same at both commits). ``make
-signoff`` at commit 096a05a then ran the sign-off and the project's own
-checks on it and built the hand-off views of these notes. Run 10's sign-off,
-``signoff run`` with every check, gives SIGNOFF PASS with 31 checks passed
-(the frozen, levels and faults checks do not apply to this block), and the
-own checks of the same run passed. Every figure below names the run that made
-it.
+Run 13 is the final layout of release 1.1. ``make signoff`` built it from
+a clean clone of commit 5246206 into an empty build folder, ran the
+sign-off and the project's own checks on it, and built the hand-off views
+of these notes, which commit ebc9898 holds. On that build, ``signoff run``
+gives SIGNOFF OPEN: 29 checks pass and one item is open, the kit's TopMetal2
+density rule TM2.c, which the chip meets (section 2). The own checks passed
+but for ``make check-views``, whose shift-model timing finds three scan
+inputs short of hold (section 8.2). Release 1.0 was run 10, signed off at
+commit 096a05a, and figures of run 10 still stand where a section names it
+and the block did not change (pins, chains, density). Every figure below
+names the run that made it.
 
 2 Hand-off Views
 ================
@@ -186,18 +188,17 @@ scaled by 1.12 at the slow corner and by 0.88 at the fast corner. The power
 reports are those of the testbench's idle, half-load and full-load runs at
 the typical corner, and sign-off's report by instance.
 
-3 Figures of Run 10
+3 Figures of Run 13
 ===================
 
-The figures below are those of run 10, the final layout. They are stated
-once here, and later sections refer to them. "Sign-off" means the report of
-``signoff run`` in run 10. The clock arrivals from the pin were measured for
-these notes with OpenSTA (``mean_clock_arrival``) on run 10's final database
-and the views' parasitics, with the functional constraints read without their
-driving cells. The same session with the driving cells gives sign-off's
-figures exactly.
+The figures below are those of run 13, the final layout of release 1.1.
+They are stated once here, and later sections refer to them. "Sign-off"
+means the report of ``signoff run`` on run 13's build. The clock arrivals at
+the registers come from ``make clock-tree`` on sign-off's parasitics, and
+the port registers' mean is sign-off's, with ``sg13g2_buf_4`` driving the
+clock pin.
 
-.. list-table:: Layout figures of run 10
+.. list-table:: Layout figures of run 13
    :header-rows: 1
 
    * - figure
@@ -210,47 +211,53 @@ figures exactly.
      - 37 VDD and 37 VSS TopMetal1 straps (section 7.1)
      - LEF
    * - static IR drop inside the block, typical corner
-     - VDD 0.869 mV (0.072%), VSS 0.847 mV (0.071%)
+     - VDD 0.798 mV (0.067%), VSS 0.662 mV (0.055%)
      - sign-off
    * - share of the 3% budget that the block uses
-     - VDD 2.4%, VSS 2.4%
+     - VDD 2.2%, VSS 1.8%
      - from the drop
    * - left to the chip, from its supply to the feed points
-     - VDD 2.93% (35.1 mV), VSS 2.93% (35.2 mV), at 1.2 V
+     - VDD 2.93% (35.2 mV), VSS 2.94% (35.3 mV), at 1.2 V
      - from the drop
    * - power on the testbench's workload, typical corner
-     - 70.0 mW, of which 4.7 mW in the SRAMs
+     - 58.8 mW, of which 4.7 mW in the SRAMs
      - sign-off
-   * - ``core_clk`` mean arrival at the registers, from the pin
-     - 3.193 ns slow, 1.355 ns fast
-     - OpenSTA, measured
-   * - ``core_clk`` mean arrival, sg13g2_buf_4 at the pin
-     - 3.458 ns slow, 2.156 ns typical, 1.437 ns fast
+   * - ``core_clk`` arrival at the registers, from the pin
+     - mean 2.004 ns, 1.646 to 2.374 ns slow; mean 0.729 ns, 0.607 to
+       0.857 ns fast
+     - ``make clock-tree``
+   * - ``core_clk`` mean arrival at the port registers, sg13g2_buf_4 at the pin
+     - 1.907 ns slow, 1.183 ns typical, 0.767 ns fast
      - sign-off
    * - ``core_clk`` clock tree path in the Liberty, min to max
-     - 2.67 to 3.51 ns slow, 1.13 to 1.50 ns fast (rising)
-     - Liberty
+     - 1.28 to 2.18 ns slow, 0.55 to 0.87 ns fast
+     - Liberty (``make check-views``)
    * - longest input hold at the pin in the slow Liberty
-     - 2.60 ns (``ant_i``)
+     - 1.45 ns (``ant_q[10]``)
      - Liberty
-   * - ``cfg_clk`` mean arrival at the registers, from the pin
-     - 0.678 ns slow, 0.294 ns fast
-     - OpenSTA, measured
-   * - ``cfg_clk`` mean arrival, sg13g2_buf_4 at the pin
-     - 0.832 ns slow, 0.522 ns typical, 0.346 ns fast
+   * - ``cfg_clk`` arrival at the registers, from the pin
+     - mean 0.800 ns slow, 0.299 ns fast
+     - ``make clock-tree``
+   * - ``cfg_clk`` mean arrival at the port registers, sg13g2_buf_4 at the pin
+     - 0.761 ns slow, 0.476 ns typical, 0.314 ns fast
      - sign-off
    * - port registers' clock, furthest from the mean
-     - ``core_clk`` 0.318 ns, ``cfg_clk`` 0.017 ns, slow
+     - ``core_clk`` 0.330 ns, ``cfg_clk`` 0.410 ns, slow
      - sign-off
    * - setup slack, functional, slow
-     - +0.523 ns
+     - +0.388 ns
      - sign-off
    * - hold slack, both modes
-     - +0.035 ns fast, +0.238 ns slow
+     - +0.049 ns fast, +0.153 ns slow
      - sign-off
    * - slew, slow
-     - no pin over its limit, worst 0.516 ns against 0.595 ns (SRAM ``A_MEN``)
-     - sign-off
+     - no pin over its limit, worst SRAM input 0.443 ns against 0.595 ns
+       (``A_MEN``)
+     - ``make clock-tree`` and sign-off
+
+Release 1.0 (run 10) put the ``core_clk`` registers 3.227 to 3.967 ns from
+the pin at the slow corner and 1.210 to 1.502 ns at the fast corner, with a
+Liberty clock tree path of 2.67 to 3.51 ns slow.
 
 4 Pins
 ======
@@ -346,6 +353,13 @@ from the pin at each corner. A chip tree that balances the pin as a sink
 with the Liberty's clock tree path does this. Without that lead, each port
 sees the whole latency as skew, and the Liberty asks the inputs to hold for
 most of it after the clock edge at the pin (section 3).
+
+For run 13 the lead is 1.907 ns at the slow corner, 1.183 ns at typical and
+0.767 ns at the fast corner for ``core_clk`` (the port registers' mean with
+``sg13g2_buf_4`` at the pin), and 0.761, 0.476 and 0.314 ns for
+``cfg_clk``. The designed tree of release 1.1 halved the ``core_clk`` lead
+that release 1.0 needed (3.458 ns slow), so 5% of on-chip variation now acts
+on about 2 ns. The tree is described in the specification, section 13.2.
 
 5.3 Resets
 ----------
@@ -486,7 +500,7 @@ straps and vias is the chip's.
 The requirements allow a static drop of 3% per rail. Drops add from the
 chip's supply down to the block's cells, so the 3% is shared between the chip
 and the block. The chip may use what the block's own drop leaves, from its
-supply to the feed points, and section 3 gives both shares for run 10. Note
+supply to the feed points, and section 3 gives both shares for run 13. Note
 that the block's sign-off compared its drop with the whole 3%.
 
 7.4 Strap width and spacing
@@ -590,43 +604,54 @@ slow and 0.568 ns at fast, against -2.921 ns and -1.260 ns in the functional
 models.
 
 The table gives the scan port figures of the shift models that
-``make views-models`` built from run 10's final database, which are the
-models committed in ``views/``. Setup and hold are at the block's pin against
-the rising clock edge there, and clock-to-output is at 20 fF.
+``make views-models`` built from run 13's final database, which are the
+models committed in ``views/``. Setup and hold are the largest values in
+each arc's tables, and clock-to-output spans the tables' slews and loads.
 
-.. list-table:: Scan ports in the shift models (run 10's layout)
+.. list-table:: Scan ports in the shift models (run 13's layout)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - ``core_clk`` clock tree path, min to max
-     - 2.672 to 3.512 ns
-     - 1.132 to 1.500 ns
+     - 1.283 to 2.183 ns
+     - 0.547 to 0.873 ns
    * - ``cfg_clk`` clock tree path, min to max
-     - 0.660 to 0.692 ns
-     - 0.284 to 0.304 ns
-   * - ``scan_in[8:0]`` setup, worst
-     - -1.690 ns
-     - -0.760 ns
-   * - ``scan_in[8:0]`` hold, worst
-     - 2.269 ns (``scan_in[5]``)
-     - 0.967 ns (``scan_in[5]``)
+     - 0.208 to 0.706 ns
+     - 0.094 to 0.306 ns
+   * - ``scan_in[8:0]`` setup, largest
+     - -0.604 ns (``scan_in[0]``)
+     - -0.280 ns (``scan_in[0]``)
+   * - ``scan_in[8:0]`` hold, largest
+     - 1.327 ns (``scan_in[6]``)
+     - 0.532 ns (``scan_in[6]``)
    * - ``scan_in[9]`` setup and hold
-     - 0.416 ns and -0.292 ns
-     - 0.143 ns and -0.104 ns
+     - 0.397 ns and -0.272 ns
+     - 0.136 ns and -0.097 ns
    * - ``scan_out[8:0]`` clock-to-output
-     - 3.95 to 4.70 ns
-     - 1.63 to 1.96 ns
+     - 2.44 to 4.76 ns
+     - 0.96 to 1.95 ns
    * - ``scan_out[9]`` clock-to-output
-     - 1.32 to 1.34 ns
-     - 0.55 to 0.56 ns
+     - 1.40 to 2.71 ns
+     - 0.57 to 1.11 ns
    * - worst setup slack in ``make check-views``
-     - +19.708 ns (``scan_out[6]``)
-     - +20.913 ns (``scan_out[8]``)
+     - +19.514 ns (``scan_out[8]``)
+     - +20.841 ns (``scan_out[8]``)
    * - worst hold slack in ``make check-views``
-     - +0.351 ns (``scan_out[1]``)
-     - +0.076 ns (``scan_out[1]``)
+     - -0.094 ns (``scan_in[6]``), fails
+     - -0.035 ns (``scan_in[6]``), fails
+
+With run 10's tree the same check passed (worst hold +0.351 ns slow and
++0.076 ns fast at ``scan_out[1]``). On run 13 it fails at ``scan_in[2]``,
+``scan_in[3]`` and ``scan_in[6]`` by 0.027 to 0.094 ns at slow and 0.017 to
+0.035 ns at fast. The check takes the chip's scan registers anywhere
+within the block's clock tree path; why these three chains fall short was
+not traced. Sign-off's port hold, which counts from
+the mean arrival, passes. A chip that clocks its scan registers no earlier
+than the block's mean arrival (section 3) meets the hold, and one that
+clocks them at the minimum of the path must add 0.1 ns on those three
+inputs. The miss stands in ``signoff/pending``.
 
 ``make check-views`` times every scan port from each shift model in an
 OpenSTA session of its own, with the constraints above, 0.26 ns of setup and

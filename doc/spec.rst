@@ -589,7 +589,7 @@ only the small ``cfg_clk`` tree. The design follows from four facts of the
 kit and the floorplan. Every cell, clock gates included, may drive at most
 eight loads, which sign-off applies to clock nets. The only clock gate,
 ``sg13g2_slgcp_1``, is a weak cell, so each gate drives one buffer. Wire is
-cheap against a buffer stage. With the fitted clock wire estimate
+cheap against a buffer stage. With the flow's clock wire estimate
 (0.9 ohm/um and 0.13 fF/um) one millimetre of unbuffered wire adds about
 0.06 ns, while a ``sg13g2_buf_8`` stage takes 0.10 to 0.30 ns at the slow
 corner. Finally, the registers behind one gate are often spread over most of
@@ -657,10 +657,11 @@ The tree is built in these steps.
    the shallow groups are delayed by where they hang, not by chains of their
    own.
 4. The SRAM lead. After the tree, each bank whose lead over its lane's mean
-   register lies outside 0.4 to 0.6 ns has its gate moved to the net of its
-   lane's tree that brings the lead nearest 0.5 ns and has a load to spare,
-   each candidate timed in place, and the buffer on its two SRAM clock pins
-   is then sized (``sg13g2_buf_4``, ``_8`` or ``_16``) for the rest.
+   register lies outside 0.40 to 0.52 ns on the flow's estimate (see below)
+   has its gate moved to the net of its lane's tree that brings the lead
+   nearest 0.46 ns and has a load to spare, each of the four nearest
+   candidates timed in place, and the buffer on its SRAM clock pin is then
+   sized (``sg13g2_buf_4``, ``_8`` or ``_16``) for the rest.
 
 No inverter is in the tree, and no delay cell. The tool's dummy loads (746
 inverters on run 10's tree) and its latency balancing (chains of up to 30
@@ -684,7 +685,70 @@ The latency budget at the slow corner is 2.2 ns from the pin to every
 register. The tree's figures by group, from ``make clock-tree`` on
 sign-off's parasitics, are given in the table below.
 
-CLOCK_TREE_TABLE
+.. list-table:: Clock tree by group, run 10 against run 13 (sign-off parasitics)
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - levels (run 10, 13)
+     - buffers, run 10
+     - buffers, run 13
+     - latency slow, run 10 (ns)
+     - latency slow, run 13 (ns)
+     - latency fast, run 13 (ns)
+     - spread in a branch, run 13 (ns)
+   * - root registers
+     - 288
+     - 30, 10
+     - 369 buf_8, 43 inverters
+     - 66 buf_8, 1 buf_16
+     - 3.614 to 3.833
+     - 2.012 to 2.267
+     - 0.736 to 0.823
+     - 0.255
+   * - shared gates
+     - 711
+     - 3, 3 below the gate
+     - 199 buf_8, 92 inverters
+     - 133 buf_8
+     - 3.580 to 3.967
+     - 1.776 to 2.097
+     - 0.640 to 0.768
+     - 0.051
+   * - each lane (registers)
+     - 1,575 to 1,576
+     - 15 to 16, 5 to 6 below the lane gate
+     - 568 to 584 buf_8, 144 to 155 inverters
+     - 291 to 295 buf_8, up to 2 buf_16, 1 buf_4
+     - 3.227 to 3.910
+     - 1.646 to 2.374
+     - 0.607 to 0.857
+     - 0.160 to 0.216
+   * - each lane (SRAMs)
+     - 2
+     - 2, 1 below the bank gate
+     - none of their own
+     - 1 (its head)
+     - 3.084 to 3.191
+     - 1.430 to 1.534
+     - 0.547 to 0.593
+     - -
+   * - ``cfg_clk``
+     - 87
+     - 7, 2
+     - 29 buf_8, 15 inverters
+     - 21 buf_8
+     - 0.855 to 0.890
+     - 0.354 to 0.877
+     - 0.130 to 0.331
+     - 0.017
+
+The ``core_clk`` tree of run 13 holds 1,393 ``sg13g2_buf_8``, 6
+``sg13g2_buf_16`` (the long-wire repair and the SRAM heads) and one
+``sg13g2_buf_4``, against 2,899 ``sg13g2_buf_8`` and 746 inverters in run
+10. Its latest register is 2.374 ns from the pin at the slow corner (lane 3),
+0.174 ns over the 2.2 ns budget, and its mean 2.004 ns. The SRAM clock pins
+lead their lane's mean register by 0.440 to 0.567 ns at the slow corner.
 
 The combiner and the output registers sit behind gates enabled by the
 strobe, not by any lane enable, so their clock keeps running while every
@@ -693,8 +757,16 @@ Shift steps between branches pass lockup latches (section 12).
 
 The flow estimates clock wires at 0.9 ohm/um and 0.13 fF/um before
 extraction, fitted to sign-off's extraction of run 07's tree
-(``make clock-rc-fit``). The platform's values put the lane trees' sinks
-0.28 ns late at the slow corner. CLOCK_FIT_SENTENCE
+(``make clock-rc-fit``). The platform's values put run 07's lane sinks
+0.28 ns late at the slow corner. On run 12's tree, whose wires are longer
+and whose buffers are fewer, the fitted values read the lane registers
+0.070 ns and the SRAM clock pins 0.021 ns early at the slow corner, and
+every group within 0.010 ns at the fast corner. The flow therefore keeps
+each bank's lead between 0.40 and 0.52 ns on its own estimate, which is 0.45
+to 0.60 ns at sign-off. A refit to run 12 (1.0 ohm/um and 0.14 fF/um) puts
+every group within 0.041 ns, but the tree's nominal delays were read on the
+older values, and with the refit alone the leads fell to 0.25 to 0.47 ns at
+the tree stage, so it is not used in this release.
 
 13.3 Power targets
 ------------------
@@ -703,10 +775,12 @@ The standard-cell power with every lane disabled must be at most 15% of
 full load, and with two of four lanes enabled at most 60%. Both are measured
 from the testbench's idle, half-load and full-load runs on the final netlist
 with extracted parasitics and the SRAMs' Liberty models. At least 90% of the
-flip-flops must sit behind a clock gate. Run 10 gives 13.0% idle and 56.5%
-at half load (8.70, 40.17 and 71.52 mW at the typical corner, SRAMs
+flip-flops must sit behind a clock gate. Run 13 gives 9.8% idle and 55.0%
+at half load (5.43, 32.92 and 60.20 mW at the typical corner, SRAMs
 included in the totals and excluded from the ratios), with 95.9% of the
-flip-flops gated.
+flip-flops gated. Its clock tree draws 2.36 mW at idle, 7.99 mW at half
+load and 13.50 mW on the workload, against 5.53, 15.02 and 24.47 mW in
+run 10, and the standard cells draw 5.33 mW at idle, against 8.57 mW.
 
 14 Floorplan
 ============
@@ -741,7 +815,7 @@ nearest (54.07% expected).
    * - lane bands
      - four of 81 rows (306.18 um) from the north edge, two rows below them
    * - placed utilization
-     - 53.8% in run 10 (872,304 um2 of cells and 362,474 um2 of SRAM)
+     - 53.8% in runs 10 and 13 (872,304 um2 of cells and 362,474 um2 of SRAM)
 
 The placed area of runs 09 and 10 came out about 5,900 um2 below the
 expectation, because the wire-length repair after placement added 440

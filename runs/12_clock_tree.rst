@@ -151,4 +151,98 @@ the estimate reads short.
 4 Run 13
 ========
 
-RUN13_SECTION
+Run 13 is the release run: ``make signoff`` from a clean clone of commit
+5246206 into an empty build folder, 75 minutes, 39 of them for the flow
+from synthesis to GDS. It differs from run 12 in the configuration clock's
+tree (the tool builds all of it again), the SRAM lead's range at the flow's
+estimate (0.40 to 0.52 ns, moved to its middle), the density fill and the
+shift-mode models. Synthesis and placement are run 11's again, to the
+figure.
+
+.. code-block:: text
+
+   [INFO FLW-0960] clock tree of core_clk: 1378 buffers, 205 gates
+   [INFO FLW-0951] SRAM clock lead: 2 bank clock gates moved in their lane's tree
+   [INFO RSZ-0032] Inserted 758 hold buffers.
+   [INFO FLW-0963] 5_4_eco_before, slow corner: worst setup slack 0.388 ns, hold 0.148 ns
+   [INFO FLW-0963] 5_4_eco_before, fast corner: worst setup slack 3.525 ns, hold 0.007 ns
+   [INFO FLW-0961] nothing to repair, the routed database goes on unchanged
+
+Its sign-off at commit 5246206 failed only on ``rebuilt`` and ``record``,
+which wait for the layout's views and figures, with the drc check open on
+TM2.c. The views were committed (ebc9898), the figures recorded by
+``signoff run --record`` on the same build (a3fe2b0: SIGNOFF OPEN, 29
+passed, TM2.c open), and ``signoff run --release`` ran on a clean clone of
+a3fe2b0 linked to that build. Of the own steps of ``make signoff``, 12 of 13
+passed; ``check-views`` failed on the shift models' hold at three scan
+inputs (below).
+
+.. list-table:: Run 13 against run 10 (sign-off's parasitics, slow unless stated)
+   :header-rows: 1
+
+   * - figure
+     - run 10
+     - run 13
+   * - ``core_clk`` latency, pin to registers
+     - 3.227 to 3.967 ns
+     - 1.646 to 2.374 ns
+   * - ``core_clk`` latency, fast
+     - 1.210 to 1.502 ns
+     - 0.607 to 0.857 ns
+   * - SRAM lead over the lane's mean register
+     - 0.426 to 0.517 ns
+     - 0.440 to 0.567 ns
+   * - clock tree buffers (both clocks)
+     - 2,899 buf_8, 746 inverters
+     - 1,393 buf_8, 6 buf_16, 1 buf_4
+   * - worst spread inside one branch
+     - 0.260 ns
+     - 0.255 ns (root registers)
+   * - clock tree power, idle / half / workload, typical
+     - 5.53 / 15.02 / 24.47 mW
+     - 2.36 / 7.99 / 13.50 mW
+   * - standard-cell power at idle, typical
+     - 8.57 mW
+     - 5.33 mW
+   * - power ratios, idle and half load
+     - 13.0% and 56.5%
+     - 9.8% and 55.0%
+   * - clock-pin slew, typical
+     - 81.6 ps
+     - 94.5 ps
+   * - port-register skew, ``core_clk``
+     - 0.318 ns
+     - 0.330 ns
+   * - setup slack
+     - +0.523 ns
+     - +0.388 ns
+   * - hold slack, fast
+     - +0.035 ns
+     - +0.049 ns
+   * - hold cells after the tree
+     - 985
+     - 758
+   * - worst SRAM input slew
+     - 0.516 ns
+     - 0.443 ns
+   * - IR drop, VDD
+     - 0.072%
+     - 0.067%
+
+The latency misses its 2.2 ns target by 0.174 ns after the three attempts
+of section 2; it stands in ``signoff/pending``. The latest registers are
+in lane 3. ``make check-views`` now fails: with the chip's scan registers
+anywhere within the block's clock tree path (1.28 to 2.18 ns slow), the
+inputs of chains 2, 3 and 6 need 0.027 to 0.094 ns more hold at slow and
+0.017 to 0.035 ns at fast. It passed on run 10 (worst hold +0.076 ns at
+fast). Why these three chains fall short was not traced. This miss is in
+``signoff/pending`` too. Setup slack fell by 0.135 ns, on the same lane 1
+sine-table path; its clock arrivals were not compared.
+
+The pictures of run 13 are ``runs/layout.png``, the tree by latency
+(``runs/clock_tree.png``, against run 10's ``runs/clock_tree_run10.png``)
+and its clock nets on the layout (``runs/clock_nets.png``).
+
+Not checked: the tree's timing with the fill in the extraction, and the
+``make clock-rc-fit`` figures on run 13 itself (they were read on run 12,
+whose core tree is the same build on the same placement).

@@ -11,3 +11,5 @@ run,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,die area um2,n
 09,726bc23,GDS and full sign-off,0.615,0.000,0.052,0,0,2362462,54% outline with lockup latches and the fitted clock estimate; hold and SRAM slews met; crossings failed on a lockup latch after the configuration reset synchronizer; idle ratio 12.6%
 10,096a05a,GDS and full sign-off,0.523,0.000,0.035,0,0,2362462,flow of 5fe639e from a clean clone (continued from placement); make signoff and signoff run --release both SIGNOFF PASS; idle ratio 13.0%, half 56.5%; release 1.0
 11,5233bac,GDS and full sign-off,0.523,0.000,0.035,0,0,2362462,make signoff from a fresh clone into an empty build folder in 70 min; the same layout and figures as run 10; SIGNOFF PASS and every own step
+12,d8ce0ba,GDS and full sign-off,0.481,0.000,0.048,0,0,2362462,designed clock tree on run 11's placement; latency 1.72 to 2.38 ns; tree power 13.47 mW; failed fanout and clock slew on cfg_clk's gates (the tool built no tree below them) and rebuilt and record
+13,a3fe2b0,GDS and full sign-off,0.388,0.000,0.049,0,1,2362462,release 1.1: make signoff from a clean clone of 5246206 into an empty build folder; SIGNOFF OPEN on TM2.c (the one DRC marker); latency 1.65 to 2.37 ns (target 2.2); SRAM lead 0.44 to 0.57 ns; tree 13.50 mW; idle 5.33 mW; check-views short of hold on three scan inputs

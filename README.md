@@ -17,56 +17,89 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **signed off**. On run 10's layout, `signoff run --release`
-and `make signoff` both end in SIGNOFF PASS (31 checks pass; frozen, levels
-and faults have nothing to judge), every own check of `make signoff`
-passes, and [signoff/pending](signoff/pending) is empty. Run 11, `make
-signoff` from a fresh clone of commit 5233bac into an empty build folder,
-built the same layout in 70 minutes and ended the same way.
+Release 1.1 is **not signed off**. On run 13's layout `signoff run` ends
+in SIGNOFF OPEN: 29 checks pass and one item is open, the kit's density
+rule TM2.c, because the block draws nothing on TopMetal2, which belongs to
+the chip. `signoff run --release` fails on that open item. Two targets of
+the release are missed and stand in [signoff/pending](signoff/pending) as
+the project's own rows: the clock latency (2.374 ns against 2.2 ns) and
+the hold of three scan inputs in the shift models' own check. Release 1.0
+(below) stays signed off at its commit.
 
-The figures below come from run 10 in [runs/](runs/): the flow from a
-clean clone of commit a04bbac, continued at commit 5fe639e from placement
-(synthesis and floorplan were the same for both), and `make signoff` and
-`signoff run --release` on that build at commit 096a05a. The build's stage
-keys, hashes of each stage's scripts and settings, matched that commit, so
-no flow stage ran again. The RTL is frozen at commit b8215c4. The outline
-is 1,882.50 x 1,254.96 um (2,362,462 um2), with a core of 1,861.92 x
-1,232.28 um in four lane bands of 81 rows.
+The figures below come from run 13 in [runs/](runs/): `make signoff` from a
+clean clone of commit 5246206 into an empty build folder, then, on that
+build, `signoff run --record` (commit a3fe2b0 with run 13's views) and
+`signoff run --release` on a clean clone of a3fe2b0. The commits after
+5246206 change no flow input: views, records, documents and the clock-tree
+report. The RTL is frozen at commit b8215c4. The outline is 1,882.50 x
+1,254.96 um (2,362,462 um2), with a core of 1,861.92 x 1,232.28 um in four
+lane bands of 81 rows.
 
 ## Targets and results
 
-The table gives each target of the requirements against the measured
-figure of run 10 (sign-off at commit 096a05a).
+The table gives each target of the requirements and of release 1.1 against
+the measured figure of run 13 (sign-off of commit a3fe2b0).
 
 | target | required | measured | state |
 | --- | --- | --- | --- |
-| core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.523 ns (sine table path of lane 1) | met |
-| hold, every mode and corner | slack >= 0 | +0.035 ns at fast (port `bist_ren`), +0.238 ns at slow | met |
-| scan shift, 25 MHz | slack >= 0 | setup +3.498 ns at slow, hold +0.035 ns at fast; 200 lockup latches between clock branches | met |
-| uncertainty, OCV, port budgets | 260/50 ps, 5%, as specified | sdc and constrained checks pass | met |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical check passes; worst SRAM input 0.5156 ns of 0.5952 (lane 1, odd bank, `A_MEN`) | met |
-| clock-pin slew (sign-off, typical) | 150 ps | 81.6 ps | met |
+| core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.388 ns (sine table path of lane 1) | met |
+| hold, every mode and corner | slack >= 0 | +0.049 ns at fast, +0.153 ns at slow (lane 0 phase pointer) | met |
+| scan shift, 25 MHz | slack >= 0 | setup +6.747 ns at slow, hold +0.049 ns at fast; 200 lockup latches between clock branches | met |
+| uncertainty, OCV, port budgets | 260/50 ps, 5%, as specified | sdc and constrained checks pass; port-register skew 0.330 ns of 0.5 (slow) | met |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical check passes; worst SRAM input 0.4428 ns of 0.5952 (lane 1, odd bank, `A_MEN`) | met |
+| clock-pin slew (sign-off, typical) | 150 ps | 94.5 ps | met |
+| clock latency, pin to every register, slow | 2.2 ns | 1.646 to 2.374 ns (run 10: 3.227 to 3.967) | missed by 0.174 ns, pending |
+| SRAM clock lead over the lane's registers, slow | 0.4 to 0.6 ns | 0.440 to 0.567 ns on sign-off's parasitics | met |
+| clock tree power, workload, typical | 17.0 mW | 13.50 mW (run 10: 24.47) | met |
+| standard-cell power at idle, typical | 6.5 mW | 5.33 mW (run 10: 8.57) | met |
 | outline | 1.5:1, long side west-east | 1.500 (1,882.50 x 1,254.96 um) | met |
 | utilization, placed with scan | 54% | 53.8% | met (53.5 to 54.5) |
-| pin edges and layers | as specified | check_floorplan and check-views pass | met |
+| pin edges and layers | as specified | check_floorplan and check-views' pin checks pass | met |
 | signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | no signal wire above Metal5; nothing on TopMetal2 or TopVia2 in the GDS | met |
-| static IR drop | 3% per rail | 0.072% (0.87 mV), fed at the chip's TopMetal2 crossings | met |
-| power, all lanes disabled | <= 15% of full load | 13.0% | met |
-| power, two of four lanes | <= 60% of full load | 56.5% | met |
+| density, block alone | the kit's density rules | every rule but TM2.c (TopMetal2 0% of 25%) | TM2.c open, left to the chip |
+| static IR drop | 3% per rail | 0.067% VDD, 0.055% VSS | met |
+| power, all lanes disabled | <= 15% of full load | 9.8% | met |
+| power, two of four lanes | <= 60% of full load | 55.0% | met |
 | flip-flops behind a clock gate | >= 90% | 95.9% (6,891 of 7,189) | met |
 | scan chains | full scan | 10 chains shift exactly (9 x 789 or 790, 84) | met |
-| SRAM clock lead | 0.4 to 0.6 ns | 0.451 to 0.510 ns at slow, the flow's figure after the tree | met |
+| shift-mode timing models | slow and fast, read by check-views | built and committed; check-views finds scan_in[2], [3], [6] 0.017 to 0.094 ns short of hold | missed, pending |
 | latency | <= 32 cycles | 23 | met |
 | throughput | 2 cycles per output | 2.0 | met |
 | size | estimate about 32,000 cells, plan about 45,000 (specification, section 16) | 45,043 cells after synthesis, buffers and ties aside | 41% over the estimate, within the plan |
-| DRC, LVS | kit decks, no waiver | 0 markers, LVS clean | met |
+| DRC, LVS | kit decks, no waiver | DRC: TM2.c only; LVS clean | DRC open (TM2.c) |
 | coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | met |
 
-The power ratios are measured by `make check-power` on run 10's netlist with
-its extracted parasitics at the typical corner (idle 8.70 mW, half load
-40.17 mW, full load 71.52 mW with the SRAMs, which the ratios leave out). At
-idle the clock tree draws 5.63 mW, against 9.23 mW in run 07, whose tree was
-built of 2,758 `sg13g2_buf_16` ([runs/09_closure.rst](runs/09_closure.rst)).
+The power figures are those of `make views` and `make check-power` on run
+13's netlist with its extracted parasitics at the typical corner: idle
+5.43 mW, half load 32.92 mW and full load 60.20 mW with the SRAMs, which the
+ratios leave out. The clock tree draws 2.36 mW at idle, 7.99 mW at half
+load and 13.50 mW on the workload (run 10: 5.53, 15.02 and 24.47 mW).
+
+## Release 1.1
+
+Release 1.1 replaces the clock tree, on the same frozen RTL, outline and
+placement, and completes the package. Its commit is a3fe2b0, run 13
+([runs/12_clock_tree.rst](runs/12_clock_tree.rst)).
+
+- Clock tree by design (specification, section 13.2): the clock gates are
+  moved to the middle of their registers, each gate's tree is built and
+  timed from the deepest gate up, shallow branches hang on a shared spine
+  of buffers at the point where they end on time, and the SRAM lead is part
+  of the build. 1,400 buffers and no inverter, against 2,899 buffers and
+  746 inverters. Latency 1.65 to 2.37 ns at slow (3.23 to 3.97), clock tree
+  power on the workload 13.5 mW (24.5), idle power 5.33 mW (8.57).
+- Density fill (`make fill`): Activ, GatPoly and Metal1 to TopMetal1 fill
+  in the top cell of the GDS that sign-off reads and the chip receives, with
+  the kit's density rules in sign-off's DRC.
+- Shift-mode timing models at slow and fast, committed under `views/` and
+  read by `make check-views`.
+- The `core_clk` pin did not move, so the pin plan and the LEF are those of
+  release 1.0.
+
+Misses: the latency target (2.374 ns against 2.2 ns after three attempts),
+the own shift-model hold check on three scan inputs, and the kit's TM2.c,
+which the block cannot meet alone. Each stands in
+[signoff/pending](signoff/pending).
 
 ## Release 1.0
 
@@ -74,52 +107,57 @@ Release 1.0 is the layout signed off at commit 096a05a: run 10, the flow
 of commit 5fe639e, whose views and record of figures were committed in
 0da9219 and 096a05a, and which `make signoff` and
 `signoff run signoff/dbr.toml --release` passed on a fresh clone of 096a05a
-([runs/10_release.rst](runs/10_release.rst)). The commits after it change
-documents, run records, one bad-input case of the own checks and the
-packaging of the hand-off constraints; run 11 built the same layout from
-commit 5233bac with nothing reused and passed again. Nothing is open in
-[signoff/pending](signoff/pending). The known weaknesses below are not
-sign-off misses.
+([runs/10_release.rst](runs/10_release.rst)). Run 11 built the same layout
+from commit 5233bac with nothing reused and passed again. Its flow, views
+and record stay at that commit, which was not built again for release 1.1.
+Its setup slack
+was +0.523 ns, its hold slack +0.035 ns, its power 70.0 mW on the workload,
+and its clock latency 3.227 to 3.967 ns.
 
 The package is built by one command from a clean checkout:
 
     make signoff
 
-It writes the layout and runs every check, then writes the views under
-`build/views/`: the GDS with the SRAM layouts merged and density fill, the
-LEF abstract, Liberty models of the functional and shift modes at the slow
-and fast corners, the netlist, SPEF at slow, typical and fast, `func.sdc`
-and `shift.sdc`, and the power reports by group and by lane. The LEF and
-the four Liberty models are also committed under `views/`, and sign-off confirms that the build gives them
-again. The notes for chip integration are in
-[doc/integration.rst](doc/integration.rst).
+It writes the layout and its fill and runs every check, then writes the
+views under `build/views/`: the GDS with the SRAM layouts merged and density
+fill, the LEF abstract, Liberty models of the functional and shift modes at
+the slow and fast corners, the netlist, SPEF at slow, typical and fast,
+`func.sdc` and `shift.sdc`, and the power reports by group and by lane. The
+LEF and the four Liberty models are also committed under `views/`, and
+sign-off confirms that the build gives them again. The notes for chip
+integration are in [doc/integration.rst](doc/integration.rst).
 
 ## Not done and known weaknesses
 
+- The clock latency misses its 2.2 ns target by 0.174 ns. The deepest path
+  has three nested clock gates, each a weak cell with its own head buffer,
+  and the tree's delay spine places groups by nominal stage delays, which
+  over-delays some by up to 0.2 ns (runs/12_clock_tree.rst).
+- The flow's clock wire estimate (run 07's fit) reads run 13's kind of tree
+  0.07 ns early at the slow corner for the lane registers. A refit within
+  0.041 ns exists but is not used, because the tree's nominal delays were
+  read on the old values; the SRAM lead's range in the flow allows for the
+  difference.
+- `make check-views` finds three scan inputs short of hold in the shift
+  models when the chip's scan registers may be clocked anywhere within the
+  block's clock tree path. Sign-off's port hold passes.
+- The block alone breaks the kit's TM2.c (no TopMetal2 against a 25% global
+  minimum), because TopMetal2 belongs to the chip. With the block's own
+  fill, the other layers meet their density rules. The fill is not in the
+  extracted parasitics.
 - Mutants 26 and 104 (read window, `odd_decided` inverted and
-  `fetch_decided` never reset) survived in runs 09 to 11. They are
-  equivalent to the design at the ports; the reasons are in
-  [runs/10_release.rst](runs/10_release.rst). The bars pass with 29 of 30
-  and 19 of 20.
-- The block alone breaks one of the kit's density rules, TM2.c (no
-  TopMetal2 against a 25% global minimum), because TopMetal2 belongs to the
-  chip. It stands in [signoff/pending](signoff/pending), and the
-  integration notes say what the chip must add. With the block's own fill,
-  which sign-off's DRC reads, Activ is at 36.5% and Metal1 to Metal5 at
-  38.3% to 45.0% on run 10's layout. The fill is not in the extracted
-  parasitics.
+  `fetch_decided` never reset) survive; they are equivalent to the design at
+  the ports ([runs/10_release.rst](runs/10_release.rst)).
 - The packaged `func.sdc` and `shift.sdc` are the project's constraints
   resolved into plain SDC on the final layout at the slow corner; their port
   delays refer to a register clock pin inside the block
-  (`-reference_pin`), as sign-off times them. The shift-mode timing models
-  are timed by `make check-views` at the scan ports only.
+  (`-reference_pin`), as sign-off times them.
 - The ECO stage was proved on run 07's database (25 hold and 2 slew misses
-  repaired, detailed routing clean), which was not taken through DRC, LVS
-  or the sign-off command. On run 10 it found nothing to repair.
+  repaired); on runs 10 and 13 it found nothing to repair, and on run 12 it
+  repaired one hold miss.
 - The scan-shift check simulates clock skew by stepping the clock gates in
-  0.2 ns steps. It is not the layout's timing, and steps into an earlier
-  branch get negative skew, so a wrong latch there would go unseen in
-  simulation. The structural lockup rule in `check_floorplan` covers them.
+  0.2 ns steps. It is not the layout's timing. The structural lockup rule in
+  `check_floorplan` covers the steps between branches.
 - No own clock-slew check is needed, because the SDC sets no clock-path
   transition limit.
 
@@ -134,11 +172,11 @@ generator's output, runs each own check on a bad input that it must reject,
 runs the scan-shift check on its own small netlists with lockup latches,
 runs `signoff run --only lock,design,bench,mutants,coverage`, takes the flow
 through placement, runs `signoff run --early` on the placed database and
-holds it to the floorplan, scan and lockup rules (9 steps, 11 minutes on a
-fresh clone of commit 4e30b55 with an empty HOME). `make signoff` rebuilds the layout to GDS, runs the whole
+holds it to the floorplan, scan and lockup rules (9 steps, all passing in
+12 minutes on a fresh clone of commit bfaedc1 with an empty HOME). `make signoff` rebuilds the layout to GDS, runs the whole
 sign-off beside the power ratios, then the other own checks, and writes the
-hand-off views. In run 11 this took 70 minutes from an empty build folder,
-43 of them for the flow from synthesis to GDS. The flow runs on a
+hand-off views. In run 13 this took 75 minutes from an empty build folder,
+39 of them for the flow from synthesis to GDS. The flow runs on a
 fixed 7 threads, so that a run repeats.
 
 | target | what it does |
@@ -153,10 +191,11 @@ fixed 7 threads, so that a run repeats.
 | `make check-views` | reads LEF and Liberty with a wrapper, checks ports against the netlist and pins against the pin plan, times the scan ports from the shift models |
 | `make check-own` | scan shift, four-state reset, power ratios, clock-gate coverage |
 | `make check-floorplan`, `check-topmetal` | outline, utilization, pins, layers, scan chains and lockup latches on the placed design, SRAM input drivers on the placed and final ones; nothing on TopMetal2 in the filled GDS |
-| `make clock-tree` | the clock tree by branch and the worst SRAM input slew of each bank, on sign-off's parasitics |
+| `make clock-tree` | the clock tree by group (levels, buffers, latency, spread), mean arrivals, SRAM lead and the worst SRAM input slew of each bank, on sign-off's parasitics |
+| `make clock-tree-cts` | the same on the tree stage's database with the flow's estimate |
 | `make clock-rc-fit` | the flow's clock-wire estimate against sign-off's extraction |
 | `make size` | the synthesized size by unit, written into the specification |
-| `make layout-picture` | `runs/layout.png` from the final report's picture |
+| `make layout-picture`, `clock-picture` | `runs/layout.png`, `runs/clock_tree.png` and `runs/clock_nets.png` from the final report's pictures |
 | `make signoff` | everything above from a clean checkout |
 
 ## Required tools
