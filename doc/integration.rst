@@ -20,8 +20,8 @@ Run 13 is the final layout of release 1.1. ``make signoff`` built it from
 a clean clone of commit 5246206 into an empty build folder, ran the
 sign-off and the project's own checks on it, and built the hand-off views
 of these notes, which commit ebc9898 holds. On that build, ``signoff run``
-gives SIGNOFF OPEN: 29 checks pass and one item is open, the kit's TopMetal2
-density rule TM2.c, which the chip meets (section 2). The own checks passed
+at commit a3fe2b0 gives SIGNOFF OPEN: 30 checks pass and one item is open,
+the kit's TopMetal2 density rule TM2.c, which the chip meets (section 2). The own checks passed
 but for ``make check-views``, whose shift-model timing finds three scan
 inputs short of hold (section 8.2). Release 1.0 was run 10, signed off at
 commit 096a05a, and figures of run 10 still stand where a section names it

@@ -173,9 +173,11 @@ which wait for the layout's views and figures, with the drc check open on
 TM2.c. The views were committed (ebc9898), the figures recorded by
 ``signoff run --record`` on the same build (a3fe2b0: SIGNOFF OPEN, 29
 passed, TM2.c open), and ``signoff run --release`` ran on a clean clone of
-a3fe2b0 linked to that build. Of the own steps of ``make signoff``, 12 of 13
-passed; ``check-views`` failed on the shift models' hold at three scan
-inputs (below).
+a3fe2b0 linked to that build (SIGNOFF FAIL, 30 passed, drc failed on the
+open TM2.c), as did ``make signoff``, in which no flow stage ran again
+(SIGNOFF OPEN, 30 passed; 12 of 13 own steps passed). In both runs of
+``make signoff``, ``check-views`` failed on the shift models' hold at three
+scan inputs (below).
 
 .. list-table:: Run 13 against run 10 (sign-off's parasitics, slow unless stated)
    :header-rows: 1

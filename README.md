@@ -18,9 +18,10 @@ integration in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Release 1.1 is **not signed off**. On run 13's layout `signoff run` ends
-in SIGNOFF OPEN: 29 checks pass and one item is open, the kit's density
+in SIGNOFF OPEN: 30 checks pass and one item is open, the kit's density
 rule TM2.c, because the block draws nothing on TopMetal2, which belongs to
-the chip. `signoff run --release` fails on that open item. Two targets of
+the chip. `signoff run --release` fails on that open item alone (30 passed,
+drc failed). Two targets of
 the release are missed and stand in [signoff/pending](signoff/pending) as
 the project's own rows: the clock latency (2.374 ns against 2.2 ns) and
 the hold of three scan inputs in the shift models' own check. Release 1.0
@@ -28,8 +29,10 @@ the hold of three scan inputs in the shift models' own check. Release 1.0
 
 The figures below come from run 13 in [runs/](runs/): `make signoff` from a
 clean clone of commit 5246206 into an empty build folder, then, on that
-build, `signoff run --record` (commit a3fe2b0 with run 13's views) and
-`signoff run --release` on a clean clone of a3fe2b0. The commits after
+build, `signoff run --record` (commit a3fe2b0 with run 13's views), and on
+a clean clone of a3fe2b0 linked to that build, where no flow stage ran
+again, `make signoff` (sign-off OPEN with 30 checks passed, 12 of 13 own
+steps passed, `check-views` failed) and `signoff run --release`. The commits after
 5246206 change no flow input: views, records, documents and the clock-tree
 report. The RTL is frozen at commit b8215c4. The outline is 1,882.50 x
 1,254.96 um (2,362,462 um2), with a core of 1,861.92 x 1,232.28 um in four
