@@ -17,6 +17,30 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
 }
 
+# ------------------------------------------------------------------------------
+# Scan inputs against the earliest sink
+# ------------------------------------------------------------------------------
+# The shift models give the chip the block's whole clock tree path, from the
+# SRAM clock pins, which lead the registers, to the latest register, so the
+# chip may launch scan data at any point of it. Scan inputs are therefore held
+# against a launch at the earliest sink rather than at the port registers'
+# mean arrival (chains 2, 3 and 6 of run 13 fell short of it).
+set earliest_sink ""
+set earliest_arrival ""
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set arrival [get_property $pin arrival_min_rise]
+    if {$arrival ne "" && ($earliest_sink eq "" || $arrival < $earliest_arrival)} {
+        set earliest_arrival $arrival
+        set earliest_sink $pin
+    }
+}
+if {$earliest_sink eq ""} {
+    error "ECO: no clock arrival at any core_clk sink"
+}
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay -min 0.0 -clock core_clk -reference_pin $earliest_sink $scan_inputs
+utl::info FLW 964 "scan inputs held against [get_full_name $earliest_sink], [format %.3f $earliest_arrival] ns"
+
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 set slew_misses [sta::max_slew_violation_count]
