@@ -344,6 +344,79 @@ set port_box [[lindex [[$::tree_block findBTerm $::env(CLOCK_TREE_PORT)] getBPin
 tree_build $::tree_root [$port_box xCenter] [expr {[$port_box yMin] - 20000}] [tree_with_latency [tree_sinks $::tree_root]]
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Latency trim
+# ------------------------------------------------------------------------------
+# The spine and fanout levels are placed by nominal stage delays, and a stage
+# that drives a long or heavy net runs well over them. Registers later than
+# the latency budget get the strong buffer at the slowest stage of their
+# clock path, a round at a time, until none is late.
+proc tree_path_buffers {iterm} {
+    set found {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq [$::tree_buffer getName] || $master eq $::env(CLOCK_TREE_STRONG)} {
+            lappend found $inst
+            set net [[$inst findITerm A] getNet]
+        } elseif {$master eq $::tree_gate} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return $found
+}
+
+proc tree_stage_delay {inst} {
+    return [expr {[get_property [tree_pin [$inst findITerm X]] arrival_max_rise]
+                  - [get_property [tree_pin [$inst findITerm A]] arrival_max_rise]}]
+}
+
+set tree_strong [[ord::get_db] findMaster $::env(CLOCK_TREE_STRONG)]
+set tree_budget $::env(CLOCK_TREE_LATENCY)
+set tree_swapped 0
+for {set round 1} {$round <= 20} {incr round} {
+    set late {}
+    set latest 0.0
+    foreach pin [all_registers -clock [get_clocks $::env(CLOCK_TREE_PORT)] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+        if {$arrival > $tree_budget} {
+            lappend late [sta::sta_to_db_pin $pin]
+        }
+    }
+    utl::info FLW 962 [format "trim round %d: latest register %.3f ns, %d over %.3f ns" $round $latest [llength $late] $tree_budget]
+    if {![llength $late]} break
+
+    set chosen [dict create]
+    foreach iterm $late {
+        set slowest ""
+        set slowest_delay 0.0
+        foreach inst [tree_path_buffers $iterm] {
+            if {[$inst getMaster] eq $tree_strong} continue
+            set delay [tree_stage_delay $inst]
+            if {$delay > $slowest_delay} {
+                set slowest $inst
+                set slowest_delay $delay
+            }
+        }
+        if {$slowest ne ""} {
+            dict set chosen $slowest 1
+        }
+    }
+    if {![dict size $chosen]} break
+    foreach inst [dict keys $chosen] {
+        $inst swapMaster $tree_strong
+        incr tree_swapped
+    }
+    estimate_parasitics -placement
+}
+utl::info FLW 963 "latency trim: $tree_swapped buffers made $::env(CLOCK_TREE_STRONG)"
+
 utl::info FLW 960 "clock tree of $::env(CLOCK_TREE_PORT): $::tree_count buffers, [llength $::tree_gates] gates"
 foreach gate $::tree_gates {
     if {[string match "*u_lane_gate*" [$gate getName]]} {

@@ -116,6 +116,12 @@ export CLOCK_TREE_GATE_DELAY  = 0.2
 export CLOCK_TREE_ALIGN       = 0.5
 # A group of sinks wider than this gets a buffer of its own, in um
 export CLOCK_TREE_REACH       = 600
+# Latest register at most this far from the pin, in ns at the slow corner on
+# the flow's estimate, which reads the lanes' registers up to 0.09 ns earlier
+# than sign-off (run 13). Later registers get the strong buffer at the slowest
+# stage of their clock path.
+export CLOCK_TREE_LATENCY     = 2.08
+export CLOCK_TREE_STRONG      = sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DBR_ROOT)/flow/clock_build.tcl
 export POST_CTS_TCL           = $(DBR_ROOT)/flow/clock.tcl
