@@ -1,17 +1,17 @@
 name,figure,value
 dbr,bench_cycles_per_output,2
 dbr,bench_latency_cycles,23
-dbr,cell_area_um2,919761
+dbr,cell_area_um2,920567
 dbr,core_area_um2,2.29441e+06
 dbr,die_area_um2,2.36246e+06
 dbr,die_aspect,1.50005
 dbr,excepted_endpoints,14618
 dbr,exceptions,16
-dbr,hold_slack_ns,0.04918
+dbr,hold_slack_ns,0.043552
 dbr,max_delays_ns,8.695
 dbr,period_ns,8.695
-dbr,power_mw,58.8372
-dbr,setup_slack_ns,0.387888
+dbr,power_mw,59.1626
+dbr,setup_slack_ns,0.413418
 dbr,synth_cells,54012
 dbr,timed_endpoints,44619
-dbr,wire_length_um,2.60618e+06
+dbr,wire_length_um,2.60752e+06
