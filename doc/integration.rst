@@ -16,17 +16,16 @@ clocks, resets, scan and SRAM BIST enter on the north edge. The port list and
 register map are in the interface document, and the function and its timing
 in the specification.
 
-Run 13 is the final layout of release 1.1. ``make signoff`` built it from
-a clean clone of commit 5246206 into an empty build folder, ran the
-sign-off and the project's own checks on it, and built the hand-off views
-of these notes, which commit ebc9898 holds. On that build, ``signoff run``
-at commit a3fe2b0 gives SIGNOFF OPEN: 30 checks pass and one item is open,
-the kit's TopMetal2 density rule TM2.c, which the chip meets (section 2). The own checks passed
-but for ``make check-views``, whose shift-model timing finds three scan
-inputs short of hold (section 8.2). Release 1.0 was run 10, signed off at
-commit 096a05a, and figures of run 10 still stand where a section names it
-and the block did not change (pins, chains, density). Every figure below
-names the run that made it.
+Run 15 is the final layout of release 1.1. ``make signoff`` built it on a
+clean clone of commit 968e9b5 from the clock tree on, with synthesis and
+placement reused from run 13, ran the sign-off and the project's own checks
+on it, and built the hand-off views of these notes, which commit ecfb965
+holds. On that build, ``signoff run`` at commit 432e91d gives SIGNOFF OPEN:
+every check passes but one item, the kit's TopMetal2 density rule TM2.c,
+which the chip meets (section 2). Every own check passes. Release 1.0 was
+run 10, signed off at commit 096a05a, and figures of run 10 still stand
+where a section names it and the block did not change (pins, chains,
+density). Every figure below names the run that made it.
 
 2 Hand-off Views
 ================
@@ -188,17 +187,17 @@ scaled by 1.12 at the slow corner and by 0.88 at the fast corner. The power
 reports are those of the testbench's idle, half-load and full-load runs at
 the typical corner, and sign-off's report by instance.
 
-3 Figures of Run 13
+3 Figures of Run 15
 ===================
 
-The figures below are those of run 13, the final layout of release 1.1.
+The figures below are those of run 15, the final layout of release 1.1.
 They are stated once here, and later sections refer to them. "Sign-off"
-means the report of ``signoff run`` on run 13's build. The clock arrivals at
+means the report of ``signoff run`` on run 15's build. The clock arrivals at
 the registers come from ``make clock-tree`` on sign-off's parasitics, and
 the port registers' mean is sign-off's, with ``sg13g2_buf_4`` driving the
 clock pin.
 
-.. list-table:: Layout figures of run 13
+.. list-table:: Layout figures of run 15
    :header-rows: 1
 
    * - figure
@@ -211,47 +210,47 @@ clock pin.
      - 37 VDD and 37 VSS TopMetal1 straps (section 7.1)
      - LEF
    * - static IR drop inside the block, typical corner
-     - VDD 0.798 mV (0.067%), VSS 0.662 mV (0.055%)
+     - VDD 0.653 mV (0.054%), VSS 0.754 mV (0.063%)
      - sign-off
    * - share of the 3% budget that the block uses
-     - VDD 2.2%, VSS 1.8%
+     - VDD 1.8%, VSS 2.1%
      - from the drop
    * - left to the chip, from its supply to the feed points
-     - VDD 2.93% (35.2 mV), VSS 2.94% (35.3 mV), at 1.2 V
+     - VDD 2.95% (35.3 mV), VSS 2.94% (35.2 mV), at 1.2 V
      - from the drop
    * - power on the testbench's workload, typical corner
-     - 58.8 mW, of which 4.7 mW in the SRAMs
+     - 59.2 mW, of which 4.7 mW in the SRAMs
      - sign-off
    * - ``core_clk`` arrival at the registers, from the pin
-     - mean 2.004 ns, 1.646 to 2.374 ns slow; mean 0.729 ns, 0.607 to
-       0.857 ns fast
+     - mean 1.951 ns, 1.629 to 2.198 ns slow; mean 0.734 ns, 0.597 to
+       0.842 ns fast
      - ``make clock-tree``
    * - ``core_clk`` mean arrival at the port registers, sg13g2_buf_4 at the pin
-     - 1.907 ns slow, 1.183 ns typical, 0.767 ns fast
+     - 1.856 ns slow, 1.168 ns typical, 0.772 ns fast
      - sign-off
    * - ``core_clk`` clock tree path in the Liberty, min to max
-     - 1.28 to 2.18 ns slow, 0.55 to 0.87 ns fast
+     - 1.28 to 2.02 ns slow, 0.55 to 0.86 ns fast
      - Liberty (``make check-views``)
    * - longest input hold at the pin in the slow Liberty
-     - 1.45 ns (``ant_q[10]``)
+     - 1.42 ns (``ant_i[8]``)
      - Liberty
    * - ``cfg_clk`` arrival at the registers, from the pin
-     - mean 0.800 ns slow, 0.299 ns fast
+     - mean 0.802 ns slow, 0.299 ns fast
      - ``make clock-tree``
    * - ``cfg_clk`` mean arrival at the port registers, sg13g2_buf_4 at the pin
-     - 0.761 ns slow, 0.476 ns typical, 0.314 ns fast
+     - 0.763 ns slow, 0.477 ns typical, 0.315 ns fast
      - sign-off
    * - port registers' clock, furthest from the mean
-     - ``core_clk`` 0.330 ns, ``cfg_clk`` 0.410 ns, slow
+     - ``core_clk`` 0.234 ns, ``cfg_clk`` 0.411 ns, slow
      - sign-off
    * - setup slack, functional, slow
-     - +0.388 ns
+     - +0.413 ns
      - sign-off
    * - hold slack, both modes
-     - +0.049 ns fast, +0.153 ns slow
+     - +0.044 ns fast, +0.134 ns slow
      - sign-off
    * - slew, slow
-     - no pin over its limit, worst SRAM input 0.443 ns against 0.595 ns
+     - no pin over its limit, worst SRAM input 0.461 ns against 0.595 ns
        (``A_MEN``)
      - ``make clock-tree`` and sign-off
 
@@ -354,12 +353,12 @@ with the Liberty's clock tree path does this. Without that lead, each port
 sees the whole latency as skew, and the Liberty asks the inputs to hold for
 most of it after the clock edge at the pin (section 3).
 
-For run 13 the lead is 1.907 ns at the slow corner, 1.183 ns at typical and
-0.767 ns at the fast corner for ``core_clk`` (the port registers' mean with
-``sg13g2_buf_4`` at the pin), and 0.761, 0.476 and 0.314 ns for
-``cfg_clk``. The designed tree of release 1.1 halved the ``core_clk`` lead
-that release 1.0 needed (3.458 ns slow), so 5% of on-chip variation now acts
-on about 2 ns. The tree is described in the specification, section 13.2.
+For run 15 the lead is 1.856 ns at the slow corner, 1.168 ns at typical and
+0.772 ns at the fast corner for ``core_clk`` (the port registers' mean with
+``sg13g2_buf_4`` at the pin), and 0.763, 0.477 and 0.315 ns for
+``cfg_clk``. The designed tree of release 1.1 nearly halved the ``core_clk``
+lead that release 1.0 needed (3.458 ns slow), so 5% of on-chip variation now
+acts on under 2 ns. The tree is described in the specification, section 13.2.
 
 5.3 Resets
 ----------
@@ -500,7 +499,7 @@ straps and vias is the chip's.
 The requirements allow a static drop of 3% per rail. Drops add from the
 chip's supply down to the block's cells, so the 3% is shared between the chip
 and the block. The chip may use what the block's own drop leaves, from its
-supply to the feed points, and section 3 gives both shares for run 13. Note
+supply to the feed points, and section 3 gives both shares for run 15. Note
 that the block's sign-off compared its drop with the whole 3%.
 
 7.4 Strap width and spacing
@@ -596,62 +595,58 @@ The chip's shift constraints hold ``scan_mode`` and ``scan_en`` at 1 and run
 both clocks at 40 ns (25 MHz). ``scan_in[k]`` and ``scan_out[k]`` belong to
 ``core_clk`` for chains 0 to 8 and to ``cfg_clk`` for chain 9, with 18 ns
 outside the block (section 6.3). The other ports carry no shift data. Their
-arcs in the shift models agree with the functional ones within 0.31 ps,
+arcs in the shift models agree with the functional ones within 0.17 ps,
 except at the resets. Because ``scan_mode`` bypasses the reset
 synchronizers, ``core_rst_n`` and ``cfg_rst_n`` reach the flip-flops
-directly. The setup of ``core_rst_n`` at the pin is therefore 2.038 ns at
-slow and 0.568 ns at fast, against -2.921 ns and -1.260 ns in the functional
+directly. The setup of ``core_rst_n`` at the pin is therefore 3.027 ns at
+slow and 1.006 ns at fast, against -1.341 ns and -0.601 ns in the functional
 models.
 
 The table gives the scan port figures of the shift models that
-``make views-models`` built from run 13's final database, which are the
+``make views-models`` built from run 15's final database, which are the
 models committed in ``views/``. Setup and hold are the largest values in
 each arc's tables, and clock-to-output spans the tables' slews and loads.
 
-.. list-table:: Scan ports in the shift models (run 13's layout)
+.. list-table:: Scan ports in the shift models (run 15's layout)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - ``core_clk`` clock tree path, min to max
-     - 1.283 to 2.183 ns
-     - 0.547 to 0.873 ns
+     - 1.280 to 2.015 ns
+     - 0.545 to 0.859 ns
    * - ``cfg_clk`` clock tree path, min to max
-     - 0.208 to 0.706 ns
-     - 0.094 to 0.306 ns
+     - 0.209 to 0.708 ns
+     - 0.094 to 0.307 ns
    * - ``scan_in[8:0]`` setup, largest
-     - -0.604 ns (``scan_in[0]``)
-     - -0.280 ns (``scan_in[0]``)
+     - -0.353 ns (``scan_in[3]``)
+     - -0.186 ns (``scan_in[1]``)
    * - ``scan_in[8:0]`` hold, largest
-     - 1.327 ns (``scan_in[6]``)
-     - 0.532 ns (``scan_in[6]``)
+     - 0.892 ns (``scan_in[7]``)
+     - 0.404 ns (``scan_in[7]``)
    * - ``scan_in[9]`` setup and hold
-     - 0.397 ns and -0.272 ns
+     - 0.396 ns and -0.272 ns
      - 0.136 ns and -0.097 ns
    * - ``scan_out[8:0]`` clock-to-output
-     - 2.44 to 4.76 ns
-     - 0.96 to 1.95 ns
+     - 2.43 to 4.67 ns
+     - 0.95 to 1.96 ns
    * - ``scan_out[9]`` clock-to-output
-     - 1.40 to 2.71 ns
-     - 0.57 to 1.11 ns
+     - 1.42 to 2.73 ns
+     - 0.58 to 1.12 ns
    * - worst setup slack in ``make check-views``
-     - +19.514 ns (``scan_out[8]``)
-     - +20.841 ns (``scan_out[8]``)
+     - +19.604 ns (``scan_out[8]``)
+     - +20.826 ns (``scan_out[8]``)
    * - worst hold slack in ``make check-views``
-     - -0.094 ns (``scan_in[6]``), fails
-     - -0.035 ns (``scan_in[6]``), fails
+     - +0.337 ns (``scan_in[7]``)
+     - +0.064 ns (``scan_out[1]``)
 
-With run 10's tree the same check passed (worst hold +0.351 ns slow and
-+0.076 ns fast at ``scan_out[1]``). On run 13 it fails at ``scan_in[2]``,
-``scan_in[3]`` and ``scan_in[6]`` by 0.027 to 0.094 ns at slow and 0.017 to
-0.035 ns at fast. The check takes the chip's scan registers anywhere
-within the block's clock tree path; why these three chains fall short was
-not traced. Sign-off's port hold, which counts from
-the mean arrival, passes. A chip that clocks its scan registers no earlier
-than the block's mean arrival (section 3) meets the hold, and one that
-clocks them at the minimum of the path must add 0.1 ns on those three
-inputs. The miss stands in ``signoff/pending``.
+The check takes the chip's scan registers anywhere within the block's clock
+tree path, whose minimum is the SRAM clock pins, which lead the registers.
+The block's ECO therefore repairs the hold of ``scan_in[8:0]`` against a
+launch at the earliest SRAM clock pin rather than at the port registers'
+mean arrival. On run 13, built before that, the check failed at
+``scan_in[2]``, ``scan_in[3]`` and ``scan_in[6]`` by up to 0.094 ns.
 
 ``make check-views`` times every scan port from each shift model in an
 OpenSTA session of its own, with the constraints above, 0.26 ns of setup and

@@ -167,10 +167,10 @@ leaves from a register.
      - core_clk
      - read data, six cycles after the request
 
-The port registers are clocked through the block's clock trees. In run 13
-``core_clk`` reaches the registers 1.646 to 2.374 ns after its pin at the
-slow corner (mean 2.004 ns) and 0.607 to 0.857 ns at the fast corner (mean
-0.729 ns), and ``cfg_clk`` 0.800 ns and 0.299 ns after its pin on the mean.
+The port registers are clocked through the block's clock trees. In run 15
+``core_clk`` reaches the registers 1.629 to 2.198 ns after its pin at the
+slow corner (mean 1.951 ns) and 0.597 to 0.842 ns at the fast corner (mean
+0.734 ns), and ``cfg_clk`` 0.802 ns and 0.299 ns after its pin on the mean.
 The chip delivers each clock to its pin that much ahead of its own registers
 (integration notes, section 5.2).
 

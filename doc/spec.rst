@@ -656,7 +656,15 @@ The tree is built in these steps.
    control and shared gates and the 288 root registers share one spine, so
    the shallow groups are delayed by where they hang, not by chains of their
    own.
-4. The SRAM lead. After the tree, each bank whose lead over its lane's mean
+4. Latency trim. After the root, every register later than 2.08 ns
+   on the flow's slow estimate gets ``sg13g2_buf_16`` at the slowest
+   ``sg13g2_buf_8`` stage of its clock path, a round at a time, until none
+   is late. The stages that run long are fanout levels on the heavy nets
+   of a lane gate's tree (0.2 to 0.3 pF), which take 0.26 to 0.33 ns
+   against the nominal 0.28 ns. The budget is 2.2 ns less the 0.09 ns by
+   which the estimate read run 13's lane registers early, less a small
+   margin.
+5. The SRAM lead. After the tree, each bank whose lead over its lane's mean
    register lies outside 0.40 to 0.52 ns on the flow's estimate (see below)
    has its gate moved to the net of its lane's tree that brings the lead
    nearest 0.46 ns and has a load to spare, each of the four nearest
@@ -685,53 +693,53 @@ The latency budget at the slow corner is 2.2 ns from the pin to every
 register. The tree's figures by group, from ``make clock-tree`` on
 sign-off's parasitics, are given in the table below.
 
-.. list-table:: Clock tree by group, run 10 against run 13 (sign-off parasitics)
+.. list-table:: Clock tree by group, run 10 against run 15 (sign-off parasitics)
    :header-rows: 1
 
    * - group
      - sinks
-     - levels (run 10, 13)
+     - levels (run 10, 15)
      - buffers, run 10
-     - buffers, run 13
+     - buffers, run 15
      - latency slow, run 10 (ns)
-     - latency slow, run 13 (ns)
-     - latency fast, run 13 (ns)
-     - spread in a branch, run 13 (ns)
+     - latency slow, run 15 (ns)
+     - latency fast, run 15 (ns)
+     - spread in a branch, run 15 (ns)
    * - root registers
      - 288
      - 30, 10
      - 369 buf_8, 43 inverters
-     - 66 buf_8, 1 buf_16
+     - 52 buf_8, 15 buf_16
      - 3.614 to 3.833
-     - 2.012 to 2.267
-     - 0.736 to 0.823
-     - 0.255
+     - 1.874 to 2.026
+     - 0.720 to 0.783
+     - 0.152
    * - shared gates
      - 711
      - 3, 3 below the gate
      - 199 buf_8, 92 inverters
      - 133 buf_8
      - 3.580 to 3.967
-     - 1.776 to 2.097
-     - 0.640 to 0.768
-     - 0.051
+     - 1.711 to 2.037
+     - 0.649 to 0.770
+     - 0.048
    * - each lane (registers)
      - 1,575 to 1,576
      - 15 to 16, 5 to 6 below the lane gate
      - 568 to 584 buf_8, 144 to 155 inverters
-     - 291 to 295 buf_8, up to 2 buf_16, 1 buf_4
+     - 285 to 294 buf_8, 1 to 8 buf_16, up to 1 buf_4
      - 3.227 to 3.910
-     - 1.646 to 2.374
-     - 0.607 to 0.857
-     - 0.160 to 0.216
+     - 1.629 to 2.198
+     - 0.597 to 0.842
+     - 0.079 to 0.209
    * - each lane (SRAMs)
      - 2
      - 2, 1 below the bank gate
      - none of their own
      - 1 (its head)
      - 3.084 to 3.191
-     - 1.430 to 1.534
-     - 0.547 to 0.593
+     - 1.426 to 1.511
+     - 0.544 to 0.601
      - -
    * - ``cfg_clk``
      - 87
@@ -739,16 +747,17 @@ sign-off's parasitics, are given in the table below.
      - 29 buf_8, 15 inverters
      - 21 buf_8
      - 0.855 to 0.890
-     - 0.354 to 0.877
-     - 0.130 to 0.331
-     - 0.017
+     - 0.354 to 0.878
+     - 0.130 to 0.332
+     - 0.016
 
-The ``core_clk`` tree of run 13 holds 1,393 ``sg13g2_buf_8``, 6
-``sg13g2_buf_16`` (the long-wire repair and the SRAM heads) and one
-``sg13g2_buf_4``, against 2,899 ``sg13g2_buf_8`` and 746 inverters in run
-10. Its latest register is 2.374 ns from the pin at the slow corner (lane 3),
-0.174 ns over the 2.2 ns budget, and its mean 2.004 ns. The SRAM clock pins
-lead their lane's mean register by 0.440 to 0.567 ns at the slow corner.
+The ``core_clk`` tree of run 15 holds 1,343 ``sg13g2_buf_8``, 34
+``sg13g2_buf_16`` (the trim, the long-wire repair and the SRAM heads) and
+two ``sg13g2_buf_4``, against 2,899 ``sg13g2_buf_8`` and 746 inverters in
+run 10. Its latest register is 2.198 ns from the pin at the slow corner
+(lane 2), within the 2.2 ns budget, and its mean 1.951 ns. Without the trim
+(run 13) the latest was 2.374 ns. The SRAM clock pins lead their lane's
+mean register by 0.424 to 0.530 ns at the slow corner.
 
 The combiner and the output registers sit behind gates enabled by the
 strobe, not by any lane enable, so their clock keeps running while every
@@ -775,12 +784,12 @@ The standard-cell power with every lane disabled must be at most 15% of
 full load, and with two of four lanes enabled at most 60%. Both are measured
 from the testbench's idle, half-load and full-load runs on the final netlist
 with extracted parasitics and the SRAMs' Liberty models. At least 90% of the
-flip-flops must sit behind a clock gate. Run 13 gives 9.8% idle and 55.0%
-at half load (5.43, 32.92 and 60.20 mW at the typical corner, SRAMs
+flip-flops must sit behind a clock gate. Run 15 gives 10.0% idle and 55.0%
+at half load (5.58, 33.14 and 60.56 mW at the typical corner, SRAMs
 included in the totals and excluded from the ratios), with 95.9% of the
-flip-flops gated. Its clock tree draws 2.36 mW at idle, 7.99 mW at half
-load and 13.50 mW on the workload, against 5.53, 15.02 and 24.47 mW in
-run 10, and the standard cells draw 5.33 mW at idle, against 8.57 mW.
+flip-flops gated. Its clock tree draws 2.48 mW at idle, 8.15 mW at half
+load and 13.80 mW on the workload, against 5.53, 15.02 and 24.47 mW in
+run 10, and the standard cells draw 5.48 mW at idle, against 8.57 mW.
 
 14 Floorplan
 ============

@@ -13,3 +13,6 @@ run,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,die area um2,n
 11,5233bac,GDS and full sign-off,0.523,0.000,0.035,0,0,2362462,make signoff from a fresh clone into an empty build folder in 70 min; the same layout and figures as run 10; SIGNOFF PASS and every own step
 12,d8ce0ba,GDS and full sign-off,0.481,0.000,0.048,0,0,2362462,designed clock tree on run 11's placement; latency 1.72 to 2.38 ns; tree power 13.47 mW; failed fanout and clock slew on cfg_clk's gates (the tool built no tree below them) and rebuilt and record
 13,a3fe2b0,GDS and full sign-off,0.388,0.000,0.049,0,1,2362462,release 1.1: make signoff from a clean clone of 5246206 into an empty build folder; SIGNOFF OPEN on TM2.c (the one DRC marker); latency 1.65 to 2.37 ns (target 2.2); SRAM lead 0.44 to 0.57 ns; tree 13.50 mW; idle 5.33 mW; check-views short of hold on three scan inputs
+14,6e892e0,ECO and timing models,0.388,0.000,0.032,0,,2362462,run 13's routed database with the scan-input ECO (make eco then make final views-models); flow extraction after the ECO; make check-views passes (worst scan input hold +0.236 ns slow and +0.110 ns fast); not signed off
+15,432e91d,GDS and full sign-off,0.413,0.000,0.044,0,1,2362462,release 1.1: latency trim and the scan-input ECO from the tree on (run 13's synthesis and placement); SIGNOFF OPEN on TM2.c; latency 1.63 to 2.20 ns (target 2.2); SRAM lead 0.42 to 0.53 ns; tree 13.80 mW; idle 5.48 mW; every own step passes
+16,096a05a,GDS and full sign-off,0.523,0.000,0.035,0,0,2362462,release 1.0 rebuilt: make signoff from a clean clone of 096a05a into an empty build folder in 78 min; run 10's figures; SIGNOFF PASS and 12 of 12 own steps

@@ -17,55 +17,52 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.1 is **not signed off**. On run 13's layout `signoff run` ends
-in SIGNOFF OPEN: 30 checks pass and one item is open, the kit's density
+Release 1.1 is **not signed off**. On run 15's layout `signoff run` ends
+in SIGNOFF OPEN: every check passes but one open item, the kit's density
 rule TM2.c, because the block draws nothing on TopMetal2, which belongs to
-the chip. `signoff run --release` fails on that open item alone (30 passed,
-drc failed). Two targets of
-the release are missed and stand in [signoff/pending](signoff/pending) as
-the project's own rows: the clock latency (2.374 ns against 2.2 ns) and
-the hold of three scan inputs in the shift models' own check. Release 1.0
-(below) stays signed off at its commit.
+the chip. Every target of the release is met, the clock latency with
+0.002 ns to spare, and every own check passes. Release 1.0 (below) stays
+signed off at its commit, and run 16 built it again from that commit to
+SIGNOFF PASS.
 
-The figures below come from run 13 in [runs/](runs/): `make signoff` from a
-clean clone of commit 5246206 into an empty build folder, then, on that
-build, `signoff run --record` (commit a3fe2b0 with run 13's views), and on
-a clean clone of a3fe2b0 linked to that build, where no flow stage ran
-again, `make signoff` (sign-off OPEN with 30 checks passed, 12 of 13 own
-steps passed, `check-views` failed) and `signoff run --release`. The commits after
-5246206 change no flow input: views, records, documents and the clock-tree
-report. The RTL is frozen at commit b8215c4. The outline is 1,882.50 x
-1,254.96 um (2,362,462 um2), with a core of 1,861.92 x 1,232.28 um in four
-lane bands of 81 rows.
+The figures below come from run 15 in [runs/](runs/): `make signoff` on a
+clean clone of commit 968e9b5, whose build folder was a copy of run 13's,
+so that synthesis, floorplan and placement were reused by content and the
+flow ran from the clock tree on. On that build `signoff run --record` gave
+commit 432e91d, with run 15's views committed in ecfb965. The commits
+after 968e9b5 change no flow input: views, records and documents. The RTL
+is frozen at commit b8215c4. The outline is 1,882.50 x 1,254.96 um
+(2,362,462 um2), with a core of 1,861.92 x 1,232.28 um in four lane bands
+of 81 rows.
 
 ## Targets and results
 
 The table gives each target of the requirements and of release 1.1 against
-the measured figure of run 13 (sign-off of commit a3fe2b0).
+the measured figure of run 15 (sign-off of commit 432e91d).
 
 | target | required | measured | state |
 | --- | --- | --- | --- |
-| core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.388 ns (sine table path of lane 1) | met |
-| hold, every mode and corner | slack >= 0 | +0.049 ns at fast, +0.153 ns at slow (lane 0 phase pointer) | met |
-| scan shift, 25 MHz | slack >= 0 | setup +6.747 ns at slow, hold +0.049 ns at fast; 200 lockup latches between clock branches | met |
-| uncertainty, OCV, port budgets | 260/50 ps, 5%, as specified | sdc and constrained checks pass; port-register skew 0.330 ns of 0.5 (slow) | met |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical check passes; worst SRAM input 0.4428 ns of 0.5952 (lane 1, odd bank, `A_MEN`) | met |
-| clock-pin slew (sign-off, typical) | 150 ps | 94.5 ps | met |
-| clock latency, pin to every register, slow | 2.2 ns | 1.646 to 2.374 ns (run 10: 3.227 to 3.967) | missed by 0.174 ns, pending |
-| SRAM clock lead over the lane's registers, slow | 0.4 to 0.6 ns | 0.440 to 0.567 ns on sign-off's parasitics | met |
-| clock tree power, workload, typical | 17.0 mW | 13.50 mW (run 10: 24.47) | met |
-| standard-cell power at idle, typical | 6.5 mW | 5.33 mW (run 10: 8.57) | met |
+| core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.413 ns (sine table path of lane 1) | met |
+| hold, every mode and corner | slack >= 0 | +0.044 ns at fast, +0.134 ns at slow (lane 0 phase pointer) | met |
+| scan shift, 25 MHz | slack >= 0 | setup +6.739 ns at slow, hold +0.044 ns at fast; 200 lockup latches between clock branches | met |
+| uncertainty, OCV, port budgets | 260/50 ps, 5%, as specified | sdc and constrained checks pass; port-register skew 0.234 ns of 0.5 (slow) | met |
+| slew, capacitance, fanout | Liberty and SDC limits | electrical check passes; worst SRAM input 0.4610 ns of 0.5952 (lane 1, odd bank, `A_MEN`) | met |
+| clock-pin slew (sign-off, typical) | 150 ps | 95.7 ps | met |
+| clock latency, pin to every register, slow | 2.2 ns | 1.629 to 2.198 ns (run 10: 3.227 to 3.967) | met |
+| SRAM clock lead over the lane's registers, slow | 0.4 to 0.6 ns | 0.424 to 0.530 ns on sign-off's parasitics | met |
+| clock tree power, workload, typical | 17.0 mW | 13.80 mW (run 10: 24.47) | met |
+| standard-cell power at idle, typical | 6.5 mW | 5.48 mW (run 10: 8.57) | met |
 | outline | 1.5:1, long side west-east | 1.500 (1,882.50 x 1,254.96 um) | met |
 | utilization, placed with scan | 54% | 53.8% | met (53.5 to 54.5) |
 | pin edges and layers | as specified | check_floorplan and check-views' pin checks pass | met |
 | signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | no signal wire above Metal5; nothing on TopMetal2 or TopVia2 in the GDS | met |
 | density, block alone | the kit's density rules | every rule but TM2.c (TopMetal2 0% of 25%) | TM2.c open, left to the chip |
-| static IR drop | 3% per rail | 0.067% VDD, 0.055% VSS | met |
-| power, all lanes disabled | <= 15% of full load | 9.8% | met |
+| static IR drop | 3% per rail | 0.054% VDD, 0.063% VSS | met |
+| power, all lanes disabled | <= 15% of full load | 10.0% | met |
 | power, two of four lanes | <= 60% of full load | 55.0% | met |
 | flip-flops behind a clock gate | >= 90% | 95.9% (6,891 of 7,189) | met |
 | scan chains | full scan | 10 chains shift exactly (9 x 789 or 790, 84) | met |
-| shift-mode timing models | slow and fast, read by check-views | built and committed; check-views finds scan_in[2], [3], [6] 0.017 to 0.094 ns short of hold | missed, pending |
+| shift-mode timing models | slow and fast, read by check-views | built and committed; check-views passes (worst hold +0.337 ns slow, +0.064 ns fast) | met |
 | latency | <= 32 cycles | 23 | met |
 | throughput | 2 cycles per output | 2.0 | met |
 | size | estimate about 32,000 cells, plan about 45,000 (specification, section 16) | 45,043 cells after synthesis, buffers and ties aside | 41% over the estimate, within the plan |
@@ -73,36 +70,43 @@ the measured figure of run 13 (sign-off of commit a3fe2b0).
 | coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | met |
 
 The power figures are those of `make views` and `make check-power` on run
-13's netlist with its extracted parasitics at the typical corner: idle
-5.43 mW, half load 32.92 mW and full load 60.20 mW with the SRAMs, which the
-ratios leave out. The clock tree draws 2.36 mW at idle, 7.99 mW at half
-load and 13.50 mW on the workload (run 10: 5.53, 15.02 and 24.47 mW).
+15's netlist with its extracted parasitics at the typical corner: idle
+5.58 mW, half load 33.14 mW and full load 60.56 mW with the SRAMs, which the
+ratios leave out. The clock tree draws 2.48 mW at idle, 8.15 mW at half
+load and 13.80 mW on the workload (run 10: 5.53, 15.02 and 24.47 mW).
 
 ## Release 1.1
 
 Release 1.1 replaces the clock tree, on the same frozen RTL, outline and
-placement, and completes the package. Its commit is a3fe2b0, run 13
-([runs/12_clock_tree.rst](runs/12_clock_tree.rst)).
+placement, and completes the package. Its commit is 432e91d, run 15
+([runs/15_latency_trim.rst](runs/15_latency_trim.rst)). Run 13, the first
+full run of the new tree, is in
+[runs/12_clock_tree.rst](runs/12_clock_tree.rst).
 
 - Clock tree by design (specification, section 13.2): the clock gates are
   moved to the middle of their registers, each gate's tree is built and
   timed from the deepest gate up, shallow branches hang on a shared spine
   of buffers at the point where they end on time, and the SRAM lead is part
-  of the build. 1,400 buffers and no inverter, against 2,899 buffers and
-  746 inverters. Latency 1.65 to 2.37 ns at slow (3.23 to 3.97), clock tree
-  power on the workload 13.5 mW (24.5), idle power 5.33 mW (8.57).
+  of the build. Registers still later than the budget get a stronger
+  buffer at the slowest stage of their clock path. 1,400 buffers and no
+  inverter, against 2,899 buffers and 746 inverters. Latency 1.63 to
+  2.20 ns at slow (3.23 to 3.97), clock tree power on the workload
+  13.8 mW (24.5), idle power 5.48 mW (8.57).
 - Density fill (`make fill`): Activ, GatPoly and Metal1 to TopMetal1 fill
   in the top cell of the GDS that sign-off reads and the chip receives, with
   the kit's density rules in sign-off's DRC.
 - Shift-mode timing models at slow and fast, committed under `views/` and
-  read by `make check-views`.
+  read by `make check-views`. The ECO holds the scan inputs against a
+  launch at the earliest sink of the tree, which those models let the chip
+  choose.
 - The `core_clk` pin did not move, so the pin plan and the LEF are those of
   release 1.0.
 
-Misses: the latency target (2.374 ns against 2.2 ns after three attempts),
-the own shift-model hold check on three scan inputs, and the kit's TM2.c,
-which the block cannot meet alone. Each stands in
-[signoff/pending](signoff/pending).
+Open: the kit's TM2.c, which the block cannot meet alone, stands in
+[signoff/pending](signoff/pending). Run 13 had missed the latency
+(2.374 ns) after three attempts, and the shift-model hold at three scan
+inputs. The fourth attempt, the trim, and the ECO's scan input hold close
+both in run 15.
 
 ## Release 1.0
 
@@ -111,8 +115,9 @@ of commit 5fe639e, whose views and record of figures were committed in
 0da9219 and 096a05a, and which `make signoff` and
 `signoff run signoff/dbr.toml --release` passed on a fresh clone of 096a05a
 ([runs/10_release.rst](runs/10_release.rst)). Run 11 built the same layout
-from commit 5233bac with nothing reused and passed again. Its flow, views
-and record stay at that commit, which was not built again for release 1.1.
+from commit 5233bac with nothing reused and passed again, and run 16 did
+the same from 096a05a during release 1.1 (SIGNOFF PASS, every own step
+passed, the same figures). Its flow, views and record stay at that commit.
 Its setup slack
 was +0.523 ns, its hold slack +0.035 ns, its power 70.0 mW on the workload,
 and its clock latency 3.227 to 3.967 ns.
@@ -132,18 +137,19 @@ integration are in [doc/integration.rst](doc/integration.rst).
 
 ## Not done and known weaknesses
 
-- The clock latency misses its 2.2 ns target by 0.174 ns. The deepest path
-  has three nested clock gates, each a weak cell with its own head buffer,
-  and the tree's delay spine places groups by nominal stage delays, which
-  over-delays some by up to 0.2 ns (runs/12_clock_tree.rst).
-- The flow's clock wire estimate (run 07's fit) reads run 13's kind of tree
-  0.07 ns early at the slow corner for the lane registers. A refit within
-  0.041 ns exists but is not used, because the tree's nominal delays were
-  read on the old values; the SRAM lead's range in the flow allows for the
-  difference.
-- `make check-views` finds three scan inputs short of hold in the shift
-  models when the chip's scan registers may be clocked anywhere within the
-  block's clock tree path. Sign-off's port hold passes.
+- The clock latency meets its 2.2 ns target by 0.002 ns. Sign-off read the
+  latest register 0.123 ns later than the flow's estimate on which the trim
+  aimed at 2.08 ns, and the cause was not traced. A change to the tree must
+  lower the trim's budget (runs/15_latency_trim.rst).
+- The flow's clock wire estimate (run 07's fit) reads this kind of tree
+  0.07 to 0.12 ns early at the slow corner for the lane registers. A refit
+  within 0.041 ns on run 12 exists but is not used, because the tree's
+  nominal delays were read on the old values; the SRAM lead's range and
+  the trim's budget in the flow allow for the difference.
+- The ECO holds the scan inputs against a launch at the earliest SRAM
+  clock pin, which reads them 0.06 to 0.14 ns shorter than the shift models
+  do, so the four repaired inputs end at 0.54 to 0.77 ns of hold slack at
+  slow in `make check-views`. The difference was not traced.
 - The block alone breaks the kit's TM2.c (no TopMetal2 against a 25% global
   minimum), because TopMetal2 belongs to the chip. With the block's own
   fill, the other layers meet their density rules. The fill is not in the
@@ -156,8 +162,9 @@ integration are in [doc/integration.rst](doc/integration.rst).
   delays refer to a register clock pin inside the block
   (`-reference_pin`), as sign-off times them.
 - The ECO stage was proved on run 07's database (25 hold and 2 slew misses
-  repaired); on runs 10 and 13 it found nothing to repair, and on run 12 it
-  repaired one hold miss.
+  repaired); on runs 10 and 13 it found nothing to repair, on run 12 it
+  repaired one hold miss, and on runs 14 and 15 the four scan inputs and
+  the paths under its 0.03 ns hold margin.
 - The scan-shift check simulates clock skew by stepping the clock gates in
   0.2 ns steps. It is not the layout's timing. The structural lockup rule in
   `check_floorplan` covers the steps between branches.
@@ -179,7 +186,8 @@ holds it to the floorplan, scan and lockup rules (9 steps, all passing in
 12 minutes on a fresh clone of commit bfaedc1 with an empty HOME). `make signoff` rebuilds the layout to GDS, runs the whole
 sign-off beside the power ratios, then the other own checks, and writes the
 hand-off views. In run 13 this took 75 minutes from an empty build folder,
-39 of them for the flow from synthesis to GDS. The flow runs on a
+39 of them for the flow from synthesis to GDS, and in run 16 (release 1.0)
+78 minutes. The flow runs on a
 fixed 7 threads, so that a run repeats.
 
 | target | what it does |
