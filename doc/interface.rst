@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers and request ordering of dbr
 .. ===========================================================================
 
-==========================================
+============================================
 Delay Resampler and Beam Combiner: Interface
-==========================================
+============================================
 
 1 Ports
 =======

@@ -229,7 +229,7 @@ rebuilt LEF and Liberty models were equal byte for byte to the committed
 ones.
 
 6 Run 11: from an Empty Build Folder
-===================================
+====================================
 
 Run 11 ran ``make signoff`` from a fresh clone of commit 5233bac, whose
 changes after 096a05a are documents, run records, a bad-input case and the

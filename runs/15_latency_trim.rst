@@ -192,5 +192,15 @@ of 12 own steps passed. Setup slack +0.523 ns, hold slack +0.035 ns and
 70.0 mW on the workload are run 10's figures, so release 1.0 still builds
 from its commit with the installed tools.
 
+4 Release Check
+===============
+
+The views of run 15 were committed (ecfb965) and its figures recorded by
+``signoff run --record`` on its build (432e91d: SIGNOFF OPEN, TM2.c open).
+On a clean clone of 86a9a37 linked to a copy of that build, no flow stage
+ran again. ``make signoff`` gave SIGNOFF OPEN with 30 checks passed and 13
+of 13 own steps passed, and ``signoff run --release`` failed on the open
+TM2.c alone, with ``rebuilt`` confirming the committed views.
+
 Not checked: the tree's timing with the fill in the extraction; run 15's
 ``make clock-rc-fit``; a margin run with a lower budget.

@@ -29,8 +29,12 @@ The figures below come from run 15 in [runs/](runs/): `make signoff` on a
 clean clone of commit 968e9b5, whose build folder was a copy of run 13's,
 so that synthesis, floorplan and placement were reused by content and the
 flow ran from the clock tree on. On that build `signoff run --record` gave
-commit 432e91d, with run 15's views committed in ecfb965. The commits
-after 968e9b5 change no flow input: views, records and documents. The RTL
+commit 432e91d, with run 15's views committed in ecfb965. On a clean clone
+of 86a9a37 linked to a copy of that build, where no flow stage ran again,
+`make signoff` gave SIGNOFF OPEN (30 checks passed, TM2.c open) and 13 of
+13 own steps passed, and `signoff run --release` failed on the open TM2.c
+alone (30 passed). The commits after 968e9b5 change no flow input: views,
+records and documents. The RTL
 is frozen at commit b8215c4. The outline is 1,882.50 x 1,254.96 um
 (2,362,462 um2), with a core of 1,861.92 x 1,232.28 um in four lane bands
 of 81 rows.
@@ -183,7 +187,7 @@ runs the scan-shift check on its own small netlists with lockup latches,
 runs `signoff run --only lock,design,bench,mutants,coverage`, takes the flow
 through placement, runs `signoff run --early` on the placed database and
 holds it to the floorplan, scan and lockup rules (9 steps, all passing in
-12 minutes on a fresh clone of commit bfaedc1 with an empty HOME). `make signoff` rebuilds the layout to GDS, runs the whole
+12 minutes on a fresh clone of commit 86a9a37 with an empty HOME). `make signoff` rebuilds the layout to GDS, runs the whole
 sign-off beside the power ratios, then the other own checks, and writes the
 hand-off views. In run 13 this took 75 minutes from an empty build folder,
 39 of them for the flow from synthesis to GDS, and in run 16 (release 1.0)
