@@ -177,7 +177,12 @@ views, with TM2.c open as before, and every own step passed,
 
 The latency meets 2.2 ns with 0.002 ns to spare. Sign-off reads the latest
 register 0.123 ns later than the flow's estimate did after the trim
-(2.075 ns), more than the 0.09 ns allowed for. The cause was not traced.
+(2.075 ns), more than the 0.09 ns allowed for. On run 15's final layout
+``make clock-rc-fit`` reads the flow's estimate 0.064 ns early on average
+at slow (lane registers 0.069 ns, standard deviation 0.040 ns over the
+sinks it samples), so the latest register's 0.123 ns is that mean error
+plus about 1.4 standard deviations. How much of it came in after the tree
+stage, with legalization and routing, was not split up.
 The spare is thin, and a later change to the tree must take the budget
 lower. The tree draws 0.30 mW more on the workload. Setup slack rose by
 0.025 ns. Its path was not compared with run 13's.
@@ -202,5 +207,5 @@ ran again. ``make signoff`` gave SIGNOFF OPEN with 30 checks passed and 13
 of 13 own steps passed, and ``signoff run --release`` failed on the open
 TM2.c alone, with ``rebuilt`` confirming the committed views.
 
-Not checked: the tree's timing with the fill in the extraction; run 15's
-``make clock-rc-fit``; a margin run with a lower budget.
+Not checked: the tree's timing with the fill in the extraction; a margin
+run with a lower budget.

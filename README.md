@@ -143,8 +143,10 @@ integration are in [doc/integration.rst](doc/integration.rst).
 
 - The clock latency meets its 2.2 ns target by 0.002 ns. Sign-off read the
   latest register 0.123 ns later than the flow's estimate on which the trim
-  aimed at 2.08 ns, and the cause was not traced. A change to the tree must
-  lower the trim's budget (runs/15_latency_trim.rst).
+  aimed at 2.08 ns (`make clock-rc-fit` on that layout: the estimate is
+  0.069 ns early on the lane registers, standard deviation 0.040 ns). A
+  change to the tree must lower the trim's budget
+  (runs/15_latency_trim.rst).
 - The flow's clock wire estimate (run 07's fit) reads this kind of tree
   0.07 to 0.12 ns early at the slow corner for the lane registers. A refit
   within 0.041 ns on run 12 exists but is not used, because the tree's
