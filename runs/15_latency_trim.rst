@@ -207,5 +207,13 @@ ran again. ``make signoff`` gave SIGNOFF OPEN with 30 checks passed and 13
 of 13 own steps passed, and ``signoff run --release`` failed on the open
 TM2.c alone, with ``rebuilt`` confirming the committed views.
 
+Run 17 is ``make signoff`` from a fresh clone of eda2b10 into an empty
+build folder, 86 minutes with continuous integration running beside it for
+part of the time. Synthesis differs from run 13's only in the source paths
+of its attributes. The trim upsized the same 33 buffers, the tree took the
+same 718 hold buffers, and sign-off gave run 15's figures to the last digit
+(setup +0.413418 ns, hold +0.043552 ns, 59.163 mW, latest register
+2.198 ns): SIGNOFF OPEN on TM2.c alone, and 13 of 13 own steps passed.
+
 Not checked: the tree's timing with the fill in the extraction; a margin
 run with a lower budget.

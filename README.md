@@ -33,8 +33,10 @@ commit 432e91d, with run 15's views committed in ecfb965. On a clean clone
 of 86a9a37 linked to a copy of that build, where no flow stage ran again,
 `make signoff` gave SIGNOFF OPEN (30 checks passed, TM2.c open) and 13 of
 13 own steps passed, and `signoff run --release` failed on the open TM2.c
-alone (30 passed). The commits after 968e9b5 change no flow input: views,
-records and documents. The RTL
+alone (30 passed). Run 17, `make signoff` from a fresh clone of eda2b10
+into an empty build folder (86 minutes), gave the same layout and figures
+to the last digit, SIGNOFF OPEN on TM2.c alone and 13 of 13 own steps. The
+commits after 968e9b5 change no flow input: views, records and documents. The RTL
 is frozen at commit b8215c4. The outline is 1,882.50 x 1,254.96 um
 (2,362,462 um2), with a core of 1,861.92 x 1,232.28 um in four lane bands
 of 81 rows.
