@@ -117,9 +117,11 @@ export CLOCK_TREE_ALIGN       = 0.5
 # A group of sinks wider than this gets a buffer of its own, in um
 export CLOCK_TREE_REACH       = 600
 # Latest register at most this far from the pin, in ns at the slow corner on
-# the flow's estimate, which reads the lanes' registers up to 0.09 ns earlier
-# than sign-off (run 13). Later registers get the strong buffer at the slowest
-# stage of their clock path.
+# the flow's estimate. Later registers get the strong buffer at the slowest
+# stage of their clock path. On run 15 sign-off read the latest register
+# 0.123 ns after the estimate, and make clock-rc-fit read the estimate 0.069 ns
+# early on the lanes' registers (standard deviation 0.040 ns), so the 2.2 ns
+# target is met by only 0.002 ns.
 export CLOCK_TREE_LATENCY     = 2.08
 export CLOCK_TREE_STRONG      = sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -35,6 +35,9 @@ step cases-check    make cases-check
 step own-bad        make check-own-bad
 step own-cases      make check-scan-own
 
+# The density configuration, read only
+step density-config signoff validate signoff/dbr_density.toml
+
 # Testbench, mutants
 step bench          signoff run signoff/dbr.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 

@@ -61,9 +61,12 @@ step fill         make fill
 # committed ones
 step models       make views-models
 
-# The sign-off command with every check, and the power ratios (the two
-# longest steps) side by side, then the shorter own checks
+# The sign-off command with every check, its density deck on the same GDS,
+# and the power ratios (the longest steps) side by side, then the shorter own
+# checks. A density marker other than the listed TopMetal2 rule fails the
+# density step.
 start signoff     signoff run signoff/dbr.toml -j "$jobs" --out build/signoff/dbr
+start density     signoff run signoff/dbr_density.toml --only drc -j 4 --out build/signoff/dbr_density
 start power       make check-power
 step reset        make check-reset
 step scan         make check-scan

@@ -12,9 +12,10 @@ gds   = "build/flow/results/ihp-sg13g2/dbr/base/6_fill.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
-# The kit's density rules run on the filled GDS
-[decks]
-density = true
+# The kit's DRC runs without its density deck, as for a block. The density
+# rules are global rules of a finished chip, and TopMetal2 is the chip's layer.
+# Fill stays in the GDS that is checked, so every fill shape meets the main
+# rules. signoff/dbr_density.toml runs the density deck on the same GDS.
 
 # ---------------------------------------------------------------------------
 # Modes
