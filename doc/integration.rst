@@ -16,16 +16,17 @@ clocks, resets, scan and SRAM BIST enter on the north edge. The port list and
 register map are in the interface document, and the function and its timing
 in the specification.
 
-Run 15 is the final layout of release 1.1. ``make signoff`` built it on a
-clean clone of commit 968e9b5 from the clock tree on, with synthesis and
-placement reused from run 13, ran the sign-off and the project's own checks
-on it, and built the hand-off views of these notes, which commit ecfb965
-holds. On that build, ``signoff run`` at commit 432e91d gives SIGNOFF OPEN:
-every check passes but one item, the kit's TopMetal2 density rule TM2.c,
-which the chip meets (section 2). Every own check passes. Release 1.0 was
-run 10, signed off at commit 096a05a, and figures of run 10 still stand
-where a section names it and the block did not change (pins, chains,
-density). Every figure below names the run that made it.
+Release 1.1.1 is signed off on run 18. ``make signoff`` on a fresh clone of
+commit 59fbccf into an empty build folder built the layout, ran the
+sign-off and the project's own checks and built the hand-off views of these
+notes, which equal those that commit ecfb965 holds. ``signoff run`` gave
+SIGNOFF PASS, and ``signoff run --release`` passed on that build. The
+layout is run 15's, the final layout of release 1.1, to the last digit, so
+a figure of run 15 below is also run 18's. The kit's density rule TM2.c is
+the chip's part (section 2). Release 1.0 was run 10, signed off at commit
+096a05a, and figures of run 10 still stand where a section names it and the
+block did not change (pins, chains). Every figure below names the run that
+made it.
 
 2 Hand-off Views
 ================
@@ -76,104 +77,90 @@ corner's clock-to-output and hides hold misses at the top. The models are
 written from the constraints of their mode with the clock tree propagated and
 without their driving cells and port loads, so that the chip's own drivers
 and wires are not counted twice. Their arcs therefore count from the clock
-pins and include the block's clock latency (section 5.2). ``make
+pins and include the block's clock latency (section 5.2). They hold no OCV
+derate. The block's constraints set 5% early and late, but
+``write_timing_model`` leaves derates out, and the slow shift model came
+out the same with and without them (run record of run 18). The chip must
+apply its own derate to the block's arcs. ``make
 check-views`` reads the abstract and the four models with a wrapper that
 instantiates the block, and holds their ports to the netlist and their pins
 to the pin plan. It also times the scan ports from each shift model
 (section 8.2).
 
 ``make fill`` adds density fill to the final GDS, and sign-off's DRC reads
-the filled file with the kit's density rules, so the chip receives the
-layout that was checked. The fill is drawn on datatype 22 of each layer as
-plain shapes in the top cell ``dbr``. Activ and GatPoly fill keep 1.1 um from
-the outline of every cell and SRAM, so that no device layer lies over a cell,
-and fill on Metal1 to Metal4 keeps off the SRAMs. Each layer's fill keeps the
-distance in the table below from the block's own shapes on that layer and
-from the block's edge, so that shapes which the chip places against the edge
-see the same distance. The extracted parasitics of sign-off and of the views
-do not include the fill, and its effect on timing was not measured.
+the filled file, so the chip receives the layout that was checked. The fill
+is drawn on datatype 22 of each layer as plain shapes in the top cell
+``dbr``. Activ and GatPoly fill keep 1.1 um from the outline of every cell
+and SRAM, so that no device layer lies over a cell, and fill on Metal1 to
+Metal4 keeps off the SRAMs. Each layer's fill keeps the distance in the
+table below from the block's own shapes on that layer and from the block's
+edge, so that shapes which the chip places against the edge see the same
+distance. The extracted parasitics of sign-off and of the views do not
+include the fill, and its effect on timing was not measured.
 
-The kit's density rules (sections 5.6 to 5.25 of the kit's layout rules) set
-a global minimum and maximum for each layer (AFil.g and AFil.g1, GFil.g,
-M1.j and M1.k, Mn.j and Mn.k, TM1.c and TM1.d, TM2.c and TM2.d) and bound the
+The block's sign-off (``signoff/dbr.toml``) runs the kit's main and extra
+DRC rules on the filled GDS, as for a hard macro. The kit's density rules
+(sections 5.6 to 5.25 of the kit's layout rules) are a finished chip's: a
+global minimum and maximum for each layer (AFil.g and AFil.g1, GFil.g, M1.j
+and M1.k, Mn.j and Mn.k, TM1.c and TM1.d, TM2.c and TM2.d) and bounds on the
 coverage of every 800 x 800 um window for Activ (AFil.g2 and AFil.g3) and
-Metal1 to Metal5 (MnFil.h and MnFil.k). The table gives the figures of run
-10's layout with the fill of ``make fill``. The global figures are those of
-the kit's density deck in sign-off's DRC, which found no other marker. The
-window figures span the deck's twelve windows of 800 um, stepped by 400 um
-and aligned to the block's edges, and were measured with KLayout on the
-same file.
+Metal1 to Metal5 (MnFil.h and MnFil.k). ``make signoff`` runs them on the
+same file from ``signoff/dbr_density.toml``, which adds the kit's density
+deck to the block's configuration. The table gives the global figures of
+that run on run 18's GDS. The deck found no marker other than TM2.c, so
+every window rule holds.
 
-.. list-table:: Density of run 10's layout with fill
+.. list-table:: Density of run 18's GDS with fill
    :header-rows: 1
 
    * - layer
      - fill keeps
      - global limits
      - global
-     - windows, limits
-     - windows
    * - Activ
      - 1.1 um
      - 35 to 55%
-     - 36.5%
-     - 25 to 65%
-     - 35.6 to 37.7%
+     - 36.07%
    * - GatPoly
      - 1.1 um
      - 15% or more
-     - 23.1%
-     - none
-     - 21.0 to 25.2%
+     - 23.35%
    * - Metal1
      - 0.42 um
      - 35 to 60%
-     - 45.0%
-     - 25 to 75%
-     - 42.8 to 46.3%
+     - 45.12%
    * - Metal2
      - 0.5 um
      - 35 to 60%
-     - 38.2%
-     - 25 to 75%
-     - 31.1 to 40.7%
+     - 38.46%
    * - Metal3
      - 0.5 um
      - 35 to 60%
-     - 38.0%
-     - 25 to 75%
-     - 29.8 to 41.6%
+     - 38.54%
    * - Metal4
      - 0.8 um
      - 35 to 60%
-     - 39.1%
-     - 25 to 75%
-     - 34.3 to 41.7%
+     - 39.38%
    * - Metal5
      - 0.8 um
      - 35 to 60%
-     - 42.5%
-     - 25 to 75%
-     - 37.3 to 44.4%
+     - 42.90%
    * - TopMetal1
      - 3.0 um
      - 25 to 70%
-     - 32.1%
-     - none
-     - 30.7 to 33.7%
+     - 32.13%
    * - TopMetal2
      - no fill
      - 25 to 70%
-     - 0.0%
-     - none
-     - 0.0%
+     - 0.00%
 
 TopMetal2 belongs to the chip, so the block alone breaks TM2.c, the global
-minimum of 25% on TopMetal2, with none over its 2,362,462 um2. Sign-off
-lists the rule as open. The chip must bring TopMetal2 to at least 25% of its
-whole die with its straps and TopMetal2 fill. Over the block the straps of
-section 7.2 cover 24 times their width in every 1,254.96 um of height, so
-straps of 13.1 um or wider give the block's area 25% without fill.
+minimum of 25% on TopMetal2, with none over its 2,362,462 um2. The density
+configuration lists the rule as the chip's part. The chip must bring
+TopMetal2 to at least 25% of its whole die with its straps and TopMetal2
+fill. Over the block the straps of section 7.2 cover 24 times their width
+in every 1,254.96 um of height, so straps of 13.1 um or wider give the
+block's area 25% without fill.
 
 The packaged ``func.sdc`` and ``shift.sdc`` are the project's constraints
 resolved into plain SDC on the final layout at the slow corner
@@ -190,8 +177,8 @@ the typical corner, and sign-off's report by instance.
 3 Figures of Run 15
 ===================
 
-The figures below are those of run 15, the final layout of release 1.1.
-They are stated once here, and later sections refer to them. "Sign-off"
+The figures below are those of run 15, the final layout of release 1.1,
+and run 18 gave each of them again. They are stated once here, and later sections refer to them. "Sign-off"
 means the report of ``signoff run`` on run 15's build. The clock arrivals at
 the registers come from ``make clock-tree`` on sign-off's parasitics, and
 the port registers' mean is sign-off's, with ``sg13g2_buf_4`` driving the
@@ -647,6 +634,15 @@ The block's ECO therefore repairs the hold of ``scan_in[8:0]`` against a
 launch at the earliest SRAM clock pin rather than at the port registers'
 mean arrival. On run 13, built before that, the check failed at
 ``scan_in[2]``, ``scan_in[3]`` and ``scan_in[6]`` by up to 0.094 ns.
+
+The ECO reads these inputs 0.075 to 0.118 ns worse at slow than the shift
+models give them, and 0.057 to 0.071 ns worse at fast (run 15, traced in
+the run record of run 18). The ECO times with sign-off's 5% OCV, which
+the models do not hold, and takes the scan inputs' ``sg13g2_buf_4``
+driver, which the models leave out. Its reference is the SRAM clock pin
+that the clock reaches first at the fast corner. At slow another SRAM
+clock pin is 0.056 ns earlier, and the model's minimum clock tree path is
+that pin.
 
 ``make check-views`` times every scan port from each shift model in an
 OpenSTA session of its own, with the constraints above, 0.26 ns of setup and

@@ -663,7 +663,9 @@ The tree is built in these steps.
    of a lane gate's tree (0.2 to 0.3 pF), which take 0.26 to 0.33 ns
    against the nominal 0.28 ns. The budget is 2.2 ns less the 0.09 ns by
    which the estimate read run 13's lane registers early, less a small
-   margin.
+   margin. On run 15 sign-off read the latest register 0.123 ns after the
+   estimate (``make clock-rc-fit``: 0.069 ns early on the lane registers,
+   standard deviation 0.040 ns), so the target holds by 0.002 ns only.
 5. The SRAM lead. After the tree, each bank whose lead over its lane's mean
    register lies outside 0.40 to 0.52 ns on the flow's estimate (see below)
    has its gate moved to the net of its lane's tree that brings the lead

@@ -17,3 +17,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,die area um2,n
 15,432e91d,GDS and full sign-off,0.413,0.000,0.044,0,1,2362462,release 1.1: latency trim and the scan-input ECO from the tree on (run 13's synthesis and placement); SIGNOFF OPEN on TM2.c; latency 1.63 to 2.20 ns (target 2.2); SRAM lead 0.42 to 0.53 ns; tree 13.80 mW; idle 5.48 mW; every own step passes
 16,096a05a,GDS and full sign-off,0.523,0.000,0.035,0,0,2362462,release 1.0 rebuilt: make signoff from a clean clone of 096a05a into an empty build folder in 78 min; run 10's figures; SIGNOFF PASS and 12 of 12 own steps
 17,eda2b10,GDS and full sign-off,0.413,0.000,0.044,0,1,2362462,make signoff from a fresh clone of eda2b10 into an empty build folder in 86 min; run 15's layout and figures to the last digit (latency 2.198 ns); SIGNOFF OPEN on TM2.c; 13 of 13 own steps
+18,59fbccf,GDS and full sign-off,0.413,0.000,0.044,0,0,2362462,release 1.1.1: make signoff from a fresh clone of 59fbccf into an empty build folder in 81 min; run 15's layout and figures to the last digit; block configuration without the density deck: SIGNOFF PASS; density run: TM2.c only; 14 of 14 own steps
