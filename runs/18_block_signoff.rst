@@ -71,8 +71,8 @@ on, and gave the committed hold constraints exactly (``scan_in[6]``
 0.5787 ns, falling).
 
 The table below gives the hold slack of each input at the slow corner.
-Each column takes away one more difference, and the last one equals
-``make check-views`` on run 15's model.
+Each column takes away one more difference, and the last but one is within
+0.001 ns of ``make check-views`` on run 15's model.
 
 .. list-table:: Scan input hold slack at slow, run 15 (ns)
    :header-rows: 1
@@ -99,7 +99,7 @@ Each column takes away one more difference, and the last one equals
      - 0.461
      - 0.664
      - 0.600
-     - 0.543
+     - 0.544
      - 0.543
    * - ``scan_in[3]``
      - 0.659
@@ -111,13 +111,13 @@ Each column takes away one more difference, and the last one equals
      - 0.339
      - 0.547
      - 0.490
-     - 0.433
+     - 0.434
      - 0.433
    * - ``scan_in[5]``
      - 0.251
      - 0.463
      - 0.408
-     - 0.351
+     - 0.352
      - 0.351
    * - ``scan_in[6]``
      - 0.538
@@ -129,7 +129,7 @@ Each column takes away one more difference, and the last one equals
      - 0.262
      - 0.453
      - 0.394
-     - 0.337
+     - 0.338
      - 0.337
    * - ``scan_in[8]``
      - 0.322
