@@ -327,6 +327,19 @@ Reads of the lane registers return the shadow values, not the active ones.
    * - 19
      - ``EPOCH_SEEN``
      - an epoch strobe took place
+   * - 20
+     - ``SATURATED``
+     - a combined output sample had its I or Q saturated (from release 1.2)
+
+From release 1.2, ``SATURATED`` is set by an output sample whose I or Q the
+combiner limited to 0x7FFF or 0x8000. A sum that rounds exactly to 32,767 or
+-32,768 is not saturated. The event belongs to the cycle in which the sample
+leaves with ``beam_valid`` high, and the bit reads as 1 from the next core
+cycle on. A clearing write in any later cycle clears it, also after the input
+has stopped. ``core_rst_n`` clears the bit and ``cfg_rst_n`` leaves it.
+Samples that were past a lane's read staging when BIST was enabled still leave
+the combiner and can set it. While every lane is disabled the beam is zero and
+the bit is never set.
 
 4 Requests That Meet
 ====================
@@ -352,6 +365,9 @@ register or resource in the same core cycle.
      - the event's bit is set; a 1 written to it does not clear it
    * - ``STATUS`` read and a status event
      - the read returns the value from before the event
+   * - ``STATUS`` write and a saturated output (from release 1.2)
+     - as for any status event: a write in the sample's ``beam_valid`` cycle
+       leaves ``SATURATED`` set, a write in any later cycle clears it
    * - ``SWAP_TIME`` write while armed
      - the armed time does not change
    * - BIST access and functional access

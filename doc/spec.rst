@@ -354,6 +354,14 @@ phase and weight 255 gives about 8,100 per lane, so four such lanes stay
 within range. Interpolator overshoot on a rotated complex sample can still
 reach saturation.
 
+From release 1.2 the combiner reports saturation to ``STATUS`` bit 20
+(``SATURATED``). I is decided in the cycle of its sum and kept beside the held
+I value, Q in the next cycle. A register then carries a one-cycle pulse, high
+exactly in the ``beam_valid`` cycle of a sample whose I or Q was limited, so
+the event never stays high between outputs or after the input stops. The
+register file sets the bit at the end of that cycle. A sum that rounds exactly
+to 32,767 or -32,768 is not saturated.
+
 7 Lane Control
 ==============
 
