@@ -59,6 +59,11 @@ size-bad:
 # ---------------------------------------------------------------------------
 include scripts/Makefile.own.inc
 
+# ---------------------------------------------------------------------------
+# Release 1.2 patch and layout ECO
+# ---------------------------------------------------------------------------
+include eco/Makefile.inc
+
 # Constraints and taps on the placed design
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/results/ihp-sg13g2/dbr/base/3_place.odb --out build/signoff-early
