@@ -27,3 +27,76 @@ eco-src:
 	mkdir -p $(ECO_SRC)
 	rsync -rc --delete $(ECO_SRC).part/ $(ECO_SRC)/
 	rm -rf $(ECO_SRC).part
+
+# ------------------------------------------------------------------------------
+# Patched synthesis
+# ------------------------------------------------------------------------------
+# The release's synthesis script and settings, in a work folder of its own so
+# that none of the release's stages runs again. Each ECO stage keeps the hash
+# of its inputs' content in its stamp and runs again only when that changes.
+ECO_STAMPS   := $(ECO_WORK)/stamps
+ECO_RTL       = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(wildcard $(ECO_ROOT)/rtl/*.v)))
+ECO_SYNTH     = $(ECO_WORK)/synth/results/ihp-sg13g2/dbr/base/1_2_yosys.v
+ECO_RESULTS   = $(ECO_WORK)/flow/results/ihp-sg13g2/dbr/base
+ECO_LOGS      = $(ECO_WORK)/flow/logs/ihp-sg13g2/dbr/base
+ECO_START     = $(FLOW_RESULTS)/6_final.odb
+ECO_LIBERTY   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_ROOT)/flow/config.mk \
+           DBR_ROOT=$(ECO_ROOT) DBR_RTL="$(ECO_RTL)" NUM_CORES=$(NUM_CORES)
+
+# Runs a stage's recipe unless its stamp holds the hash of these inputs
+eco_stage = key=$$(cat $(2) | sha256sum | cut -c1-16); \
+	if [ "$$key" = "$$(cat $(ECO_STAMPS)/$(1) 2> /dev/null)" ]; then \
+	    echo "eco $(1): inputs unchanged"; exit 0; fi; \
+	rm -f $(ECO_STAMPS)/$(1); mkdir -p $(ECO_STAMPS); \
+	$(3) && echo "$$key" > $(ECO_STAMPS)/$(1)
+
+.PHONY: eco-synth eco-cones eco eco-layout
+
+eco-synth: eco-src
+	@$(call eco_stage,synth,$(ECO_RTL) $(addprefix $(ECO_ROOT)/,flow/synth.tcl flow/dbr.sdc constraints/func.sdc flow/config.mk),\
+	    rm -rf $(ECO_WORK)/synth && $(ECO_ORFS) WORK_HOME=$(ECO_WORK)/synth \
+	        do-yosys-canonicalize do-yosys do-1_synth > $(ECO_WORK)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_WORK)/synth.log; exit 1; })
+
+# ------------------------------------------------------------------------------
+# Changed registers and their cones
+# ------------------------------------------------------------------------------
+ECO_CONES = $(ECO_WORK)/cones.tcl
+
+eco-cones: eco-synth $(FLOW_STAMPS)/synth.done
+	@$(call eco_stage,cones,$(FLOW_RESULTS)/1_2_yosys.v $(ECO_SYNTH) $(ECO_ROOT)/eco/cones.py,\
+	    $(PYTHON) $(ECO_ROOT)/eco/cones.py --release $(FLOW_RESULTS)/1_2_yosys.v --patched $(ECO_SYNTH) \
+	        --liberty $(ECO_LIBERTY) --out $(ECO_CONES) > $(ECO_WORK)/cones.log && cat $(ECO_WORK)/cones.log)
+
+# ------------------------------------------------------------------------------
+# Layout ECO on the routed release
+# ------------------------------------------------------------------------------
+# The release's final database and its extracted parasitics start it. The
+# result is 5_route.odb of the ECO's own work folder, finished, merged into
+# GDS and filled there as the release is.
+ECO_REPORT = $(ECO_RESULTS)/eco_cells.txt
+
+eco-layout: eco-cones $(FLOW_STAMPS)/fill.done
+	@$(call eco_stage,layout,$(ECO_CONES) $(ECO_START) $(ECO_ROOT)/eco/eco.tcl $(ECO_ROOT)/flow/config.mk \
+	    $(addprefix $(ECO_ROOT)/flow/,layers.tcl route.tcl rc.tcl evaluator_nets.tcl fill.py),\
+	    rm -rf $(ECO_WORK)/flow && mkdir -p $(ECO_RESULTS) $(ECO_LOGS) \
+	    && cp $(ECO_START) $(ECO_RESULTS)/eco_start.odb && cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc \
+	    && cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc \
+	    && $(ECO_ORFS) WORK_HOME=$(ECO_WORK)/flow run RUN_SCRIPT=$(ECO_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	        ECO_CONES=$(ECO_CONES) ECO_REPORT=$(ECO_REPORT) \
+	        ECO_SPEF_SLOW=$(FLOW_RESULTS)/5_4_eco_after_slow.spef ECO_SPEF_FAST=$(FLOW_RESULTS)/5_4_eco_after_fast.spef \
+	        > $(ECO_WORK)/eco.log 2>&1 \
+	    && grep -h "FLW-09[78]" $(ECO_LOGS)/5_eco.log \
+	    && $(ECO_ORFS) WORK_HOME=$(ECO_WORK)/flow ECO_INPUT=5_route.odb ECO_NAME=5_eco_after \
+	        run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_eco_after >> $(ECO_WORK)/eco.log 2>&1 \
+	    && grep -h "FLW-0963" $(ECO_LOGS)/5_eco_after.log \
+	    && $(ECO_ORFS) WORK_HOME=$(ECO_WORK)/flow do-finish do-gds >> $(ECO_WORK)/eco.log 2>&1 \
+	    && $(or $(PYTHON_EXE),python3) $(ECO_ROOT)/flow/fill.py $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_fill.gds.part \
+	        $(FILL_WORKERS) > $(ECO_LOGS)/6_fill.log 2>&1 \
+	    && mv $(ECO_RESULTS)/6_fill.gds.part $(ECO_RESULTS)/6_fill.gds && grep "^fill:" $(ECO_LOGS)/6_fill.log \
+	    || { tail -30 $(ECO_WORK)/eco.log; exit 1; })
+
+eco: eco-layout

@@ -1,0 +1,634 @@
+# ==============================================================================
+# eco.tcl : release 1.2 functional ECO on the routed release 1.1.1
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+
+set ::clock_tree_built 1
+source $::env(DBR_FLOW_SDC)
+set block [ord::get_db_block]
+source $::env(ECO_CONES)
+
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+}
+
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 970 "ECO: no instance $name in the start database"
+    }
+    return $inst
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc sink_count {net} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr sinks
+        }
+    }
+    return [expr {$sinks + [$net getBTermCount]}]
+}
+
+proc centroid {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+    }
+    set count [llength $insts]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc scan_master {master} {
+    set name [regsub {^sg13g2_d} $master sg13g2_sd]
+    set scan [[ord::get_db] findMaster $name]
+    if {$scan eq "NULL"} {
+        utl::error FLW 971 "ECO: no scan flip-flop $name for $master"
+    }
+    return $scan
+}
+
+# ------------------------------------------------------------------------------
+# Start cells
+# ------------------------------------------------------------------------------
+set start_masters [dict create]
+set fillers {}
+foreach inst [$block getInsts] {
+    dict set start_masters [$inst getName] [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
+}
+utl::info FLW 972 "ECO start: [dict size $start_masters] cells, [llength $fillers] of them fillers"
+
+# The latest register at the slow corner and the nets of its clock path
+set latest_pin ""
+set latest_arrival ""
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && ($latest_pin eq "" || $arrival > $latest_arrival)} {
+        set latest_arrival $arrival
+        set latest_pin $pin
+    }
+}
+set latest_branch [dict create]
+set net [[[sta::sta_to_db_pin $latest_pin] getNet] getName]
+set net [$block findNet $net]
+while {$net ne "NULL"} {
+    dict set latest_branch [$net getName] 1
+    set source NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set source [$iterm getInst]
+        }
+    }
+    if {$source eq "NULL"} break
+    set net NULL
+    foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set net [$iterm getNet]
+        }
+    }
+}
+utl::info FLW 973 [format "latest register %s at %.3f ns, %d nets on its clock path kept free of new sinks" \
+    [get_full_name $latest_pin] $latest_arrival [dict size $latest_branch]]
+
+# ------------------------------------------------------------------------------
+# Incremental global route
+# ------------------------------------------------------------------------------
+remove_fillers
+source $::env(DBR_ROOT)/flow/layers.tcl
+source $::env(DBR_ROOT)/flow/route.tcl
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Nets of the patched cones
+# ------------------------------------------------------------------------------
+# Leaves are the start database's register and macro pins, found by name.
+# Every other net of the cones is created, named as in the patched netlist
+# where the name is free.
+set eco_net [dict create]
+set new_flop_names {}
+foreach flop $eco_new_flops {
+    lappend new_flop_names [lindex $flop 0]
+}
+foreach leaf $eco_leaves {
+    lassign $leaf kind source pin net
+    if {$source in $new_flop_names} continue
+    if {$kind ne "pin"} {
+        utl::error FLW 974 "ECO: cone leaf $source is a port; only register pins are expected"
+    }
+    set iterm [[find_inst $source] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 975 "ECO: leaf $source/$pin has no net in the start database"
+    }
+    dict set eco_net $net [$iterm getNet]
+}
+
+proc new_net {name} {
+    global eco_net block
+    if {[dict exists $eco_net $name]} {
+        return [dict get $eco_net $name]
+    }
+    set db_net [db_name $name]
+    if {[$block findNet $db_net] ne "NULL"} {
+        set db_net "eco[string trimright $name _]"
+    }
+    set net [odb::dbNet_create $block $db_net]
+    dict set eco_net $name $net
+    return $net
+}
+
+# ------------------------------------------------------------------------------
+# Cone cells
+# ------------------------------------------------------------------------------
+set cone_insts {}
+foreach cell $eco_cells {
+    lassign $cell name master pins
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco[string trimright $name _]"]
+    foreach {pin net} $pins {
+        [$inst findITerm $pin] connect [new_net $net]
+    }
+    lappend cone_insts $inst
+}
+utl::info FLW 976 "[llength $cone_insts] cone cells copied from the patched netlist"
+
+# ------------------------------------------------------------------------------
+# New flip-flops
+# ------------------------------------------------------------------------------
+set new_flops {}
+foreach flop $eco_new_flops {
+    lassign $flop name master kind source siblings pins
+    set inst [odb::dbInst_create $block [scan_master $master] [db_name $name]]
+    foreach {pin net} $pins {
+        if {$pin ni {CLK RESET_B}} {
+            [$inst findITerm $pin] connect [new_net $net]
+        }
+    }
+    lappend new_flops [list $inst $siblings]
+}
+
+# Cone cells start at the mean of their placed neighbours, a few rounds over
+proc place_cones {rounds} {
+    global cone_insts
+    for {set round 0} {$round < $rounds} {incr round} {
+        foreach inst $cone_insts {
+            set near {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                foreach other [$net getITerms] {
+                    set other_inst [$other getInst]
+                    if {$other_inst ne $inst && [$other_inst isPlaced]} {
+                        lappend near $other_inst
+                    }
+                }
+            }
+            if {$near ne {}} {
+                lassign [centroid $near] x y
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+            }
+        }
+    }
+}
+place_cones 6
+
+# Each flip-flop goes on a leaf of the clock that the patched netlist gives
+# it, one with a load to spare and off the latest register's path, nearest to
+# its cone, and among that leaf's flip-flops
+set fanout_limit $::env(CLOCK_TREE_FANOUT)
+set flops_placed {}
+foreach entry $new_flops {
+    lassign $entry inst siblings
+    set leaves [dict create]
+    foreach sibling $siblings {
+        set sibling_inst [find_inst $sibling]
+        dict lappend leaves [[$sibling_inst findITerm CLK] getNet] $sibling_inst
+    }
+    set anchors {}
+    foreach pin {D Q} {
+        foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+            if {[[$iterm getInst] isPlaced]} {
+                lappend anchors [$iterm getInst]
+            }
+        }
+    }
+    if {$anchors eq {}} {
+        utl::error FLW 977 "ECO: [$inst getName] has no placed cell on its data pins"
+    }
+    set target [centroid $anchors]
+
+    set best ""
+    foreach clock [dict keys $leaves] {
+        if {[dict exists $latest_branch [$clock getName]]} continue
+        if {[sink_count $clock] >= $fanout_limit} continue
+        set spot [centroid [dict get $leaves $clock]]
+        if {$best eq "" || [distance $spot $target] < $best_distance} {
+            set best $clock
+            set best_distance [distance $spot $target]
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 978 "ECO: no leaf of [$inst getName]'s clock has a load to spare"
+    }
+    set neighbours [dict get $leaves $best]
+    [$inst findITerm CLK] connect $best
+    [$inst findITerm RESET_B] connect [[[lindex $neighbours 0] findITerm RESET_B] getNet]
+    lassign [centroid $neighbours] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend flops_placed [list $inst $best $neighbours]
+    utl::info FLW 979 [format "%s on clock leaf %s, now %d sinks, %.0f um from its cone" [$inst getName] \
+        [$best getName] [sink_count $best] [expr {$best_distance / 1000.0}]]
+}
+set new_flops $flops_placed
+place_cones 6
+
+# ------------------------------------------------------------------------------
+# Changed registers take their new cones
+# ------------------------------------------------------------------------------
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set source NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        if {$source eq "NULL"} {
+            utl::error FLW 980 "ECO: the clock of [$inst getName] leads to no gate"
+        }
+        if {[[$source getMaster] findMTerm GATE] ne "NULL"} {
+            return $source
+        }
+        set net [[$source findITerm A] getNet]
+    }
+}
+
+set left_nets {}
+foreach endpoint $eco_endpoints {
+    lassign $endpoint kind name pin net
+    if {$kind eq "gate_of"} {
+        set inst [clock_gate_of [find_inst $name]]
+    } else {
+        set inst [find_inst $name]
+    }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [new_net $net]
+    lappend left_nets $old
+    utl::info FLW 981 "[$inst getName]/$pin moved from [$old getName] to its new cone"
+}
+
+# ------------------------------------------------------------------------------
+# Sweep
+# ------------------------------------------------------------------------------
+# Only start cells left driving nothing are removed, round by round, since
+# the released decode logic is shared with registers that did not change
+proc unloaded {inst} {
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [sink_count $net] > 0} {
+            return 0
+        }
+    }
+    return [expr {$outputs > 0}]
+}
+
+set swept {}
+while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![dict exists $start_masters [$inst getName]] || [$master isSequential] || [$master isBlock]
+            || [$master findMTerm GATE] ne "NULL"} continue
+        if {[unloaded $inst]} {
+            lappend dead $inst
+        }
+    }
+    if {$dead eq {}} break
+    foreach inst $dead {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        lappend swept [list [$inst getName] [[$inst getMaster] getName]]
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {[$net getITermCount] + [$net getBTermCount] == 0} {
+                odb::dbNet_destroy $net
+                set left_nets [lsearch -all -inline -not -exact $left_nets $net]
+            } else {
+                lappend left_nets $net
+            }
+        }
+    }
+}
+utl::info FLW 982 "[llength $swept] start cells swept"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Each new flip-flop follows a chain flip-flop of its own leaf, so the shift
+# step between them needs no lockup latch
+proc chain_successor {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[[$iterm getMTerm] getName] eq "SCD" || ([$iterm isInputSignal]
+            && ([string match scan_lockup_* $name] || [string match scan_out_buffer_* $name]))} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+foreach entry $new_flops {
+    lassign $entry inst clock neighbours
+    set previous ""
+    foreach neighbour $neighbours {
+        if {[$neighbour findITerm SCD] eq "NULL" || [$neighbour getName] eq [$inst getName]} continue
+        if {[llength [chain_successor [[$neighbour findITerm Q] getNet]]] == 1} {
+            set previous $neighbour
+            break
+        }
+    }
+    if {$previous eq ""} {
+        utl::error FLW 983 "ECO: no chain flip-flop on [$clock getName] for [$inst getName]"
+    }
+    set shift [[$previous findITerm Q] getNet]
+    set successor [lindex [chain_successor $shift] 0]
+    $successor disconnect
+    $successor connect [[$inst findITerm Q] getNet]
+    [$inst findITerm SCD] connect $shift
+    [$inst findITerm SCE] connect [[$previous findITerm SCE] getNet]
+    utl::info FLW 984 "[$inst getName] stitched after [$previous getName], ahead of [[$successor getInst] getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+proc legalize_new {} {
+    global start_masters block
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+legalize_new
+
+# ------------------------------------------------------------------------------
+# Repairs on the new logic only
+# ------------------------------------------------------------------------------
+# Start cells and the nets that the ECO did not touch are held, so repair
+# sizes and buffers only the cones, the new flip-flops and their pins
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_masters [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+set touched [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $start_masters [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]
+            && [[$iterm getMTerm] getName] ni {CLK RESET_B SCE}} {
+            dict set touched [$iterm getNet] 1
+        }
+    }
+}
+foreach endpoint $eco_endpoints {
+    dict set touched [dict get $eco_net [lindex $endpoint 3]] 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched $net] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+utl::info FLW 985 "[dict size $touched] nets open to repair"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0 -verbose
+set repair_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend repair_cells [list [$inst getName] [[$inst getMaster] getName]]
+    }
+}
+utl::info FLW 986 "[llength $repair_cells] cells added by repair"
+
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+legalize_new
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Nets whose pins changed or moved lose their wires. So do the nets on SRAM
+# pins and ports, since the router reads back its own off-grid access jogs
+# there as non-orthogonal wires and stops (DRT-1010).
+set reroute [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $start_masters [$inst getName]]
+        && [dict get $start_masters [$inst getName]] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set reroute $net 1
+        }
+    }
+}
+foreach endpoint $eco_endpoints {
+    dict set reroute [dict get $eco_net [lindex $endpoint 3]] 1
+}
+foreach net [lsort -unique $left_nets] {
+    dict set reroute $net 1
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set jogged [expr {[$net getBTermCount] > 0}]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set jogged 1
+        }
+    }
+    if {$jogged || ([$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1)} {
+        dict set reroute $net 1
+    }
+}
+foreach net [dict keys $reroute] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 987 "[dict size $reroute] nets routed again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    repair_antennas
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_route {*}$route_args
+    incr antenna_rounds
+}
+check_antennas
+set antenna_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend antenna_cells [list [$inst getName] [[$inst getMaster] getName]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+# The filler placer names its cells by row and site, so where the rows did not
+# change it gives back the start's fillers. A filler that differs from the
+# start's cell of its name is given a new name.
+filler_placement $::env(FILL_CELLS)
+set start_fillers [dict create]
+foreach filler $fillers {
+    lassign $filler name master location orient
+    dict set start_fillers $name [list $master $location]
+}
+set renamed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+    set name [$inst getName]
+    set cell [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $start_fillers $name] && [dict get $start_fillers $name] eq $cell} continue
+    lappend renamed [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+}
+set index 0
+foreach filler $renamed {
+    lassign $filler master location orient
+    set inst [odb::dbInst_create $block $master "ECO_FILLER_$index"]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    incr index
+}
+set displaced {}
+foreach filler $fillers {
+    lassign $filler name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend displaced [list $name $master]
+    }
+}
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+set added {}
+set new_fillers 0
+foreach inst [$block getInsts] {
+    if {[dict exists $start_masters [$inst getName]]} continue
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        incr new_fillers
+        continue
+    }
+    lappend added [$inst getName]
+}
+set report [open $::env(ECO_REPORT) w]
+puts $report "# ECO cells of release 1.2, written by eco/eco.tcl"
+foreach inst $cone_insts {
+    puts $report "added cone [$inst getName] [[$inst getMaster] getName]"
+}
+foreach entry $new_flops {
+    set inst [lindex $entry 0]
+    puts $report "added flip-flop [$inst getName] [[$inst getMaster] getName] clock [[lindex $entry 1] getName]"
+}
+foreach cell $repair_cells {
+    puts $report "added repair {*}$cell"
+}
+foreach cell $antenna_cells {
+    puts $report "added antenna {*}$cell"
+}
+foreach cell $swept {
+    puts $report "removed swept {*}$cell"
+}
+foreach cell $displaced {
+    puts $report "removed filler {*}$cell"
+}
+close $report
+utl::info FLW 988 [format "ECO: %d cells added (%d cone, %d flip-flops, %d repair, %d antenna), %d swept, \
+%d fillers displaced of %d, %d new fillers" [llength $added] [llength $cone_insts] [llength $new_flops] \
+    [llength $repair_cells] [llength $antenna_cells] [llength $swept] [llength $displaced] [llength $fillers] \
+    $new_fillers]
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
