@@ -7,7 +7,10 @@ STATUS bit 20 from it on the next edge, write 1 to clear, with the existing
 rule that an event wins over a clearing write in the same cycle.
 
 Applied by make to a copy under build/eco/src (patch -p1), never to the
-checkout.
+checkout, before the model, vector and testbench patches that follow it.
+This patch changes no locked case's expected value: none of the released
+cases has a saturated output, and no released testbench check reads
+STATUS bit 20 while an output can clip.
 
 diff -ruN a/rtl/dbr.v b/rtl/dbr.v
 --- a/rtl/dbr.v

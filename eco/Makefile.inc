@@ -8,7 +8,7 @@ ECO_SRC     := $(ECO_WORK)/src
 ECO_PATCHES := $(sort $(wildcard $(ECO_ROOT)/eco/*.patch))
 ECO_COPIED  := rtl model tb tests design.json
 
-.PHONY: eco-src
+.PHONY: eco-src eco-cases-check eco-reset
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -27,3 +27,16 @@ eco-src:
 	mkdir -p $(ECO_SRC)
 	rsync -rc --delete $(ECO_SRC).part/ $(ECO_SRC)/
 	rm -rf $(ECO_SRC).part
+
+# ------------------------------------------------------------------------------
+# Checks of the patched copy
+# ------------------------------------------------------------------------------
+# The vectors are regenerated from the patched model and must equal the
+# patched copy's own.
+eco-cases-check: eco-src
+	rm -rf $(ECO_WORK)/cases
+	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_WORK)/cases
+	diff -r -q -x own $(ECO_SRC)/tests/cases $(ECO_WORK)/cases
+
+eco-reset: eco-src
+	scripts/reset_xsim.sh $$(jq -r '.files[]' eco/design.json)

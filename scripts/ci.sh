@@ -6,6 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
+PYTHON=${PYTHON:-python3}
 passed=0
 failed=0
 failures=()
@@ -35,11 +36,21 @@ step cases-check    make cases-check
 step own-bad        make check-own-bad
 step own-cases      make check-scan-own
 
-# The density configuration, read only
-step density-config signoff validate signoff/dbr_density.toml
+# Configurations, read only
+step density-config     signoff validate signoff/dbr_density.toml
+step eco-config         signoff validate signoff/dbr_eco.toml
+step eco-density-config signoff validate signoff/dbr_eco_density.toml
 
-# Testbench, mutants
-step bench          signoff run signoff/dbr.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
+# Release 1.1.1: its RTL, testbench and vectors are locked, so only the
+# lock and the design description are checked here. The release 1.2 copy
+# below runs the same testbench runs and the new one on the patched RTL.
+step lock           signoff run signoff/dbr.toml --only lock,design --out build/signoff-ci
+
+# Release 1.2 patch: model, vectors, testbench, mutants
+step eco-src        make eco-src
+step eco-model-test $PYTHON -m pytest -q build/eco/src/model
+step eco-cases      make eco-cases-check
+step eco-bench      signoff run signoff/dbr_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco
 
 # Flow through global placement
 step place          make place
