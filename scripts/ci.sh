@@ -41,10 +41,8 @@ step density-config     signoff validate signoff/dbr_density.toml
 step eco-config         signoff validate signoff/dbr_eco.toml
 step eco-density-config signoff validate signoff/dbr_eco_density.toml
 
-# Release 1.1.1: its RTL, testbench and vectors are locked, so only the
-# lock and the design description are checked here. The release 1.2 copy
-# below runs the same testbench runs and the new one on the patched RTL.
-step lock           signoff run signoff/dbr.toml --only lock,design --out build/signoff-ci
+# Release 1.1.1: testbench, mutants
+step bench          signoff run signoff/dbr.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 # Release 1.2 patch: model, vectors, testbench, mutants
 step eco-src        make eco-src
