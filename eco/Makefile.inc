@@ -39,7 +39,7 @@ eco-cases-check: eco-src
 	diff -r -q -x own $(ECO_SRC)/tests/cases $(ECO_WORK)/cases
 
 eco-reset: eco-src
-	scripts/reset_xsim.sh $$(jq -r '.files[]' eco/design.json)
+	scripts/reset_xsim.sh $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
 # ------------------------------------------------------------------------------
 # Patched synthesis

@@ -220,9 +220,74 @@ proc place_cones {rounds} {
 }
 place_cones 6
 
+# The start registers that feed a net through the copied cones
+proc cone_sources {net} {
+    global start_masters
+    set sources {}
+    set visited [dict create]
+    set pending [list $net]
+    while {$pending ne {}} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $visited $net]} continue
+        dict set visited $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set source [$iterm getInst]
+            if {[dict exists $start_masters [$source getName]]} {
+                lappend sources $source
+            } elseif {![[$source getMaster] isSequential]} {
+                foreach input [$source getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend pending [$input getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $sources]
+}
+
+# Reset and scan enable come from the nearest net of their tree with a load
+# to spare. A reset net must lead back through buffers to the reset that the
+# patched netlist gives the flip-flop.
+proc tree_root {net} {
+    while {1} {
+        set source NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        if {$source eq "NULL" || ![string match sg13g2_buf_* [[$source getMaster] getName]]} {
+            return $net
+        }
+        set net [[$source findITerm A] getNet]
+    }
+}
+
+proc spare_net {inst pin root} {
+    global block start_masters fanout_limit
+    set here [$inst getLocation]
+    set candidates {}
+    foreach other [$block getInsts] {
+        if {![dict exists $start_masters [$other getName]]} continue
+        set iterm [$other findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend candidates [list [distance [$other getLocation] $here] [$iterm getNet]]
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        set net [lindex $candidate 1]
+        if {[sink_count $net] >= $fanout_limit} continue
+        if {$root ne "" && [tree_root $net] ne $root} continue
+        return $net
+    }
+    utl::error FLW 969 "ECO: no $pin net with a load to spare for [$inst getName]"
+}
+
 # Each flip-flop goes on a leaf of the clock that the patched netlist gives
 # it, one with a load to spare and off the latest register's path, nearest to
-# its cone, and among that leaf's flip-flops
+# the start registers of its cone, and among that leaf's flip-flops
 set fanout_limit $::env(CLOCK_TREE_FANOUT)
 set flops_placed {}
 foreach entry $new_flops {
@@ -232,16 +297,9 @@ foreach entry $new_flops {
         set sibling_inst [find_inst $sibling]
         dict lappend leaves [[$sibling_inst findITerm CLK] getNet] $sibling_inst
     }
-    set anchors {}
-    foreach pin {D Q} {
-        foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
-            if {[[$iterm getInst] isPlaced]} {
-                lappend anchors [$iterm getInst]
-            }
-        }
-    }
+    set anchors [cone_sources [[$inst findITerm D] getNet]]
     if {$anchors eq {}} {
-        utl::error FLW 977 "ECO: [$inst getName] has no placed cell on its data pins"
+        utl::error FLW 977 "ECO: [$inst getName] has no start register in its cone"
     }
     set target [centroid $anchors]
 
@@ -260,10 +318,13 @@ foreach entry $new_flops {
     }
     set neighbours [dict get $leaves $best]
     [$inst findITerm CLK] connect $best
-    [$inst findITerm RESET_B] connect [[[lindex $neighbours 0] findITerm RESET_B] getNet]
     lassign [centroid $neighbours] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    lassign [dict get $eco_reset_sources [string map {\\ {}} [$inst getName]]] reset_source reset_pin
+    set reset_root [[[find_inst $reset_source] findITerm $reset_pin] getNet]
+    [$inst findITerm RESET_B] connect [spare_net $inst RESET_B $reset_root]
+    [$inst findITerm SCE] connect [spare_net $inst SCE ""]
     lappend flops_placed [list $inst $best $neighbours]
     utl::info FLW 979 [format "%s on clock leaf %s, now %d sinks, %.0f um from its cone" [$inst getName] \
         [$best getName] [sink_count $best] [expr {$best_distance / 1000.0}]]
@@ -395,7 +456,6 @@ foreach entry $new_flops {
     $successor disconnect
     $successor connect [[$inst findITerm Q] getNet]
     [$inst findITerm SCD] connect $shift
-    [$inst findITerm SCE] connect [[$previous findITerm SCE] getNet]
     utl::info FLW 984 "[$inst getName] stitched after [$previous getName], ahead of [[$successor getInst] getName]"
 }
 
@@ -553,39 +613,75 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
-# The filler placer names its cells by row and site, so where the rows did not
-# change it gives back the start's fillers. A filler that differs from the
-# start's cell of its name is given a new name.
-filler_placement $::env(FILL_CELLS)
-set start_fillers [dict create]
-foreach filler $fillers {
-    lassign $filler name master location orient
-    dict set start_fillers $name [list $master $location]
-}
-set renamed {}
+# The start's fillers go back where no new cell lies. Where one does, the
+# rest of that filler's span is filled again with the widest fillers that fit.
+set new_spans [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-    set name [$inst getName]
-    set cell [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $start_fillers $name] && [dict get $start_fillers $name] eq $cell} continue
-    lappend renamed [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
-    odb::dbInst_destroy $inst
+    if {[dict exists $start_masters [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict lappend new_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
-set index 0
-foreach filler $renamed {
-    lassign $filler master location orient
-    set inst [odb::dbInst_create $block $master "ECO_FILLER_$index"]
-    $inst setOrient $orient
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
-    incr index
+set fill_masters {}
+foreach name $::env(FILL_CELLS) {
+    set master [[ord::get_db] findMaster $name]
+    lappend fill_masters [list [$master getWidth] $master]
 }
+set fill_masters [lsort -integer -decreasing -index 0 $fill_masters]
+set site_width [lindex [lindex $fill_masters end] 0]
+
 set displaced {}
+set refilled 0
 foreach filler $fillers {
-    lassign $filler name master
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        lappend displaced [list $name $master]
+    lassign $filler name master_name location orient
+    lassign $location x y
+    set master [[ord::get_db] findMaster $master_name]
+    set right [expr {$x + [$master getWidth]}]
+    set covers {}
+    if {[dict exists $new_spans $y]} {
+        foreach span [dict get $new_spans $y] {
+            lassign $span left_edge right_edge
+            if {$left_edge < $right && $x < $right_edge} {
+                lappend covers $span
+            }
+        }
+    }
+    if {$covers eq {}} {
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        continue
+    }
+    lappend displaced [list $name $master_name]
+    set gaps [list [list $x $right]]
+    foreach span [lsort -integer -index 0 $covers] {
+        lassign $span left_edge right_edge
+        set next {}
+        foreach gap $gaps {
+            lassign $gap from to
+            if {$left_edge > $from} {
+                lappend next [list $from [expr {min($to, $left_edge)}]]
+            }
+            if {$right_edge < $to} {
+                lappend next [list [expr {max($from, $right_edge)}] $to]
+            }
+        }
+        set gaps $next
+    }
+    foreach gap $gaps {
+        lassign $gap from to
+        while {$to - $from >= $site_width} {
+            foreach entry $fill_masters {
+                lassign $entry width fill_master
+                if {$width <= $to - $from} break
+            }
+            set inst [odb::dbInst_create $block $fill_master "ECO_FILLER_$refilled"]
+            $inst setOrient $orient
+            $inst setLocation $from $y
+            $inst setPlacementStatus PLACED
+            set from [expr {$from + $width}]
+            incr refilled
+        }
     }
 }
 global_connect
@@ -614,16 +710,16 @@ foreach entry $new_flops {
     puts $report "added flip-flop [$inst getName] [[$inst getMaster] getName] clock [[lindex $entry 1] getName]"
 }
 foreach cell $repair_cells {
-    puts $report "added repair {*}$cell"
+    puts $report "added repair [join $cell " "]"
 }
 foreach cell $antenna_cells {
-    puts $report "added antenna {*}$cell"
+    puts $report "added antenna [join $cell " "]"
 }
 foreach cell $swept {
-    puts $report "removed swept {*}$cell"
+    puts $report "removed swept [join $cell " "]"
 }
 foreach cell $displaced {
-    puts $report "removed filler {*}$cell"
+    puts $report "removed filler [join $cell " "]"
 }
 close $report
 utl::info FLW 988 [format "ECO: %d cells added (%d cone, %d flip-flops, %d repair, %d antenna), %d swept, \

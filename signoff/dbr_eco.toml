@@ -71,3 +71,12 @@ reason = "read word held by the core until the acknowledge falls; the configurat
 workload = "test=workload"
 from_ns  = 45000
 to_ns    = 78000
+
+# ---------------------------------------------------------------------------
+# The ECO against release 1.1.1's routed database
+# ---------------------------------------------------------------------------
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/dbr/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+reason = "release 1.2 adds STATUS bit 20 as an all-layer ECO on release 1.1.1, which has no spare cells; the ECO keeps every start cell in place and touches no layer above Metal5"
