@@ -210,13 +210,12 @@ def main():
                                 for pin, net in sorted(pins.items()))
             out.write(f"    {{{tcl(name)} {master} {kind} {tcl(source)} {{{' '.join(tcl(s) for s in siblings)}}} {{{pin_list}}}}}\n")
         out.write("}\n")
-        out.write("set eco_reset_sources {\n")
+        out.write("set eco_reset_nets {\n")
         for name, kind, source, siblings in clocks:
             reset = resolve(patched[name][1]["RESET_B"])
-            if reset not in driver:
-                fail(f"reset of {name} is driven by no cell")
-            reset_inst, reset_pin = driver[reset]
-            out.write(f"    {tcl(name)} {{{tcl(reset_inst)} {reset_pin}}}\n")
+            if reset.startswith("_"):
+                fail(f"reset of {name} is the unnamed net {reset}")
+            out.write(f"    {tcl(name)} {tcl(reset)}\n")
         out.write("}\n")
         out.write("set eco_endpoints {\n")
         for name, pin, net in endpoints:

@@ -321,8 +321,11 @@ foreach entry $new_flops {
     lassign [centroid $neighbours] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    lassign [dict get $eco_reset_sources [string map {\\ {}} [$inst getName]]] reset_source reset_pin
-    set reset_root [[[find_inst $reset_source] findITerm $reset_pin] getNet]
+    set reset_name [dict get $eco_reset_nets [string map {\\ {}} [$inst getName]]]
+    set reset_root [$block findNet [db_name $reset_name]]
+    if {$reset_root eq "NULL"} {
+        utl::error FLW 968 "ECO: no reset net $reset_name in the start database"
+    }
     [$inst findITerm RESET_B] connect [spare_net $inst RESET_B $reset_root]
     [$inst findITerm SCE] connect [spare_net $inst SCE ""]
     lappend flops_placed [list $inst $best $neighbours]
@@ -571,10 +574,12 @@ foreach net [$block getNets] {
         dict set reroute $net 1
     }
 }
+set rerouted {}
 foreach net [dict keys $reroute] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    lappend rerouted [$net getName]
 }
 utl::info FLW 987 "[dict size $reroute] nets routed again"
 global_route -end_incremental
@@ -720,6 +725,9 @@ foreach cell $swept {
 }
 foreach cell $displaced {
     puts $report "removed filler [join $cell " "]"
+}
+foreach net [lsort $rerouted] {
+    puts $report "rerouted $net"
 }
 close $report
 utl::info FLW 988 [format "ECO: %d cells added (%d cone, %d flip-flops, %d repair, %d antenna), %d swept, \
