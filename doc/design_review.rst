@@ -141,3 +141,65 @@ A reload must fetch x[p+1] and x[p+2] on its first strobe and the remaining
 two taps on the second, since the other order needs two taps of one parity
 after the next step of one. This is a rule of the window (spec 5.2) and is
 covered by the ``delay`` run.
+
+3 Change Request: Saturation Status
+===================================
+
+The plan for release 1.2 (``STATUS`` bit 20, made as an ECO on the routed
+release 1.1.1) was reviewed before the patch and the ECO script were
+written. The findings and what covers each are listed below. The run named
+in the last column is the release run of section 1 of the run record for
+release 1.2.
+
+.. list-table:: Change request findings
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - Removing the old cones' cells by name left registers undriven, since
+       ABC shares the ``STATUS`` write decode and the read-address decode
+       between changed and unchanged registers.
+     - The new cones are connected first, then start cells left with no
+       load are removed, round by round, and counted from that sweep
+       (``eco/eco.tcl``).
+     - ``dbr_eco`` sign-off: structure, equiv and rtl; the swept cells in
+       ``[frozen]`` and the run record
+   * - E2
+     - high
+     - Clocked from a neighbour's net, the new flip-flops lost their
+       enables, which synthesis had moved into clock gates.
+     - Each new flip-flop is clocked by the gate that the patched netlist
+       gives it, on a leaf of that gate with a load to spare, placed among
+       that leaf's flip-flops and stitched after one of them.
+     - ``dbr_eco`` equiv and rtl; gatesim of ``+test=saturation`` on the
+       final netlist; scan shift through every chain of the ECO layout
+   * - E3
+     - medium
+     - A flag held until the next output lost to a clearing write two cycles
+       after a clipped sample, and could not be cleared once the input
+       stopped.
+     - The event is a one-cycle pulse in the ``beam_valid`` cycle of a
+       clipped sample.
+     - ``saturation``: clearing writes in the ``beam_valid`` cycle and in
+       each of the three cycles after it, and a clear after the input stops
+   * - E4
+     - medium
+     - Rerouting only the touched nets met the router's off-grid access jogs
+       at SRAM pins and ports (DRT-1010).
+     - Every net on an SRAM pin or a port is routed again from its guides,
+       as in the release's own ECO stage.
+     - The ECO's detailed route ends without error; ``nets_rerouted`` in the
+       run record
+   * - E5
+     - low
+     - A goal of cells added as counted from the patch fails once hold or
+       antenna repair adds a cell.
+     - The goal equals the cone cells, new flip-flops, and hold and antenna
+       cells that the ECO script reports by name.
+     - ``cells_added`` of the ``dbr_eco`` run against the ECO's cell report
