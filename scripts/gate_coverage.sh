@@ -11,7 +11,7 @@ fail() {
 }
 
 target=90.0
-work=build/gate_coverage
+work=${GATE_COVERAGE_WORK:-build/gate_coverage}
 mkdir -p "$work"
 
 # ---------------------------------------------------------------------------

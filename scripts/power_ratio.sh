@@ -14,7 +14,9 @@ idle_target=15.0
 half_target=60.0
 min_annotated=95.0
 runs="idle half workload"
-work=build/power_ratio
+work=${POWER_RATIO_WORK:-build/power_ratio}
+bench=${POWER_RATIO_BENCH:-tb/dbr_tb.v}
+cases=${POWER_RATIO_CASES:-}
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 
 # ---------------------------------------------------------------------------
@@ -26,7 +28,7 @@ given_vcd=0
 if [ "${1:-}" = --vcd ]; then
     [ $# = 5 ] || fail "--vcd takes a netlist and three dumps"
     given_vcd=1
-    work=build/power_ratio/given
+    work=$work/given
     netlist=$2
     spef=""
     declare -A vcd=([idle]=$3 [half]=$4 [workload]=$5)
@@ -72,6 +74,8 @@ if [ $given_vcd = 0 ]; then
                 $sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v; do
         [ -f "$file" ] || fail "missing kit model $file"
     done
+    [ -f "$bench" ] || fail "missing testbench $bench"
+    [ -z "$cases" ] || [ -d "$cases" ] || fail "missing case folder $cases"
 
     # Icarus rejects ifnone on the edge-sensitive paths of the kit's cell models.
     # The keyword is removed in a build copy, which leaves the function alone.
@@ -93,7 +97,7 @@ if [ $given_vcd = 0 ]; then
 
     command -v iverilog > /dev/null || fail "iverilog not found"
     iverilog -g2012 -gspecify -DFUNCTIONAL -s power_ratio_tb -o $work/power_ratio.vvp \
-        scripts/power_ratio_tb.v tb/dbr_tb.v $verilog \
+        scripts/power_ratio_tb.v $bench $verilog \
         $work/sg13g2_stdcell.v $cells/sg13g2_udp.v \
         $sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
         > $work/compile.log 2>&1 || fail "compile failed, see $work/compile.log"
@@ -102,7 +106,7 @@ if [ $given_vcd = 0 ]; then
     for run in $runs; do
         vcd[$run]=$work/$run.vcd
         rm -f ${vcd[$run]}
-        timeout 7200 vvp -n $work/power_ratio.vvp +test=$run +vcd=${vcd[$run]} +sdf=$work/flops.sdf \
+        timeout 7200 vvp -n $work/power_ratio.vvp +test=$run ${cases:++cases=$cases} +vcd=${vcd[$run]} +sdf=$work/flops.sdf \
             > $work/$run.sim.log 2>&1 &
     done
     wait

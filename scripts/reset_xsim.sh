@@ -10,7 +10,7 @@ fail() {
     exit 1
 }
 
-work=build/reset_xsim
+work=${RESET_XSIM_WORK:-build/reset_xsim}
 mkdir -p "$work"
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 
@@ -24,6 +24,10 @@ if [ $# -gt 0 ]; then
 else
     mapfile -t sources < <(jq -r '.files[]' design.json) || fail "design.json unreadable"
     label=rtl
+    if [ -n "${RESET_XSIM_RTL:-}" ]; then
+        sources=("${sources[@]/#rtl\//$RESET_XSIM_RTL/}")
+        label="rtl in $RESET_XSIM_RTL"
+    fi
 fi
 [ ${#sources[@]} -gt 0 ] || fail "no sources"
 for file in "${sources[@]}"; do

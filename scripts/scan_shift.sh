@@ -10,7 +10,7 @@ fail() {
     exit 1
 }
 
-work=build/scan_shift
+work=${SCAN_SHIFT_WORK:-build/scan_shift}
 rm -rf "$work"
 mkdir -p "$work"
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
