@@ -79,9 +79,24 @@ if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
     pass [format "die aspect %.4f (%.2f x %.2f um)" $aspect $die_width $die_height]
 }
 
+# An ECO layout keeps its start's placement, and its final database also
+# holds the clock tree and repair cells, so its utilization is read from the
+# placed database in CHECK_PLACED_DB
+set area_block $block
+set area_label ""
+if {[info exists ::env(CHECK_PLACED_DB)]} {
+    set placed_db [odb::dbDatabase_create]
+    if {[catch {odb::read_db $placed_db $::env(CHECK_PLACED_DB)} message]} {
+        fail "cannot read $::env(CHECK_PLACED_DB): $message"
+        exit 1
+    }
+    set area_block [[$placed_db getChip] getBlock]
+    set area_label " in [file tail $::env(CHECK_PLACED_DB)]"
+}
+
 set cell_area  0.0
 set macro_area 0.0
-foreach inst [$block getInsts] {
+foreach inst [$area_block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
@@ -93,8 +108,8 @@ foreach inst [$block getInsts] {
 }
 set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set message [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
-    $utilization $cell_area $macro_area $core_area]
+set message [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)%s" \
+    $utilization $cell_area $macro_area $core_area $area_label]
 if {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $utilization_range 1]} {
     fail $message
 } else {
