@@ -27,3 +27,5 @@ eco-src:
 	mkdir -p $(ECO_SRC)
 	rsync -rc --delete $(ECO_SRC).part/ $(ECO_SRC)/
 	rm -rf $(ECO_SRC).part
+
+include $(ECO_ROOT)/eco/Makefile.own.inc

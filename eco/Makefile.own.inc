@@ -1,0 +1,171 @@
+# ==============================================================================
+# Makefile.own.inc : own checks and hand-off views of the ECO layout
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# ECO layout, patched sources and sign-off results
+# ------------------------------------------------------------------------------
+ECO_OWN_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ECO_OWN_WORK       ?= $(ECO_OWN_ROOT)/build/eco
+ECO_OWN_RESULTS    ?= $(ECO_OWN_WORK)/flow/results/ihp-sg13g2/dbr/base
+ECO_OWN_SYNTH      ?= $(ECO_OWN_WORK)/synth/results/ihp-sg13g2/dbr/base/1_2_yosys.v
+ECO_OWN_SIGNOFF    ?= $(ECO_OWN_ROOT)/build/signoff/dbr_eco
+ECO_OWN_SPEF       ?= $(ECO_OWN_SIGNOFF)/parasitics
+ECO_OWN_POWER_SPEF ?= $(ECO_OWN_SPEF)/typ_1p20V_25C.spef
+ECO_OWN_TREE_SDC   ?= $(ECO_OWN_RESULTS)/6_final.sdc
+ECO_OWN_SOURCES    ?= $(ECO_OWN_WORK)/src
+ECO_OWN_RTL        ?= $(ECO_OWN_SOURCES)/rtl
+ECO_OWN_BENCH      ?= $(ECO_OWN_SOURCES)/tb/dbr_tb.v
+ECO_OWN_CASES      ?= $(ECO_OWN_SOURCES)/tests/cases
+ECO_OWN_VIEWS      ?= $(ECO_OWN_WORK)/views
+ECO_OWN_THREADS    ?= 4
+
+# The ECO keeps every placement of the release, whose placed database holds
+# the placement rules
+ECO_OWN_PLACED     ?= $(ECO_OWN_ROOT)/build/flow/results/ihp-sg13g2/dbr/base/3_place.odb
+
+eco_own_final = $(ECO_OWN_RESULTS)/6_final.$(1)
+
+# An input must exist, and parasitics must be newer than the final database
+eco_own_require = for input in $(1); do \
+	    [ -s $$input ] || { echo "$@: missing input $$input"; exit 1; }; \
+	done
+eco_own_fresh = for input in $(1); do \
+	    [ $$input -nt $(call eco_own_final,odb) ] || { echo "$@: $$input is older than $(call eco_own_final,odb)"; exit 1; }; \
+	done
+
+.PHONY: eco-check-own eco-check-scan eco-check-reset eco-check-power eco-check-gates eco-check-floorplan \
+        eco-check-topmetal eco-clock-tree eco-check-clock eco-check-clock-bad eco-views-models eco-views \
+        eco-views-commit eco-check-views
+
+eco-check-own: eco-check-reset eco-check-scan eco-check-power eco-check-gates
+
+# ------------------------------------------------------------------------------
+# Reset
+# ------------------------------------------------------------------------------
+eco-check-reset:
+	@$(call eco_own_require,$(ECO_OWN_RTL)/dbr.v $(ECO_OWN_SYNTH))
+	RESET_XSIM_RTL=$(ECO_OWN_RTL) RESET_XSIM_WORK=$(ECO_OWN_WORK)/reset_xsim scripts/reset_xsim.sh
+	RESET_XSIM_WORK=$(ECO_OWN_WORK)/reset_xsim scripts/reset_xsim.sh $(ECO_OWN_SYNTH)
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+eco-check-scan:
+	@$(call eco_own_require,$(call eco_own_final,v))
+	SCAN_SHIFT_WORK=$(ECO_OWN_WORK)/scan_shift scripts/scan_shift.sh $(call eco_own_final,v)
+
+# ------------------------------------------------------------------------------
+# Power ratios
+# ------------------------------------------------------------------------------
+eco-check-power:
+	@$(call eco_own_require,$(call eco_own_final,v) $(ECO_OWN_POWER_SPEF) $(ECO_OWN_BENCH) $(ECO_OWN_CASES))
+	@$(call eco_own_fresh,$(ECO_OWN_POWER_SPEF))
+	POWER_RATIO_WORK=$(ECO_OWN_WORK)/power_ratio POWER_RATIO_BENCH=$(ECO_OWN_BENCH) POWER_RATIO_CASES=$(ECO_OWN_CASES) \
+	    scripts/power_ratio.sh $(call eco_own_final,v) $(ECO_OWN_POWER_SPEF)
+
+# ------------------------------------------------------------------------------
+# Clock-gate coverage
+# ------------------------------------------------------------------------------
+eco-check-gates:
+	@$(call eco_own_require,$(call eco_own_final,v))
+	GATE_COVERAGE_WORK=$(ECO_OWN_WORK)/gate_coverage scripts/gate_coverage.sh $(call eco_own_final,v)
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan rules
+# ------------------------------------------------------------------------------
+eco-check-floorplan:
+	@$(call eco_own_require,$(ECO_OWN_PLACED) $(call eco_own_final,odb))
+	@mkdir -p $(ECO_OWN_WORK)/check_floorplan
+	CHECK_DB=$(call eco_own_final,odb) CHECK_PLACED_DB=$(ECO_OWN_PLACED) CHECK_FINAL_DB=$(call eco_own_final,odb) \
+	    $(CHECK_FLOORPLAN) \
+	    > $(ECO_OWN_WORK)/check_floorplan/check_floorplan.log 2>&1; \
+	    status=$$?; grep -v "^OpenROAD\|^Features\|^This program\|^Components" \
+	    $(ECO_OWN_WORK)/check_floorplan/check_floorplan.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Nothing on TopMetal2 in the filled GDS
+# ------------------------------------------------------------------------------
+eco-check-topmetal:
+	@$(call eco_own_require,$(ECO_OWN_RESULTS)/6_fill.gds)
+	$(KLAYOUT_PYTHON) scripts/check_top_metal.py $(ECO_OWN_RESULTS)/6_fill.gds
+
+# ------------------------------------------------------------------------------
+# Clock tree and SRAM input slews
+# ------------------------------------------------------------------------------
+# ORFS reads the database and its SDC from RESULTS_DIR, so both are linked
+# into a folder of this step, which also takes ORFS's logs
+ECO_OWN_TREE      = $(ECO_OWN_WORK)/clock_tree
+eco_own_tree_spef = $(ECO_OWN_SPEF)/slow_1p08V_125C.spef $(ECO_OWN_SPEF)/fast_1p32V_m40C.spef
+
+eco-clock-tree:
+	@$(call eco_own_require,$(call eco_own_final,odb) $(ECO_OWN_TREE_SDC) $(eco_own_tree_spef))
+	@$(call eco_own_fresh,$(eco_own_tree_spef))
+	rm -rf $(ECO_OWN_TREE)
+	mkdir -p $(ECO_OWN_TREE)/results
+	ln -s $(call eco_own_final,odb) $(ECO_OWN_TREE)/results/6_final.odb
+	ln -s $(ECO_OWN_TREE_SDC) $(ECO_OWN_TREE)/results/6_final.sdc
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_OWN_ROOT)/flow/config.mk \
+	    WORK_HOME=$(ECO_OWN_TREE)/orfs RESULTS_DIR=$(ECO_OWN_TREE)/results DBR_ROOT=$(ECO_OWN_ROOT) \
+	    NUM_CORES=$(ECO_OWN_THREADS) run RUN_SCRIPT=$(ECO_OWN_ROOT)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree \
+	    TREE_SPEF_SLOW=$(firstword $(eco_own_tree_spef)) TREE_SPEF_FAST=$(lastword $(eco_own_tree_spef)) \
+	    TREE_OUT=$(ECO_OWN_TREE)/clock_tree.txt > $(ECO_OWN_TREE)/clock_tree.log 2>&1 \
+	    || { tail -5 $(ECO_OWN_TREE)/clock_tree.log; exit 1; }
+	@cat $(ECO_OWN_TREE)/clock_tree.txt
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The release's view targets on the ECO layout, its power runs and its
+# sign-off power report
+ECO_OWN_VIEWS_MAKE = $(MAKE) --no-print-directory -f $(ECO_OWN_ROOT)/flow/Makefile.views.inc SHELL=/bin/bash \
+                     VIEWS_RESULTS=$(ECO_OWN_RESULTS) VIEWS_DIR=$(ECO_OWN_VIEWS) \
+                     VIEWS_STAGE=$(call eco_own_final,odb) VIEWS_ODB=$(call eco_own_final,odb) \
+                     VIEWS_FILL=$(ECO_OWN_RESULTS)/6_fill.gds VIEWS_GDS=$(ECO_OWN_RESULTS)/6_fill.gds \
+                     POWER_RATIO=$(ECO_OWN_WORK)/power_ratio POWER_SIGNOFF=$(ECO_OWN_SIGNOFF)/power
+
+eco-views-models:
+	$(ECO_OWN_VIEWS_MAKE) views-models
+
+eco-views:
+	$(ECO_OWN_VIEWS_MAKE) views
+
+# The LEF and the functional and shift Liberty models are kept in eco/views
+eco-views-commit: eco-views-models
+	mkdir -p $(ECO_OWN_ROOT)/eco/views
+	cp $(addprefix $(ECO_OWN_VIEWS)/,dbr.lef dbr_slow.lib dbr_fast.lib dbr_shift_slow.lib dbr_shift_fast.lib) \
+	    $(ECO_OWN_ROOT)/eco/views/
+
+eco-check-views:
+	$(MAKE) --no-print-directory -C $(ECO_OWN_ROOT) check-views CHECK_VIEWS_DIR=$(ECO_OWN_VIEWS)
+
+# ------------------------------------------------------------------------------
+# Clock latency, SRAM lead, tree and idle power
+# ------------------------------------------------------------------------------
+eco-check-clock:
+	scripts/clock_targets.sh $(ECO_OWN_TREE)/clock_tree.txt $(ECO_OWN_VIEWS)/power_workload.rpt \
+	    $(ECO_OWN_VIEWS)/power_idle.rpt
+
+# Copies of release 1.1.1's reports with the latest lane register late,
+# two banks leading by too little and too much, a hot tree and a hot idle run
+eco_own_clock_bad    = scripts/clock_targets.sh eco/cases/clock_tree_late.txt eco/cases/power_workload_hot.rpt \
+                       eco/cases/power_idle_hot.rpt
+
+eco_own_clock_faults = "latency of core_clk 2.312 ns over 2.2 ns" "lane 1 SRAM lead 0.352 to 0.530 ns outside" \
+                       "lane 3 SRAM lead 0.412 to 0.617 ns outside" "tree power 17.406 mW over 17.0 mW" \
+                       "idle power 6.612 mW over 6.5 mW"
+
+eco-check-clock-bad:
+	@out=$$($(eco_own_clock_bad) 2>&1); status=$$?; echo "$$out"; \
+	if [ $$status -eq 0 ]; then echo "$@: passed on a bad input"; exit 1; fi; \
+	for fault in $(eco_own_clock_faults); do \
+	    grep -q -- "FAIL: $$fault" <<< "$$out" || { echo "$@: no failure for $$fault"; exit 1; }; \
+	done; \
+	echo "$@: failed as expected"
+
+# ------------------------------------------------------------------------------
+# ECO layout, its sign-off and every step above
+# ------------------------------------------------------------------------------
+.PHONY: eco-signoff
+eco-signoff:
+	JOBS=$(JOBS) scripts/signoff_eco.sh
