@@ -124,17 +124,23 @@ ECO_OWN_VIEWS_MAKE = $(MAKE) --no-print-directory -f $(ECO_OWN_ROOT)/flow/Makefi
                      VIEWS_FILL=$(ECO_OWN_RESULTS)/6_fill.gds VIEWS_GDS=$(ECO_OWN_RESULTS)/6_fill.gds \
                      POWER_RATIO=$(ECO_OWN_WORK)/power_ratio POWER_SIGNOFF=$(ECO_OWN_SIGNOFF)/power
 
+# The models to be committed name the ECO's targets in their first line
+eco_own_committed = $(addprefix $(ECO_OWN_VIEWS)/,dbr.lef dbr_slow.lib dbr_fast.lib dbr_shift_slow.lib dbr_shift_fast.lib)
+
 eco-views-models:
 	$(ECO_OWN_VIEWS_MAKE) views-models
+	sed -i '1s/written by make views, committed by make views-commit/written by make eco-views-models, committed by make eco-views-commit/' \
+	    $(eco_own_committed)
+	@! grep -L "written by make eco-views-models" $(eco_own_committed) | grep . \
+	    || { echo "$@: models above without the ECO's first line"; exit 1; }
 
-eco-views:
+eco-views: eco-views-models
 	$(ECO_OWN_VIEWS_MAKE) views
 
 # The LEF and the functional and shift Liberty models are kept in eco/views
 eco-views-commit: eco-views-models
 	mkdir -p $(ECO_OWN_ROOT)/eco/views
-	cp $(addprefix $(ECO_OWN_VIEWS)/,dbr.lef dbr_slow.lib dbr_fast.lib dbr_shift_slow.lib dbr_shift_fast.lib) \
-	    $(ECO_OWN_ROOT)/eco/views/
+	cp $(eco_own_committed) $(ECO_OWN_ROOT)/eco/views/
 
 eco-check-views:
 	$(MAKE) --no-print-directory -C $(ECO_OWN_ROOT) check-views CHECK_VIEWS_DIR=$(ECO_OWN_VIEWS)
