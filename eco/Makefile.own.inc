@@ -18,10 +18,11 @@ ECO_OWN_RTL        ?= $(ECO_OWN_SOURCES)/rtl
 ECO_OWN_BENCH      ?= $(ECO_OWN_SOURCES)/tb/dbr_tb.v
 ECO_OWN_CASES      ?= $(ECO_OWN_SOURCES)/tests/cases
 ECO_OWN_VIEWS      ?= $(ECO_OWN_WORK)/views
+# Threads of the clock tree session
 ECO_OWN_THREADS    ?= 4
 
-# The ECO keeps every placement of the release, whose placed database holds
-# the placement rules
+# The ECO keeps every placement of the release, so utilization is read from
+# the release's placed database
 ECO_OWN_PLACED     ?= $(ECO_OWN_ROOT)/build/flow/results/ihp-sg13g2/dbr/base/3_place.odb
 
 eco_own_final = $(ECO_OWN_RESULTS)/6_final.$(1)

@@ -54,8 +54,8 @@ done <<< "$leads"
 # ---------------------------------------------------------------------------
 # Power at the typical corner, from the hand-off power reports
 # ---------------------------------------------------------------------------
-# The first table of each report gives power by group; its total column is
-# the fifth field of a row, and the clock tree's name takes two
+# Rows of the first table, power by group. The total is a row's fifth field,
+# and the sixth for the clock tree, whose name is two words.
 group_total() {
     awk -v group="$2" '
         /^Power by group/ { table = 1; next }
