@@ -113,3 +113,8 @@ eco-layout: eco-cones $(FLOW_STAMPS)/fill.done
 	    || { tail -30 $(ECO_WORK)/eco.log; exit 1; })
 
 eco: eco-layout
+
+# ------------------------------------------------------------------------------
+# The release's own checks on the ECO layout
+# ------------------------------------------------------------------------------
+include $(ECO_ROOT)/eco/Makefile.own.inc
