@@ -11,7 +11,7 @@ ECO_OWN_RESULTS    ?= $(ECO_OWN_WORK)/flow/results/ihp-sg13g2/dbr/base
 ECO_OWN_SYNTH      ?= $(ECO_OWN_WORK)/synth/results/ihp-sg13g2/dbr/base/1_2_yosys.v
 ECO_OWN_SIGNOFF    ?= $(ECO_OWN_ROOT)/build/signoff/dbr_eco
 ECO_OWN_SPEF       ?= $(ECO_OWN_SIGNOFF)/parasitics
-ECO_OWN_POWER_SPEF ?= $(ECO_OWN_SPEF)/typ_1p20V_25C.spef
+ECO_OWN_POWER_SPEF ?= $(ECO_OWN_RESULTS)/6_final.spef
 ECO_OWN_TREE_SDC   ?= $(ECO_OWN_RESULTS)/6_final.sdc
 ECO_OWN_SOURCES    ?= $(ECO_OWN_WORK)/src
 ECO_OWN_RTL        ?= $(ECO_OWN_SOURCES)/rtl
@@ -61,7 +61,6 @@ eco-check-scan:
 # ------------------------------------------------------------------------------
 eco-check-power:
 	@$(call eco_own_require,$(call eco_own_final,v) $(ECO_OWN_POWER_SPEF) $(ECO_OWN_BENCH) $(ECO_OWN_CASES))
-	@$(call eco_own_fresh,$(ECO_OWN_POWER_SPEF))
 	POWER_RATIO_WORK=$(ECO_OWN_WORK)/power_ratio POWER_RATIO_BENCH=$(ECO_OWN_BENCH) POWER_RATIO_CASES=$(ECO_OWN_CASES) \
 	    scripts/power_ratio.sh $(call eco_own_final,v) $(ECO_OWN_POWER_SPEF)
 

@@ -61,9 +61,11 @@ step eco          make eco
 # committed under eco/views
 step models       make eco-views-models
 
-# Sign-off and its density deck side by side with the shorter own checks
+# Sign-off, its density deck and the power ratios (on the flow's extraction,
+# as for the release) side by side with the shorter own checks
 start signoff     signoff run signoff/dbr_eco.toml -j "$jobs" --out build/signoff/dbr_eco
 start density     signoff run signoff/dbr_eco_density.toml --only drc -j 4 --out build/signoff/dbr_eco_density
+start power       make eco-check-power
 step reset        make eco-check-reset
 step scan         make eco-check-scan
 step gates        make eco-check-gates
@@ -71,11 +73,8 @@ step floorplan    make eco-check-floorplan
 step topmetal     make eco-check-topmetal
 collect
 
-# Unlike the release's, the ECO's power ratios read sign-off's parasitics, so
-# they wait for it, beside the clock tree
-start power       make eco-check-power
+# Clock tree by branch on sign-off's parasitics
 step clocktree    make eco-clock-tree
-collect
 
 # The hand-off views, which take the power reports of the steps above
 step views        make eco-views
