@@ -118,3 +118,26 @@ eco: eco-layout
 # The release's own checks on the ECO layout
 # ------------------------------------------------------------------------------
 include $(ECO_ROOT)/eco/Makefile.own.inc
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+# runs/eco_layout.png and runs/eco_area.png: the ECO's layout with its new
+# cells circled, cone cells yellow, flip-flops red, antenna diodes cyan and
+# repair cells magenta
+ECO_PICTURE = $(ECO_WORK)/picture/eco
+
+.PHONY: eco-picture
+eco-picture:
+	@[ -s $(ECO_RESULTS)/6_final.odb ] && [ -s $(ECO_REPORT) ] || { echo "eco-picture: no ECO layout yet"; exit 1; }
+	mkdir -p $(dir $(ECO_PICTURE))
+	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_CELLS=$(ECO_REPORT) PICTURE_OUT=$(ECO_PICTURE) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -gui -exit $(ECO_ROOT)/eco/picture.tcl < /dev/null > $(ECO_PICTURE).log 2>&1 \
+	    || { tail -5 $(ECO_PICTURE).log; exit 1; }
+	for view in block area; do \
+	    [ -s $(ECO_PICTURE)_$$view.png ] || { echo "eco-picture: no $$view picture"; exit 1; }; \
+	done
+	convert $(ECO_PICTURE)_block.png -draw "$$(cat $(ECO_PICTURE)_block.mvg)" -resize 720x -colors 256 -strip \
+	    $(ECO_ROOT)/runs/eco_layout.png
+	convert $(ECO_PICTURE)_area.png -draw "$$(cat $(ECO_PICTURE)_area.mvg)" -resize 720x -colors 256 -strip \
+	    $(ECO_ROOT)/runs/eco_area.png

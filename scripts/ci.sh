@@ -49,6 +49,7 @@ step eco-src        make eco-src
 step eco-model-test $PYTHON -m pytest -q build/eco/src/model
 step eco-cases      make eco-cases-check
 step eco-bench      signoff run signoff/dbr_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco
+step eco-own-bad    make eco-check-clock-bad
 
 # Flow through global placement
 step place          make place
