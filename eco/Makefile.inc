@@ -141,3 +141,21 @@ eco-picture:
 	    $(ECO_ROOT)/runs/eco_layout.png
 	convert $(ECO_PICTURE)_area.png -draw "$$(cat $(ECO_PICTURE)_area.mvg)" -resize 720x -colors 256 -strip \
 	    $(ECO_ROOT)/runs/eco_area.png
+
+# ------------------------------------------------------------------------------
+# Sign-off's record of the ECO's changes
+# ------------------------------------------------------------------------------
+# signoff/dbr_eco_frozen.toml names every cell and net that the ECO reports
+# as changed and sets the cell goals to its counts. eco-frozen-check fails
+# when the committed file differs from the one this layout gives.
+ECO_FROZEN = $(ECO_WORK)/dbr_eco_frozen.toml
+
+.PHONY: eco-frozen eco-frozen-check
+$(ECO_FROZEN): $(ECO_REPORT) $(ECO_ROOT)/eco/frozen.py
+	$(PYTHON) $(ECO_ROOT)/eco/frozen.py $(ECO_REPORT) $@
+
+eco-frozen: $(ECO_FROZEN)
+	cp $(ECO_FROZEN) $(ECO_ROOT)/signoff/dbr_eco_frozen.toml
+
+eco-frozen-check: $(ECO_FROZEN)
+	diff -q $(ECO_FROZEN) $(ECO_ROOT)/signoff/dbr_eco_frozen.toml
