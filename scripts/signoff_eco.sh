@@ -57,6 +57,10 @@ collect() {
 # ECO layout with its density fill
 step eco          make eco
 
+# The changes that sign-off's [frozen] excuses, as committed, against this
+# layout's report
+step frozen       make eco-frozen-check
+
 # The timing models and the abstract, which sign-off compares with those
 # committed under eco/views
 step models       make eco-views-models
