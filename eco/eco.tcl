@@ -303,14 +303,19 @@ foreach entry $new_flops {
     }
     set target [centroid $anchors]
 
+    # A leaf can reach far (run 19's free leaf spanned 400 um), so the
+    # flip-flop goes beside the leaf's sink nearest to its cone
     set best ""
     foreach clock [dict keys $leaves] {
         if {[dict exists $latest_branch [$clock getName]]} continue
         if {[sink_count $clock] >= $fanout_limit} continue
-        set spot [centroid [dict get $leaves $clock]]
-        if {$best eq "" || [distance $spot $target] < $best_distance} {
-            set best $clock
-            set best_distance [distance $spot $target]
+        foreach sink [dict get $leaves $clock] {
+            set spot [$sink getLocation]
+            if {$best eq "" || [distance $spot $target] < $best_distance} {
+                set best $clock
+                set best_sink $sink
+                set best_distance [distance $spot $target]
+            }
         }
     }
     if {$best eq ""} {
@@ -318,8 +323,7 @@ foreach entry $new_flops {
     }
     set neighbours [dict get $leaves $best]
     [$inst findITerm CLK] connect $best
-    lassign [centroid $neighbours] x y
-    $inst setLocation $x $y
+    $inst setLocation {*}[$best_sink getLocation]
     $inst setPlacementStatus PLACED
     set reset_name [dict get $eco_reset_nets [string map {\\ {}} [$inst getName]]]
     set reset_root [$block findNet [db_name $reset_name]]
@@ -441,14 +445,33 @@ proc chain_successor {net} {
     return $found
 }
 
+proc drives_port {net} {
+    if {[$net getBTermCount] > 0} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [output_iterm [$iterm getInst]]
+        if {$load ne "NULL" && [$load getNet] ne "NULL" && [[$load getNet] getBTermCount] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The new flip-flop follows the nearest chain flip-flop of its leaf whose
+# output reaches no port, so that no port's load changes
 foreach entry $new_flops {
     lassign $entry inst clock neighbours
     set previous ""
     foreach neighbour $neighbours {
         if {[$neighbour findITerm SCD] eq "NULL" || [$neighbour getName] eq [$inst getName]} continue
-        if {[llength [chain_successor [[$neighbour findITerm Q] getNet]]] == 1} {
+        set shift [[$neighbour findITerm Q] getNet]
+        if {[llength [chain_successor $shift]] != 1 || [drives_port $shift]} continue
+        set gap [distance [$neighbour getLocation] [$inst getLocation]]
+        if {$previous eq "" || $gap < $previous_gap} {
             set previous $neighbour
-            break
+            set previous_gap $gap
         }
     }
     if {$previous eq ""} {
