@@ -147,9 +147,9 @@ covered by the ``delay`` run.
 
 The plan for release 1.2 (``STATUS`` bit 20, made as an ECO on the routed
 release 1.1.1) was reviewed before the patch and the ECO script were
-written. The findings and what covers each are listed below. The run named
-in the last column is the release run of section 1 of the run record for
-release 1.2.
+written. The findings and what covers each are listed below. The sign-off
+runs named in the last column are those of run 20, the release run of
+release 1.2, and the ECO rounds of run 19 (run record of runs 19 and 20).
 
 .. list-table:: Change request findings
    :header-rows: 1

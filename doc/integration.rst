@@ -16,7 +16,9 @@ clocks, resets, scan and SRAM BIST enter on the north edge. The port list and
 register map are in the interface document, and the function and its timing
 in the specification.
 
-Release 1.1.1 is signed off on run 18. ``make signoff`` on a fresh clone of
+Release 1.2 (section 11) adds ``STATUS`` bit 20 as an ECO on release
+1.1.1's layout and is signed off on run 20. Release 1.1.1 is signed off on
+run 18. ``make signoff`` on a fresh clone of
 commit 59fbccf into an empty build folder built the layout, ran the
 sign-off and the project's own checks and built the hand-off views of these
 notes, which equal those that commit ecfb965 holds. ``signoff run`` gave
@@ -736,7 +738,60 @@ the -55 C model. That model is expected to read faster than the SRAM would
 at -40 C, which would make hold from the SRAM outputs pessimistic. Neither
 this nor the SRAM's own setup and hold requirements at -40 C were checked.
 
-11 What the Chip Provides
+11 Release 1.2
+==============
+
+Release 1.2 adds ``STATUS`` bit 20, ``SATURATED``, set by an output sample
+whose I or Q the combiner limited (interface, sections 3 and 4). No port,
+pin, clock, latency, throughput or register address changed. The chip's
+software must clear the bit like the other status bits, and can lower the
+lane weights when it is set.
+
+The change was made as an ECO on release 1.1.1's routed layout, which holds
+no spare cells, so it is an all-layer ECO. The chip must take the complete
+new GDS, since base layers changed too. Every start cell kept its place. The
+ECO added 110 logic cells, three scan flip-flops and 15 antenna diodes,
+removed 22 cells that the new logic left without a load, and routed 1,161
+nets again (those whose pins changed, and every net on an SRAM pin or a
+port). Sign-off's comparison with release 1.1.1 finds 430 nets with other
+wiring in run 20, since the detailed router also moved wires of
+neighbouring nets.
+TopMetal1, the power grid on it and everything above Metal5 are unchanged.
+Two new flip-flops went into chain 2 of section 8.1 and one into chain 6,
+which are now 792 and 791 long, and no lockup latch was added. The shift models
+follow the new lengths.
+
+The views of release 1.2 are in ``eco/views/`` and ``build/eco/views/``
+(``make eco-views``). The LEF equals release 1.1.1's below its first line.
+The table compares the committed Liberty models with release 1.1.1's.
+Timing moved only where a port's net was routed again.
+
+.. list-table:: Liberty of release 1.2 against release 1.1.1
+   :header-rows: 1
+
+   * - model
+     - largest change of an arc
+     - largest change of a pin capacitance
+   * - ``dbr_slow.lib``
+     - 0.022 ns (``cfg_addr[1]`` setup and hold)
+     - +0.026 pF (``ant_q[11]``, 0.057 pF)
+   * - ``dbr_fast.lib``
+     - 0.006 ns (``cfg_addr[1]``)
+     - +0.020 pF (``ant_q[11]``)
+   * - ``dbr_shift_slow.lib``
+     - 0.029 ns (``core_rst_n`` setup)
+     - as ``dbr_slow.lib``
+   * - ``dbr_shift_fast.lib``
+     - 0.008 ns (``core_rst_n`` setup)
+     - as ``dbr_fast.lib``
+
+``beam_valid``'s clock-to-output moved by 0.011 ns. The table compares the
+models of run 19's fifth ECO round, which run 20 built again to the byte
+(sign-off's ``rebuilt``). Section 3's figures are release 1.1.1's. Those of
+release 1.2 are in the run record of runs 19 and 20: setup +0.410 ns, hold
++0.044 ns, 59.19 mW, latest register 2.194 ns at slow.
+
+12 What the Chip Provides
 =========================
 
 The chip must provide the following.
@@ -754,7 +809,7 @@ The chip must provide the following.
 * The scan test patterns, and a BIST controller with its march algorithm
   and comparison.
 
-12 What Was Not Measured
+13 What Was Not Measured
 ========================
 
 The items below were not read or not measured for these notes.

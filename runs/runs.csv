@@ -18,3 +18,5 @@ run,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,die area um2,n
 16,096a05a,GDS and full sign-off,0.523,0.000,0.035,0,0,2362462,release 1.0 rebuilt: make signoff from a clean clone of 096a05a into an empty build folder in 78 min; run 10's figures; SIGNOFF PASS and 12 of 12 own steps
 17,eda2b10,GDS and full sign-off,0.413,0.000,0.044,0,1,2362462,make signoff from a fresh clone of eda2b10 into an empty build folder in 86 min; run 15's layout and figures to the last digit (latency 2.198 ns); SIGNOFF OPEN on TM2.c; 13 of 13 own steps
 18,59fbccf,GDS and full sign-off,0.413,0.000,0.044,0,0,2362462,release 1.1.1: make signoff from a fresh clone of 59fbccf into an empty build folder in 81 min; run 15's layout and figures to the last digit; block configuration without the density deck: SIGNOFF PASS; density run: TM2.c only; 14 of 14 own steps
+19,ed26682,ECO to GDS and full sign-off,0.410,0.000,0.044,0,0,2362462,release 1.2 ECO rounds 1 to 5 on run 18's build; round 5: dbr_eco SIGNOFF PASS with --record (31 passed); 113 cells added (110 cone and 3 flip-flops) and 15 antenna diodes; 22 swept; no cell moved
+20,259a860,GDS and full sign-off of both levels,0.410,0.000,0.044,0,0,2362462,release 1.2: make signoff from a fresh clone of ed26682 (moved to 259a860 for views and record) into an empty build folder in 109 min; dbr run 18's figures and SIGNOFF PASS; dbr_eco SIGNOFF PASS (32 passed); both density runs TM2.c only; 16 of 16 own steps
