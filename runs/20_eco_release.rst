@@ -179,6 +179,23 @@ The ECO's report adds the 15 antenna diodes, which ``cells_added`` leaves
 out, and 178 start fillers displaced by new cells, with 245 fillers that fill
 the rest of their spans.
 
+``signoff run signoff/dbr_eco.toml --release`` on run 20's build (own
+``--out``) then passed, with the record of round 5 within its bounds:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 534 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dbr_eco: 32 passed; not applicable: levels, faults
+
+The release's sources stay as released:
+
+.. code-block:: text
+
+   $ git diff --stat 59fbccf -- rtl constraints flow tb tests
+   $ signoff lock
+   LOCK PASS
+
 5 Release 1.1.1 Against Release 1.2
 ===================================
 
