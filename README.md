@@ -242,6 +242,9 @@ integration are in [doc/integration.rst](doc/integration.rst).
   placed database, so the ECO's 128 new cells are not counted in it.
 - The bad inputs of the ECO's clock-target check are in `eco/cases/`, not in
   `tests/cases/own/`, because `tests/` stays as released.
+- `scripts/signoff_eco.sh` repeats the step runner of `scripts/signoff.sh`,
+  and `eco/eco.tcl` locks the start cells in two places with the same loop.
+  They were left as run 20 ran them.
 - Run 20's clone took two commits by `git pull` (the ECO's views and its
   sign-off record, made by the same ECO script on run 18's build) after its
   release flow had started and before its ECO steps, so it was not a clone
