@@ -188,6 +188,9 @@ the rest of their spans.
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS dbr_eco: 32 passed; not applicable: levels, faults
 
+``signoff run signoff/dbr.toml --release`` on the same build also passed
+(``SIGNOFF PASS dbr: 31 passed``).
+
 The release's sources stay as released:
 
 .. code-block:: text

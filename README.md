@@ -23,8 +23,8 @@ clone into an empty build folder (109 minutes), rebuilt release 1.1.1 and
 signed it off with `signoff/dbr.toml` (SIGNOFF PASS, run 18's figures),
 made the ECO from it and signed that off with `signoff/dbr_eco.toml`
 (SIGNOFF PASS, 32 passed), with both density runs listing TM2.c alone and
-16 of 16 own steps passing. `signoff run signoff/dbr_eco.toml --release`
-then passed on its build. The clone was commit ed26682, moved by
+16 of 16 own steps passing. `signoff run --release` then passed on its
+build for both `signoff/dbr_eco.toml` and `signoff/dbr.toml`. The clone was commit ed26682, moved by
 `git pull` to 259a860 (the ECO's committed views and record, made from the
 same script on run 18's build) before its ECO steps began. Commits after
 259a860 hold documents only. Release 1.2's figures: setup +0.410 ns, hold
