@@ -312,9 +312,9 @@ builds release 1.2's patched copy and runs its model tests, vector check
 and the same `signoff run` for `dbr_eco`, shows the ECO's clock-target
 check failing on its bad reports, takes the flow through placement, runs
 `signoff run --early` on the placed database and holds it to the
-floorplan, scan and lockup rules (17 steps, all passing in 19 minutes on a
-fresh clone of commit 259a860 with an empty HOME, beside run 20's sign-off
-on the same machine). Both levels' benches fit the 20-minute aim, so `dbr`
+floorplan, scan and lockup rules (17 steps, all passing on fresh clones
+with an empty HOME: 19 minutes for commit 259a860 beside run 20's sign-off
+on the same machine, 12 minutes for bc333ef alone). Both levels' benches fit the 20-minute aim, so `dbr`
 keeps its own. `make signoff` rebuilds the layout to GDS, runs the whole
 sign-off beside the density run, the power ratios and release 1.2's ECO
 layout, then the other own checks and the hand-off views, and then release
