@@ -46,7 +46,8 @@
       "+test=phase",
       "+test=bounds",
       "+test=bist",
-      "+test=random"
+      "+test=random",
+      "+test=saturation"
     ]
   },
   "spec": "doc/spec.rst",

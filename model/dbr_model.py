@@ -58,7 +58,12 @@ BIT_SWAPPED       = 16
 BIT_LATE_ARM      = 17
 BIT_EPOCH_CANCEL  = 18
 BIT_EPOCH_SEEN    = 19
-STATUS_MASK       = (1 << 20) - 1
+BIT_SATURATED     = 20
+STATUS_MASK       = (1 << 21) - 1
+
+# Output n leaves in the off cycle after strobe n + 11, so its SATURATED
+# event is recorded at strobe n + 12, ahead of that strobe's transfers.
+SATURATION_DELAY  = 12
 
 # arm states
 ARM_IDLE          = "idle"
@@ -158,6 +163,10 @@ def round_saturate(total):
     return max(-32768, min(32767, value))
 
 
+def limited(total):
+    return round_saturate(total) != (total + 32) >> 6
+
+
 # ===========================================================================
 # Polynomial evaluator
 # ===========================================================================
@@ -236,6 +245,7 @@ class Lane:
         self.enable = 0
         self.weight = 0
         self.enabled_at = None
+        self.bist_at = None
         self.window = Window()
 
     def swap(self, n):
@@ -253,6 +263,9 @@ class Lane:
 
     def live(self, n):
         return bool(self.enable) and n >= self.enabled_at + WARM_UP
+
+    def quiet(self, n):
+        return self.bist_at is None or n > self.bist_at + WARM_UP
 
     # shadow register access
     def write(self, offset, data):
@@ -299,6 +312,7 @@ class Sample:
     valid: int = 0
     epoch: bool = False
     offvalid: int = 0
+    bist: bool = False
 
 
 @dataclass
@@ -334,6 +348,7 @@ class RunResult:
     trace: list = field(default_factory=list)
     events: list = field(default_factory=list)
     swaps: list = field(default_factory=list)
+    saturated: list = field(default_factory=list)
     live_starts: list = field(default_factory=list)
     enables: list = field(default_factory=list)
 
@@ -352,7 +367,13 @@ class DbrModel:
         self.status = 0
         self.count_latch = 0
         self.current = 0
+        self.saturation_due = set()
         self.lanes = [Lane() for _ in range(LANES)]
+
+    # core_rst_n clears every core register, STATUS included. cfg_rst_n
+    # touches no core register, so it has no method here.
+    def core_reset(self):
+        self.__init__()
 
     # -----------------------------------------------------------------------
     # Run over a vector set
@@ -409,6 +430,11 @@ class DbrModel:
         sample = self.samples[n]
         self.current = n
 
+        # saturated output leaving now
+        if n in self.saturation_due:
+            self.saturation_due.discard(n)
+            self.set_status(n, BIT_SATURATED)
+
         # counter and epoch
         if sample.epoch:
             self.count = 0
@@ -461,6 +487,9 @@ class DbrModel:
         # combiner
         beam = (round_saturate(sum_i), round_saturate(sum_q))
         self.result.outputs.append(beam)
+        if limited(sum_i) or limited(sum_q):
+            self.result.saturated.append(n)
+            self.saturation_due.add(n + SATURATION_DELAY)
         self.result.trace.append(traces)
 
     def lane_output(self, n, k, lane):
@@ -485,7 +514,12 @@ class DbrModel:
             if live and not valid:
                 self.set_status(n, BIT_RELOAD + k)
 
-        contributes = bool(lane.enable) and live and valid
+        # BIST empties the window and silences the lane for 1,024 outputs
+        if self.samples[n].bist:
+            lane.bist_at = n
+            lane.window.clear()
+
+        contributes = bool(lane.enable) and live and valid and lane.quiet(n)
         gi = 0
         gq = 0
         if contributes:

@@ -14,10 +14,11 @@ from dbr_model import (
     ADDR_COUNT_HI, ADDR_COUNT_LO, ADDR_ID, ADDR_LANE_ACTIVE, ADDR_STATUS,
     ADDR_SWAP_CTRL, ADDR_SWAP_TIME_HI, ADDR_SWAP_TIME_LO, BIT_CLAMP,
     BIT_EPOCH_CANCEL, BIT_EPOCH_SEEN, BIT_LATE_ARM, BIT_MISSING,
-    BIT_PHASE_ERR, BIT_RELOAD, BIT_SWAPPED, CTRL_ARM, CTRL_DISARM,
-    CTRL_EPOCH_ARM, EVAL_MASK, ID_VALUE, LANES, OFFSET_DELAY,
-    OFFSET_LANE_CTRL, OFFSET_PHASE, STATUS_MASK, WARM_UP, WORD_MASK,
-    DbrModel, Sample, Transfer, cos_sin, lane_address,
+    BIT_PHASE_ERR, BIT_RELOAD, BIT_SATURATED, BIT_SWAPPED, CTRL_ARM,
+    CTRL_DISARM, CTRL_EPOCH_ARM, EVAL_MASK, ID_VALUE, LANES, OFFSET_DELAY,
+    OFFSET_LANE_CTRL, OFFSET_PHASE, SATURATION_DELAY, STATUS_MASK, WARM_UP,
+    WORD_MASK, DbrModel, Sample, Transfer, cos_sin, farrow, lane_address,
+    limited, rotate,
 )
 
 # ===========================================================================
@@ -41,6 +42,7 @@ SWAPPED        = 1 << BIT_SWAPPED
 EPOCH_SEEN     = 1 << BIT_EPOCH_SEEN
 LATE_ARM       = 1 << BIT_LATE_ARM
 EPOCH_CANCEL   = 1 << BIT_EPOCH_CANCEL
+SATURATED      = 1 << BIT_SATURATED
 
 
 def missing(*lanes):
@@ -826,6 +828,199 @@ def case_random():
 
 
 # ===========================================================================
+# Beam saturation
+# ===========================================================================
+
+HALF_SAMPLE    = 512
+SAT_WEIGHTS    = (255, 255, 255, 7)
+SAT_SPACING    = 140
+OVERSHOOT      = (-128, 127, 127, -128)
+UNDERSHOOT     = (127, -128, -128, 127)
+
+
+def lane_terms(lane, i_taps, q_taps):
+    """GI and GQ of one lane at half a sample of delay and phase 0."""
+    ri, rq = rotate(farrow(*i_taps, HALF_SAMPLE), farrow(*q_taps, HALF_SAMPLE), 0)
+    return ri * SAT_WEIGHTS[lane], rq * SAT_WEIGHTS[lane]
+
+
+def exact_burst(target, rng):
+    """I taps per lane whose sum rounds to target exactly, Q taps zero."""
+    zero = (0, 0, 0, 0)
+    for _ in range(20000):
+        scale = rng.randint(100, 128)
+        taps = [tuple(max(-128, min(127, t * scale // 128)) * (1 if target > 0 else -1)
+                      for t in OVERSHOOT) for _ in range(3)]
+        base = sum(lane_terms(k, taps[k], zero)[0] for k in range(3))
+        for value in range(-128, 128):
+            last = (rng.randint(-128, 127), value, value, rng.randint(-128, 127))
+            total = base + lane_terms(3, last, zero)[0]
+            if (total + 32) >> 6 == target and not limited(total):
+                return taps + [last]
+    raise CaseError(f"saturation: no burst rounds to {target}")
+
+
+def case_saturation():
+    case = Case("saturation", 2850, seed=83)
+    case.tones(gain=(10, 20), noise=4)
+    rng = case.rng
+    plans = []
+
+    def burst(b, i_taps=None, q_taps=None, lanes=range(LANES)):
+        for k in lanes:
+            for offset, n in enumerate(range(b - 2, b + 2)):
+                sample = case.samples[n]
+                sample.i[k] = i_taps[k][offset] if i_taps else 0
+                sample.q[k] = q_taps[k][offset] if q_taps else 0
+
+    over = [OVERSHOOT] * LANES
+    under = [UNDERSHOOT] * LANES
+
+    # clipping input while every lane is disabled
+    for b in (40, 100, 160, 220):
+        burst(b, over, under)
+    for k in range(LANES):
+        case.program_lane(k, delay_segment(0.5), enable=1, weight=SAT_WEIGHTS[k])
+    case.read_status(EPOCH_SEEN)
+    first = case.swap_soon()
+    live = first + WARM_UP
+
+    # one event of each kind, each between a clear and a read
+    kinds = [("i+", over, None), ("q-", None, under), ("both", over, under),
+             ("exact+", exact_burst(32767, rng), None), ("exact-", exact_burst(-32768, rng), None)]
+    b = live + 100
+    for kind, i_taps, q_taps in kinds:
+        case.clear_status(at=b - 60)
+        burst(b, i_taps, q_taps)
+        plans.append((kind, b))
+        case.read_status(0 if kind.startswith("exact") else SATURATED, at=b + 30)
+        b += SAT_SPACING
+
+    # input stops after a clipped output, then the clear
+    burst(b, over, None)
+    plans.append(("i+", b))
+    stop = b + 4
+    for n in range(stop, stop + 120):
+        case.samples[n].valid = 0
+        case.samples[n].i = [0] * LANES
+        case.samples[n].q = [0] * LANES
+    case.read_status(SATURATED | missing(0, 1, 2, 3), mask=SATURATED, at=b + 30)
+    case.clear_status(at=b + 62)
+    case.read_status(missing(0, 1, 2, 3), at=b + 94)
+    case.clear_status(at=stop + 150)
+
+    # BIST enabled with clipped outputs in flight
+    bist = stop + 350
+    case.read_status(0, mask=SATURATED, at=bist - 80)
+    for b in (bist - 9, bist - 2, bist + 5, bist + 12, bist + 90, bist + 130):
+        burst(b, over if b % 2 else None, None if b % 2 else under)
+    for b in (bist - 9, bist - 2):
+        plans.append(("i+" if b % 2 else "q-", b))
+    for n in range(bist, bist + 20):
+        case.samples[n].bist = True
+    case.read_status(SATURATED, mask=SATURATED, at=bist + 40)
+    case.clear_status(at=bist + 72)
+    case.read_status(0, mask=SATURATED, at=bist + 170)
+
+    result = evaluate(case)
+    expect_swaps(case, result, [first])
+
+    # each planned output clips as planned, nothing else clips
+    classes = {}
+    for n, (i, q) in enumerate(result.outputs):
+        i_limited = i in (32767, -32768) and n in result.saturated
+        q_limited = q in (32767, -32768) and n in result.saturated
+        if n in result.saturated:
+            classes[n] = ("both" if i_limited and q_limited
+                          else "i+" if i == 32767 else "i-" if i == -32768
+                          else "q+" if q == 32767 else "q-")
+    for kind, b in plans:
+        if kind == "exact+":
+            if result.outputs[b][0] != 32767 or b in result.saturated:
+                raise CaseError(f"saturation: output {b} is {result.outputs[b]}, planned 32767 unsaturated")
+        elif kind == "exact-":
+            if result.outputs[b][0] != -32768 or b in result.saturated:
+                raise CaseError(f"saturation: output {b} is {result.outputs[b]}, planned -32768 unsaturated")
+        elif classes.pop(b, None) != kind:
+            raise CaseError(f"saturation: output {b} is {result.outputs[b]}, planned {kind}")
+    if classes:
+        raise CaseError(f"saturation: outputs {sorted(classes)} clip unplanned")
+    return case, result
+
+
+# ===========================================================================
+# Saturation pulses for cycle-exact transfers
+# ===========================================================================
+
+PULSE_CTRL     = 0xFF01
+PULSE_PHASE_HI = (128 << 46) >> 32
+PULSE_BASE_I   = (12, -9, 20, 5)
+PULSE_BASE_Q   = (-7, 15, 3, -11)
+PULSE_I_CLIP   = ((127, 127, 127, 127), (127, 127, 127, 127))
+PULSE_Q_CLIP   = ((127, 127, 127, 127), (-128, -128, -128, -128))
+PULSE_AT       = 1400
+PULSE_LENGTH   = 1500
+
+# Cycle d after the beam_valid cycle of output n falls in strobe n + 11 + (d + 1) // 2.
+PULSE_TRANSFERS = [
+    # write, cycle after the output's beam_valid cycle
+    (True, 0), (True, 1), (True, 2), (True, 3), (False, 0), (False, 1),
+]
+
+
+def pulse_run(pulse, transfers=()):
+    """Four lanes at delay 0, a quarter turn of phase and weight 255, one pulse at PULSE_AT."""
+    samples = [Sample(list(PULSE_BASE_I), list(PULSE_BASE_Q), valid=0xF)
+               for _ in range(PULSE_LENGTH)]
+    samples[0].epoch = True
+    samples[PULSE_AT] = Sample(list(pulse[0]), list(pulse[1]), valid=0xF)
+    setup = []
+    for k in range(LANES):
+        setup.append(Transfer(0, True, lane_address(k, OFFSET_PHASE + 1), PULSE_PHASE_HI))
+        setup.append(Transfer(0, True, lane_address(k, OFFSET_LANE_CTRL), PULSE_CTRL))
+    setup.append(Transfer(0, True, ADDR_SWAP_TIME_LO, 100))
+    setup.append(Transfer(0, True, ADDR_SWAP_CTRL, CTRL_ARM))
+    landings = [10 + j for j in range(len(setup))]
+    for write, cycle in transfers:
+        landing = PULSE_AT + SATURATION_DELAY - 1 + (cycle + 1) // 2
+        setup.append(Transfer(0, write, ADDR_STATUS, STATUS_MASK if write else 0))
+        landings.append(landing)
+    setup.append(Transfer(0, False, ADDR_STATUS))
+    landings.append(PULSE_LENGTH - 1)
+    result = DbrModel().run(samples, setup, landings)
+    return result, result.reads[len(setup) - 1]
+
+
+def pulse_words():
+    def lanes_word(values):
+        return sum((v & 0xFF) << (8 * k) for k, v in enumerate(values))
+
+    def beam_word(beam):
+        return (beam[1] & 0xFFFF) << 16 | (beam[0] & 0xFFFF)
+
+    words = [PULSE_CTRL, PULSE_PHASE_HI, lanes_word(PULSE_BASE_I), lanes_word(PULSE_BASE_Q)]
+    beams = []
+    for pulse in (PULSE_I_CLIP, PULSE_Q_CLIP):
+        words += [lanes_word(pulse[0]), lanes_word(pulse[1])]
+        result, _ = pulse_run(pulse)
+        if result.saturated != [PULSE_AT]:
+            raise CaseError(f"pulse: outputs {result.saturated} saturate, planned {PULSE_AT}")
+        beams.append(result.outputs[PULSE_AT])
+    background = result.outputs[PULSE_AT - 1]
+    if result.outputs[PULSE_AT + 1] != background:
+        raise CaseError("pulse: the beam around the pulse is not constant")
+    words += [beam_word(background)] + [beam_word(beam) for beam in beams]
+
+    # status after each transfer, or the word it read
+    words.append(len(PULSE_TRANSFERS))
+    for write, cycle in PULSE_TRANSFERS:
+        result, after = pulse_run(PULSE_I_CLIP, [(write, cycle)])
+        value = after if write else result.reads[min(result.reads)]
+        words.append(int(write) << 8 | (value >> BIT_SATURATED & 1) << 4 | cycle)
+    return words
+
+
+# ===========================================================================
 # Files
 # ===========================================================================
 
@@ -836,6 +1031,7 @@ def stim_word(sample):
         word |= (sample.q[k] & 0xFF) << (16 * k + 8)
     word |= (sample.valid & 0xF) << 64
     word |= int(sample.epoch) << 68
+    word |= int(sample.bist) << 69
     word |= (sample.offvalid & 0xF) << 72
     return word
 
@@ -886,12 +1082,15 @@ def main():
         ("phase",    case_phase,                                  False),
         ("bounds",   case_bounds,                                 False),
         ("random",   case_random,                                 False),
+        ("saturation", case_saturation,                           False),
     ]
     for name, build, idle in builders:
         case, result = build()
         distinct = check_activity(case, result, idle)
         saturated = sum(1 for i, q in result.outputs if 32767 in (abs(i), abs(q)) or -32768 in (i, q))
         write_case(args.out, case, result)
+        if name == "saturation":
+            write_hex(os.path.join(args.out, name, "pulse.hex"), [f"{w:08x}" for w in pulse_words()])
         print(f"{name:9s} N={case.length:5d} M={len(case.transfers):3d}"
               f" swaps={result.swaps} distinct={distinct} saturated={saturated}")
 

@@ -248,3 +248,98 @@ def test_off_cycle_valid_at_acquisition_is_refused():
             (48, dbr.ADDR_SWAP_TIME_LO, 200),
             (80, dbr.ADDR_SWAP_CTRL, dbr.CTRL_ARM),
         ])
+
+
+# ===========================================================================
+# Beam saturation status
+# ===========================================================================
+
+SATURATED = 1 << dbr.BIT_SATURATED
+CLIP_AT   = 1300
+
+
+def test_rounding_to_the_limits_is_not_limited():
+    assert not dbr.limited(32767 * 64 + 31)
+    assert dbr.limited(32767 * 64 + 32)
+    assert not dbr.limited(-32768 * 64 - 32)
+    assert dbr.limited(-32768 * 64 - 33)
+
+
+def clip_run(pulse_i, pulse_q, transfers=(), bist=()):
+    """Four lanes at delay 0, a quarter turn and weight 255, live from 1,224 on."""
+    samples = idle_samples(1400)
+    samples[CLIP_AT].i = [pulse_i] * dbr.LANES
+    samples[CLIP_AT].q = [pulse_q] * dbr.LANES
+    for n in bist:
+        samples[n].bist = True
+    setup = []
+    for k in range(dbr.LANES):
+        setup.append((10 + 2 * k, dbr.lane_address(k, dbr.OFFSET_PHASE + 1), 1 << 21))
+        setup.append((11 + 2 * k, dbr.lane_address(k, dbr.OFFSET_LANE_CTRL), 0xFF01))
+    setup.append((30, dbr.ADDR_SWAP_TIME_LO, 200))
+    setup.append((31, dbr.ADDR_SWAP_CTRL, dbr.CTRL_ARM))
+    setup.append((1250, dbr.ADDR_STATUS, dbr.STATUS_MASK))
+    return run(samples, setup + list(transfers)), len(setup)
+
+
+def test_clip_on_i_sets_saturated_when_the_output_leaves():
+    result, first = clip_run(127, 127, [
+        (CLIP_AT + 11, dbr.ADDR_STATUS, None),
+        (CLIP_AT + 12, dbr.ADDR_STATUS, None),
+    ])
+    assert result.outputs[CLIP_AT][0] == 32767
+    assert result.saturated == [CLIP_AT]
+    assert result.reads[first] == 0
+    assert result.reads[first + 1] == SATURATED
+
+
+def test_clip_on_q_alone():
+    result, first = clip_run(127, -128, [(1380, dbr.ADDR_STATUS, None)])
+    assert result.outputs[CLIP_AT][1] == -32768
+    assert -32768 < result.outputs[CLIP_AT][0] < 32767
+    assert result.reads[first] == SATURATED
+
+
+def test_event_wins_over_a_clear_in_its_cycle():
+    # landing CLIP_AT + 11 holds the output's beam_valid cycle, CLIP_AT + 12 the two after it
+    held, first = clip_run(127, 127, [
+        (CLIP_AT + 11, dbr.ADDR_STATUS, SATURATED),
+        (1380, dbr.ADDR_STATUS, None),
+    ])
+    cleared, _ = clip_run(127, 127, [
+        (CLIP_AT + 12, dbr.ADDR_STATUS, SATURATED),
+        (1380, dbr.ADDR_STATUS, None),
+    ])
+    assert held.reads[first + 1] == SATURATED
+    assert cleared.reads[first + 1] == 0
+
+
+def test_unclipped_pulse_sets_nothing():
+    result, first = clip_run(60, 60, [(1380, dbr.ADDR_STATUS, None)])
+    assert result.saturated == []
+    assert result.reads[first] == 0
+
+
+def test_output_decided_before_bist_still_sets_saturated():
+    kept, first = clip_run(127, 127, [(1380, dbr.ADDR_STATUS, None)], bist=range(CLIP_AT + 1, CLIP_AT + 20))
+    silenced, _ = clip_run(127, 127, [(1380, dbr.ADDR_STATUS, None)], bist=range(CLIP_AT, CLIP_AT + 20))
+    assert kept.reads[first] & SATURATED
+    assert silenced.outputs[CLIP_AT] == (0, 0)
+    assert not silenced.reads[first] & SATURATED
+
+
+def test_core_reset_clears_saturated():
+    model = dbr.DbrModel()
+    model.status = SATURATED | (1 << dbr.BIT_SWAPPED)
+    model.core_reset()
+    assert model.read(dbr.ADDR_STATUS) == 0
+
+
+def test_disabled_lanes_never_saturate():
+    samples = idle_samples(400)
+    for n in range(100, 300, 7):
+        samples[n].i = [127] * dbr.LANES
+        samples[n].q = [-128] * dbr.LANES
+    result = run(samples, [(380, dbr.ADDR_STATUS, None)])
+    assert result.saturated == []
+    assert result.reads[0] == 1 << dbr.BIT_EPOCH_SEEN

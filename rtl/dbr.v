@@ -95,6 +95,7 @@ module dbr #(
   wire [LANES-1:0]    lane_phase_err;
   wire [LANES-1:0]    lane_clamp;
   wire [LANES-1:0]    lane_reload;
+  wire                beam_saturated;
 
   // ---------------------------------------------------------------------------
   // Resets
@@ -168,7 +169,8 @@ module dbr #(
     .lane_missing     (lane_missing),
     .lane_phase_err   (lane_phase_err),
     .lane_clamp       (lane_clamp),
-    .lane_reload      (lane_reload)
+    .lane_reload      (lane_reload),
+    .beam_saturated   (beam_saturated)
   );
 
   // ---------------------------------------------------------------------------
@@ -282,13 +284,14 @@ module dbr #(
   dbr_combiner #(
     .LANES (LANES)
   ) u_combiner (
-    .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .strobe     (strobe),
-    .lane_out   (lane_out),
-    .beam_i     (beam_i),
-    .beam_q     (beam_q),
-    .beam_valid (beam_valid)
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .strobe         (strobe),
+    .lane_out       (lane_out),
+    .beam_i         (beam_i),
+    .beam_q         (beam_q),
+    .beam_valid     (beam_valid),
+    .beam_saturated (beam_saturated)
   );
 
   // ---------------------------------------------------------------------------

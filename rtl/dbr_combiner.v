@@ -11,7 +11,8 @@ module dbr_combiner #(
   input  wire [22*LANES-1:0] lane_out,
   output reg  [15:0]         beam_i,
   output reg  [15:0]         beam_q,
-  output reg                 beam_valid
+  output reg                 beam_valid,
+  output reg                 beam_saturated
 );
 
   localparam PAIRS = (LANES + 1) / 2;
@@ -26,10 +27,12 @@ module dbr_combiner #(
   reg                 total_nonzero;
   reg  [23:0]         total_next;
   reg  [15:0]         held_i;
+  reg                 held_i_saturated;
   /* verilator lint_off UNUSEDSIGNAL */
   wire [24:0]         rounded;
   /* verilator lint_on UNUSEDSIGNAL */
   wire [18:0]         scaled;
+  wire                limited;
   wire [15:0]         saturated;
 
   // ---------------------------------------------------------------------------
@@ -142,15 +145,17 @@ module dbr_combiner #(
   assign rounded = {total[23], total} + 25'd32;
   assign scaled  = rounded[24:6];
 
-  assign saturated = (scaled[18:15] == 4'b0000 || scaled[18:15] == 4'b1111) ? scaled[15:0]
-                   : (scaled[18] ? 16'h8000 : 16'h7fff);
+  assign limited   = !(scaled[18:15] == 4'b0000 || scaled[18:15] == 4'b1111);
+  assign saturated = limited ? (scaled[18] ? 16'h8000 : 16'h7fff) : scaled[15:0];
 
   // I waits one cycle for Q
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_i <= 16'd0;
+      held_i           <= 16'd0;
+      held_i_saturated <= 1'b0;
     end else if (phase[17]) begin
-      held_i <= saturated;
+      held_i           <= saturated;
+      held_i_saturated <= limited;
     end
   end
 
@@ -169,6 +174,15 @@ module dbr_combiner #(
       beam_valid <= 1'b0;
     end else begin
       beam_valid <= phase[18];
+    end
+  end
+
+  // High in the beam_valid cycle of a limited sample only
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_saturated <= 1'b0;
+    end else begin
+      beam_saturated <= phase[18] & (held_i_saturated | limited);
     end
   end
 

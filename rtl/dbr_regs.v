@@ -39,7 +39,8 @@ module dbr_regs #(
   input  wire [LANES-1:0]    lane_missing,
   input  wire [LANES-1:0]    lane_phase_err,
   input  wire [LANES-1:0]    lane_clamp,
-  input  wire [LANES-1:0]    lane_reload
+  input  wire [LANES-1:0]    lane_reload,
+  input  wire                beam_saturated
 );
 
   // ---------------------------------------------------------------------------
@@ -60,7 +61,7 @@ module dbr_regs #(
   localparam [3:0]  LANE_BASE      = 4'h2;
   localparam [3:0]  LAST_OFFSET    = 4'hA;
 
-  reg  [19:0]      status;
+  reg  [20:0]      status;
   reg  [31:0]      time_low;
   reg  [15:0]      time_high;
   reg  [15:0]      count_latch;
@@ -72,8 +73,8 @@ module dbr_regs #(
   wire             global_read;
   wire [LANES-1:0] lane_hit;
   wire             lane_read;
-  wire [19:0]      status_set;
-  wire [19:0]      status_clear;
+  wire [20:0]      status_set;
+  wire [20:0]      status_clear;
   wire [3:0]       active_bits;
   wire [3:0]       missing_bits;
   wire [3:0]       phase_err_bits;
@@ -171,15 +172,15 @@ module dbr_regs #(
     end
   endgenerate
 
-  assign status_set = {epoch_seen, epoch_cancel, late_arm, swapped,
+  assign status_set = {beam_saturated, epoch_seen, epoch_cancel, late_arm, swapped,
                        reload_bits, clamp_bits, phase_err_bits, missing_bits};
 
-  assign status_clear = (global_write && access_addr[2:0] == ADDR_STATUS) ? access_wdata[19:0] : 20'd0;
+  assign status_clear = (global_write && access_addr[2:0] == ADDR_STATUS) ? access_wdata[20:0] : 21'd0;
 
   // an event in the cycle of a clearing write wins
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status <= 20'd0;
+      status <= 21'd0;
     end else if (|status_set || |status_clear) begin
       status <= (status & ~status_clear) | status_set;
     end
@@ -192,7 +193,7 @@ module dbr_regs #(
   always @(*) begin
     case (access_addr[2:0])
       ADDR_ID:        global_rdata = ID_VALUE;
-      ADDR_STATUS:    global_rdata = {12'd0, status};
+      ADDR_STATUS:    global_rdata = {11'd0, status};
       ADDR_TIME_LO:   global_rdata = time_low;
       ADDR_TIME_HI:   global_rdata = {16'd0, time_high};
       ADDR_SWAP_CTRL: global_rdata = {30'd0, swap_epoch_armed, swap_armed};
