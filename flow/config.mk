@@ -92,6 +92,9 @@ export MAX_WIRE_LENGTH_UM     = 500
 # SRAM input drivers stay under their bank, at most this far east of it
 export BANK_CHANNEL_REACH     = 60
 export SCAN_CHAINS_CORE       = 9
+# Spare-cell clusters for metal-only changes, placed and fixed by
+# flow/spares.tcl after the scan chains (specification, spare cells)
+export SPARE_CLUSTERS         = 40
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -119,10 +122,12 @@ export CLOCK_TREE_REACH       = 600
 # Latest register at most this far from the pin, in ns at the slow corner on
 # the flow's estimate. Later registers get the strong buffer at the slowest
 # stage of their clock path. On run 15 sign-off read the latest register
-# 0.123 ns after the estimate, and make clock-rc-fit read the estimate 0.069 ns
-# early on the lanes' registers (standard deviation 0.040 ns), so the 2.2 ns
-# target is met by only 0.002 ns.
-export CLOCK_TREE_LATENCY     = 2.08
+# 0.123 ns after the estimate, of which make clock-rc-fit found 0.069 ns to be
+# the estimate's mean error on the lanes' registers (standard deviation
+# 0.040 ns). Aiming at 2.08 ns left 0.002 ns of the 2.2 ns target; the aim
+# is now 0.06 ns earlier, on the same wire values, for the 0.05 ns that
+# sign-off must show to spare (specification, spare cells and margins).
+export CLOCK_TREE_LATENCY     = 2.02
 export CLOCK_TREE_STRONG      = sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DBR_ROOT)/flow/clock_build.tcl

@@ -23,3 +23,6 @@ foreach net [[ord::get_db_block] getNets] {
 source $::env(DBR_ROOT)/flow/bank_pins.tcl
 source $::env(DBR_ROOT)/flow/sram_drivers.tcl
 source $::env(DBR_ROOT)/flow/scan.tcl
+
+# Spare clusters after the chains, so that none joins one
+source $::env(DBR_ROOT)/flow/spares.tcl
