@@ -664,16 +664,18 @@ The tree is built in these steps.
    control and shared gates and the 288 root registers share one spine, so
    the shallow groups are delayed by where they hang, not by chains of their
    own.
-4. Latency trim. After the root, every register later than 2.08 ns
+4. Latency trim. After the root, every register later than 2.02 ns
    on the flow's slow estimate gets ``sg13g2_buf_16`` at the slowest
    ``sg13g2_buf_8`` stage of its clock path, a round at a time, until none
    is late. The stages that run long are fanout levels on the heavy nets
    of a lane gate's tree (0.2 to 0.3 pF), which take 0.26 to 0.33 ns
-   against the nominal 0.28 ns. The budget is 2.2 ns less the 0.09 ns by
-   which the estimate read run 13's lane registers early, less a small
-   margin. On run 15 sign-off read the latest register 0.123 ns after the
-   estimate (``make clock-rc-fit``: 0.069 ns early on the lane registers,
-   standard deviation 0.040 ns), so the target holds by 0.002 ns only.
+   against the nominal 0.28 ns. On run 15, trimmed to 2.08 ns, sign-off
+   read the latest register 0.123 ns after the estimate, of which the
+   estimate's mean error on the lane registers was 0.069 ns
+   (``make clock-rc-fit``, standard deviation 0.040 ns), and the target
+   held by 0.002 ns. The aim is therefore 0.06 ns earlier on the same wire
+   values, for a latest register at or before 2.15 ns at sign-off, which
+   leaves 0.05 ns of the 2.2 ns budget.
 5. The SRAM lead. After the tree, each bank whose lead over its lane's mean
    register lies outside 0.40 to 0.52 ns on the flow's estimate (see below)
    has its gate moved to the net of its lane's tree that brings the lead
@@ -866,6 +868,74 @@ SRAM's Metal4 supply pins, and vertical TopMetal1 straps, which are the
 block's supply pins. TopMetal2 belongs to the chip and holds nothing of the
 block. Signals use Metal1 to Metal5. Pins are on Metal3 on the west and east
 edges and on Metal4 on the north edge. Static IR drop is at most 3% per rail.
+
+14.4 Spare cells
+----------------
+
+The layout holds 40 clusters of spare cells, so that a small functional
+change can be made by a metal-only ECO. Each cluster is a block of two rows
+about 34 um wide, placed on legal sites and fixed. Its cells are listed in
+the table below.
+
+.. list-table:: Cells of a spare cluster ``spare_cNN``
+   :header-rows: 1
+
+   * - instance suffix
+     - cell
+     - count
+   * - ``_dff``
+     - ``sg13g2_sdfrbp_1``
+     - 1
+   * - ``_icg``
+     - ``sg13g2_slgcp_1``
+     - 1
+   * - ``_nand2_a``, ``_nand2_b``
+     - ``sg13g2_nand2_1``
+     - 2
+   * - ``_nor2_a``, ``_nor2_b``
+     - ``sg13g2_nor2_1``
+     - 2
+   * - ``_inv_a``, ``_inv_b``
+     - ``sg13g2_inv_1``
+     - 2
+   * - ``_xor2``, ``_mux2``, ``_a21oi``, ``_o21ai``
+     - ``sg13g2_xor2_1``, ``_mux2_1``, ``_a21oi_1``, ``_o21ai_1``
+     - 4
+   * - ``_buf4``
+     - ``sg13g2_buf_4``
+     - 1
+   * - ``_diode``
+     - ``sg13g2_antennanp``
+     - 1
+   * - ``_tielo_a`` to ``_tielo_d``
+     - ``sg13g2_tielo``
+     - 4
+
+Every input of a spare cell, clock, reset, scan enable and scan input
+included, is tied to one of its cluster's tie-low nets ``spare_cNN_lo_a`` to
+``_lo_d``. The 30 inputs are taken in the order of the table, eight to a tie
+cell, so no tie net has more than eight loads. Every output and the diode's
+pin are open. A spare flip-flop therefore sits in reset with its output low,
+and a spare clock gate's output stays low. The diode is kept for antenna
+repair by metal, because a metal-only change can add no cell.
+
+Each lane band holds eight clusters. Four lie at the channel's mid-height in
+a row from the channel below the banks to the band's east end, and four a
+quarter band below the band's top across the lane logic east of the banks.
+Each is centred in one of four equal columns of its row's span. Eight more
+sit among the shared logic, four in a square over the block at the east end
+of band 0 (control port, register file) and four down the middle of the
+column below it through bands 1 and 2 (register file, timebase, combiner).
+No lane cell is then further than about 250 um from a cluster.
+
+The clusters are made by ``flow/spares.tcl`` after the scan chains are
+stitched, so no spare joins a chain or a clock net, and before detailed
+placement, which legalizes the logic around them. Every spare cell but the
+flip-flop is ``dont_touch``, so repair and buffer removal keep them. The
+flip-flops are not, because a ``dont_touch`` flip-flop stops the clock tree
+builder. The project's own scan, clock-gate and power counts leave the
+spares out by their name pattern ``spare_c*``. The 720 cells take about
+9,600 um2, 0.42 points of utilization.
 
 15 Timing Budgets
 =================

@@ -6,6 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 latency_target=2.2
+latency_spare=0.05
 lead_range="0.4 0.6"
 tree_target=17.0
 idle_target=6.5
@@ -31,12 +32,15 @@ done
 # ---------------------------------------------------------------------------
 # Latency at the slow corner, pin to the latest register of each clock
 # ---------------------------------------------------------------------------
+# The latest register must leave latency_spare of the target unused
+latency_limit=$(awk -v t="$latency_target" -v s="$latency_spare" 'BEGIN { printf "%.3f", t - s }')
 for clock in core_clk cfg_clk; do
     latest=$(sed -n "s/^$clock mean arrival at its registers: .* latest \([0-9.]*\) ns slow$/\1/p" "$tree")
     [ -n "$latest" ] || stop "no latest register of $clock in $tree"
-    echo "clock_targets latency of $clock $latest ns at slow (target $latency_target ns)"
-    awk -v l="$latest" -v t="$latency_target" 'BEGIN { exit !(l <= t) }' \
-        || fail "latency of $clock $latest ns over $latency_target ns"
+    spare=$(awk -v l="$latest" -v t="$latency_target" 'BEGIN { printf "%.3f", t - l }')
+    echo "clock_targets latency of $clock $latest ns at slow, $spare ns to spare (target $latency_target ns, at least $latency_spare ns to spare)"
+    awk -v l="$latest" -v t="$latency_limit" 'BEGIN { exit !(l <= t) }' \
+        || fail "latency of $clock $latest ns over $latency_limit ns ($latency_target ns less $latency_spare ns to spare)"
 done
 
 # ---------------------------------------------------------------------------
