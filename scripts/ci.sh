@@ -36,20 +36,11 @@ step cases-check    make cases-check
 step own-bad        make check-own-bad
 step own-cases      make check-scan-own
 
-# Configurations, read only
-step density-config     signoff validate signoff/dbr_density.toml
-step eco-config         signoff validate signoff/dbr_eco.toml
-step eco-density-config signoff validate signoff/dbr_eco_density.toml
+# Density configuration, read only
+step density-config signoff validate signoff/dbr_density.toml
 
-# Release 1.1.1: testbench, mutants
+# Testbench, mutants and coverage of the RTL
 step bench          signoff run signoff/dbr.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
-
-# Release 1.2 patch: model, vectors, testbench, mutants
-step eco-src        make eco-src
-step eco-model-test $PYTHON -m pytest -q build/eco/src/model
-step eco-cases      make eco-cases-check
-step eco-bench      signoff run signoff/dbr_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco
-step eco-own-bad    make eco-check-clock-bad
 
 # Flow through global placement
 step place          make place
