@@ -36,18 +36,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=half",
-      "+test=idle",
-      "+test=stow",
-      "+test=swaps",
-      "+test=delay",
-      "+test=resets",
-      "+test=phase",
-      "+test=bounds",
-      "+test=bist",
-      "+test=random",
-      "+test=saturation"
+      "+test=workload +cases=tests/cases",
+      "+test=half +cases=tests/cases",
+      "+test=idle +cases=tests/cases",
+      "+test=stow +cases=tests/cases",
+      "+test=swaps +cases=tests/cases",
+      "+test=delay +cases=tests/cases",
+      "+test=resets +cases=tests/cases",
+      "+test=phase +cases=tests/cases",
+      "+test=bounds +cases=tests/cases",
+      "+test=bist +cases=tests/cases",
+      "+test=random +cases=tests/cases",
+      "+test=saturation +cases=tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

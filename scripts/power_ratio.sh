@@ -16,7 +16,7 @@ min_annotated=95.0
 runs="idle half workload"
 work=${POWER_RATIO_WORK:-build/power_ratio}
 bench=${POWER_RATIO_BENCH:-tb/dbr_tb.v}
-cases=${POWER_RATIO_CASES:-}
+cases=${POWER_RATIO_CASES:-tests/cases}
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 
 # ---------------------------------------------------------------------------
