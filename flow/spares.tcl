@@ -62,6 +62,15 @@ set sram_east   [expr {$core_x0 + 2 * $sram_width + $::env(MACRO_GAP) + $halo_x}
 set lane_east   [list [expr {$core_x1 - $::env(SHARED_BLOCK_WIDTH)}] [expr {$core_x1 - $::env(SHARED_COLUMN_WIDTH)}] \
                       [expr {$core_x1 - $::env(SHARED_COLUMN_WIDTH)}] $core_x1]
 
+# A band's east end is where its lane's cells end after global placement,
+# which for lane 3 is well short of the core's edge
+set lane_end {0 0 0 0}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane] && ![[$inst getMaster] isBlock]} {
+        lset lane_end $lane [expr {max([lindex $lane_end $lane], [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+    }
+}
+
 # Each lane band: a south row of four from the channel below the banks to the
 # band's east end, at the channel's height, and a north row of four across
 # the lane logic east of the banks, a quarter band below the band's top. Each
@@ -70,7 +79,7 @@ set points {}
 for {set band 0} {$band < 4} {incr band} {
     set top     [expr {$core_y1 - $band * $band_height}]
     set bottom  [expr {$top - $band_height}]
-    set east    [lindex $lane_east $band]
+    set east    [expr {min([lindex $lane_east $band], [lindex $lane_end $band])}]
     set channel [expr {$bottom + ($band_height - $sram_height - $halo_y) / 2}]
     set west    [expr {($core_x0 + $sram_east) / 2}]
     for {set column 0} {$column < 4} {incr column} {
@@ -82,25 +91,34 @@ for {set band 0} {$band < 4} {incr band} {
     }
 }
 
-# Eight among the shared logic, where functional changes land most often:
-# four in a square over the block at the east end of band 0 (control port,
-# register file), each the middle of a quarter, and four down the middle of
-# the column below it through bands 1 and 2 (register file, timebase,
-# combiner), each the middle of a quarter of its height
-set block_west [expr {$core_x1 - $::env(SHARED_BLOCK_WIDTH)}]
-foreach fy {0.25 0.75} {
-    foreach fx {0.25 0.75} {
-        lappend points [list [expr {$block_west + $fx * $::env(SHARED_BLOCK_WIDTH)}] \
-            [expr {$core_y1 - $fy * $band_height}]]
+# Eight among the register file, control port and combiner, where functional
+# changes land most often: their globally placed cells in four groups of equal
+# count by height, each halved by x, with a cluster at each half's median
+proc median {values} {
+    return [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
+}
+set shared {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(regs|cfg_port|combiner)\.} [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend shared [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
 }
-for {set part 0} {$part < 4} {incr part} {
-    lappend points [list [expr {$core_x1 - $::env(SHARED_COLUMN_WIDTH) / 2.0}] \
-        [expr {$core_y1 - $band_height - ($part + 0.5) * 2 * $band_height / 4}]]
+if {[llength $shared] < 8} {
+    utl::error FLW 970 "[llength $shared] cells of the register file, control port and combiner"
+}
+set shared [lsort -real -index 1 $shared]
+set count [llength $shared]
+for {set row 0} {$row < 4} {incr row} {
+    set group [lsort -real -index 0 [lrange $shared [expr {$row * $count / 4}] [expr {($row + 1) * $count / 4 - 1}]]]
+    set half [expr {[llength $group] / 2}]
+    foreach part [list [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]] {
+        lappend points [list [median [lmap cell $part {lindex $cell 0}]] [median [lmap cell $part {lindex $cell 1}]]]
+    }
 }
 
 if {[llength $points] != $::env(SPARE_CLUSTERS)} {
-    utl::error FLW 961 "[llength $points] planned spare points, expected $::env(SPARE_CLUSTERS)"
+    utl::error FLW 971 "[llength $points] planned spare points, expected $::env(SPARE_CLUSTERS)"
 }
 
 # ------------------------------------------------------------------------------
@@ -160,7 +178,7 @@ proc spare_place {x y width height} {
         if {[overlaps_taken $x0 $row_y $x1 [expr {$row_y + 2 * $height}]]} continue
         return [list $x0 $row_y $south $north]
     }
-    utl::error FLW 962 "no legal place for a spare cluster near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+    utl::error FLW 972 "no legal place for a spare cluster near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
 }
 
 # ------------------------------------------------------------------------------
@@ -216,9 +234,9 @@ foreach point $points {
         }
     }
     if {$tie > 4} {
-        utl::error FLW 963 "$cluster needs $tie tie cells for [llength $inputs] inputs"
+        utl::error FLW 973 "$cluster needs $tie tie cells for [llength $inputs] inputs"
     }
-    utl::info FLW 964 [format "%s at %.2f %.2f (planned %.1f %.1f), %d inputs on %d tie nets" $cluster \
+    utl::info FLW 974 [format "%s at %.2f %.2f (planned %.1f %.1f), %d inputs on %d tie nets" $cluster \
         [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] {*}$point [llength $inputs] $tie]
     incr number
 }
