@@ -922,11 +922,13 @@ repair by metal, because a metal-only change can add no cell.
 Each lane band holds eight clusters. Four lie at the channel's mid-height in
 a row from the channel below the banks to the band's east end, and four a
 quarter band below the band's top across the lane logic east of the banks.
-Each is centred in one of four equal columns of its row's span. Eight more
-sit among the shared logic, four in a square over the block at the east end
-of band 0 (control port, register file) and four down the middle of the
-column below it through bands 1 and 2 (register file, timebase, combiner).
-No lane cell is then further than about 250 um from a cluster.
+Each is centred in one of four equal columns of its row's span. The band's
+east end is where its lane's cells end after global placement (lane 3 ends
+about 190 um short of the core's edge). Eight more sit among the register
+file, control port and combiner, where functional changes land most often.
+Their cells are taken in four groups of equal count by height, each group is
+halved by x, and a cluster goes to each half's median point. No lane cell is
+then further than about 250 um from a cluster.
 
 The clusters are made by ``flow/spares.tcl`` after the scan chains are
 stitched, so no spare joins a chain or a clock net, and before detailed
