@@ -59,8 +59,10 @@ if {$setup_misses + $hold_misses + $slew_misses + $cap_misses == 0} {
 # Only the new and resized cells may move. Every other cell is locked around
 # legalization.
 set masters [dict create]
+set places  [dict create]
 foreach inst [$block getInsts] {
     dict set masters $inst [$inst getMaster]
+    dict set places $inst [$inst getLocation]
 }
 
 # The incremental global route keeps the route stage's layers and adjustments
@@ -73,10 +75,14 @@ repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 repair_timing -setup -setup_margin 0 -verbose
 
+# A hold buffer on an SRAM input can land beside the macro, above its pins
+# (run 21, lane 3), so the channel rule of the placement applies here too
+source $::env(DBR_ROOT)/flow/sram_drivers.tcl
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $masters $inst] && [dict get $masters $inst] eq [$inst getMaster]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [dict get $places $inst] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -90,7 +96,8 @@ check_placement -verbose
 # Nets whose pins changed or moved lose their wires and are routed again
 set touched [dict create]
 foreach inst [$block getInsts] {
-    if {[dict exists $masters $inst] && [dict get $masters $inst] eq [$inst getMaster]} continue
+    if {[dict exists $masters $inst] && [dict get $masters $inst] eq [$inst getMaster]
+        && [dict get $places $inst] eq [$inst getLocation]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
