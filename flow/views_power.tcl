@@ -89,13 +89,16 @@ proc group_of {inst} {
 # Registers, SRAMs and gates keep their lane in their names, but the
 # flattened logic and the cells that the flow added do not. Such a cell is
 # given to a lane when it lies in the fan-in of that lane's named cells and of
-# no other lane's, and to the shared logic otherwise.
+# no other lane's, and to the shared logic otherwise. The spare cells
+# (spare_c*) form a part of their own, which the totals leave out.
 set lanes {0 1 2 3}
 set lane_of [dict create]
 set unnamed {}
 foreach inst [get_cells *] {
     set name [get_full_name $inst]
-    if {[regexp {^g_lane\[(\d+)\]\.} $name -> lane]} {
+    if {[string match spare_c* $name]} {
+        dict set lane_of $name spares
+    } elseif {[regexp {^g_lane\[(\d+)\]\.} $name -> lane]} {
         dict set lane_of $name $lane
         lappend named($lane) $inst
     } elseif {[string first . $name] < 0} {
@@ -127,14 +130,14 @@ foreach inst $unnamed {
 # ------------------------------------------------------------------------------
 set groups {clock register combinational sram}
 set rows   [concat $lanes shared]
-foreach row [concat $rows total] {
+foreach row [concat $rows spares total design] {
     foreach group [concat $groups all] {
         foreach part {internal switching leakage total} {
             set power($row,$group,$part) 0.0
         }
     }
 }
-foreach row $rows {
+foreach row [concat $rows spares] {
     set cells($row) 0
 }
 
@@ -143,28 +146,32 @@ foreach inst [get_cells *] {
     set row   [dict get $lane_of [get_full_name $inst]]
     set group [group_of $inst]
     incr cells($row)
+    set keys [list $row,$group $row,all design,$group design,all]
+    if {$row ne "spares"} {
+        lappend keys total,$group total,all
+    }
     foreach part {internal switching leakage total} value [sta::instance_power $inst $scene] {
-        foreach key [list $row,$group $row,all total,$group total,all] {
+        foreach key $keys {
             set power($key,$part) [expr {$power($key,$part) + $value}]
         }
     }
 }
 
-# The instance sums must give the tool's own design total
+# The instance sums, spare cells included, must give the tool's own design total
 set design [captured {report_power -digits 6}]
 if {![regexp {\nTotal\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $design -> internal switching leakage total]} {
     error "views_power: no design total in the power report\n$design"
 }
-if {abs($power(total,all,total) - $total) > 1e-3 * $total} {
-    error "views_power: instances sum to $power(total,all,total) W, the design to $total W"
+if {abs($power(design,all,total) - $total) > 1e-3 * $total} {
+    error "views_power: instances sum to $power(design,all,total) W, the design to $total W"
 }
 foreach {label group} {Clock clock Sequential register Combinational combinational Macro sram} {
     if {![regexp "\n$label\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $design -> tool]} {
         error "views_power: no $label group in the power report\n$design"
     }
-    puts [format "views_power: %-13s tool %.6e W, summed %.6e W" $label $tool $power(total,$group,total)]
-    if {abs($power(total,$group,total) - $tool) > 1e-3 * $total} {
-        error "views_power: $group cells sum to $power(total,$group,total) W, the tool's $label group to $tool W"
+    puts [format "views_power: %-13s tool %.6e W, summed %.6e W" $label $tool $power(design,$group,total)]
+    if {abs($power(design,$group,total) - $tool) > 1e-3 * $total} {
+        error "views_power: $group cells sum to $power(design,$group,total) W, the tool's $label group to $tool W"
     }
 }
 
@@ -225,9 +232,14 @@ puts $report ""
 puts $report "Power by lane at the typical corner, mW"
 puts $report ""
 puts $report [format "%-16s %6s %10s %9s %13s %9s %9s %11s" part cells "clock tree" registers combinational SRAMs total "slow total"]
-set cells(total) [llength [get_cells *]]
-foreach row [concat $rows total] {
-    set label [expr {[string is integer $row] ? "g_lane\[$row\]" : $row}]
+set cells(total) [expr {[llength [get_cells *]] - $cells(spares)}]
+foreach row [concat $rows total spares] {
+    set label $row
+    if {[string is integer $row]} {
+        set label "g_lane\[$row\]"
+    } elseif {$row eq "spares"} {
+        set label "spare_c*"
+    }
     puts $report [format "%-16s %6d %10s %9s %13s %9s %9s   %s%s" $label $cells($row) \
         [mw $power($row,clock,total)] [mw $power($row,register,total)] \
         [mw $power($row,combinational,total)] [mw $power($row,sram,total)] \
@@ -235,6 +247,7 @@ foreach row [concat $rows total] {
 }
 puts $report ""
 puts $report "Cells without a lane in their names count to a lane when they lie in the"
-puts $report "fan-in of that lane alone, and to the shared logic otherwise."
+puts $report "fan-in of that lane alone, and to the shared logic otherwise. The $cells(spares) spare"
+puts $report "cells (spare_c*) are left out of both totals and have a row of their own."
 close $report
 puts "views_power: $run written to $::env(POWER_OUT)"

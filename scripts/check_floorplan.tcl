@@ -95,6 +95,7 @@ if {[info exists ::env(CHECK_PLACED_DB)]} {
 }
 
 set cell_area  0.0
+set spare_area 0.0
 set macro_area 0.0
 foreach inst [$area_block getInsts] {
     set master [$inst getMaster]
@@ -104,12 +105,18 @@ foreach inst [$area_block getInsts] {
     } elseif {[$master getType] in {CORE CORE_ANTENNACELL}
               && ![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
+        if {[string match spare_c* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        }
     }
 }
+
+# The band applies to the placed area with the spare clusters
 set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set message [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)%s" \
-    $utilization $cell_area $macro_area $core_area $area_label]
+set without     [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]
+set message [format "utilization %.2f%% with spares, %.2f%% without (cells %.0f um2 including %.0f um2 of spares, SRAMs %.0f um2, core %.0f um2)%s" \
+    $utilization $without $cell_area $spare_area $macro_area $core_area $area_label]
 if {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $utilization_range 1]} {
     fail $message
 } else {
@@ -359,9 +366,14 @@ proc clock_root {inst} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
+# Spare flip-flops (spare_c*) carry a scan pin but belong to no chain
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[string match spare_c* [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
@@ -413,10 +425,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         puts "     chain $chain: $length flip-flops on $clocks"
     }
 }
+set spare_note "$spare_flops spare flip-flops (spare_c*) left out"
 if {$complete == $scan_chains && $chained == $scan_flops} {
-    pass "$scan_chains scan chains hold all $scan_flops scan flip-flops"
+    pass "$scan_chains scan chains hold all $scan_flops scan flip-flops, $spare_note"
 } else {
-    fail "$complete complete chains hold $chained of $scan_flops scan flip-flops"
+    fail "$complete complete chains hold $chained of $scan_flops scan flip-flops, $spare_note"
 }
 
 # ------------------------------------------------------------------------------

@@ -23,16 +23,23 @@ if {$mode eq "spef"} {
     estimate_parasitics -placement
 }
 
-# Every tenth scan flip-flop, and every SRAM
+# Every tenth scan flip-flop, and every SRAM. The spare flip-flops
+# (spare_c*) have no clock and are left out.
 set pins {}
 set count 0
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend pins [get_pins "[$inst getName]/A_ADDR\[0\]"]
-    } elseif {[$inst findITerm SCD] ne "NULL" && [incr count] % 10 == 0} {
+    } elseif {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    } elseif {[string match spare_c* [$inst getName]]} {
+        incr spares
+    } elseif {[incr count] % 10 == 0} {
         lappend pins [get_pins "[$inst getName]/D"]
     }
 }
+puts "clock_rc_fit: every tenth of $count scan flip-flops, $spares spare flip-flops (spare_c*) left out"
 
 set out [open $::env(FIT_OUT) w]
 foreach corner {slow fast} {

@@ -55,11 +55,17 @@ proc clock_source {net} {
     return "loop"
 }
 
+# Spare flip-flops (spare_c*) are clocked by a tie cell and left out
 set flops 0
 set gated 0
+set spares 0
 set others [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_c* [$inst getName]]} {
+        incr spares
         continue
     }
     incr flops
@@ -79,7 +85,8 @@ if {$flops == 0} {
     exit 1
 }
 set share [expr {100.0 * $gated / $flops}]
-puts [format "gate_coverage %.1f %% (%s of %s flops) in %s" $share [grouped $gated] [grouped $flops] $netlist]
+puts [format "gate_coverage %.1f %% (%s of %s flops) in %s, %d spare flip-flops (spare_c*) left out" \
+    $share [grouped $gated] [grouped $flops] $netlist $spares]
 dict for {source count} $others {
     puts [format "gate_coverage ungated %6s  %s" [grouped $count] $source]
 }

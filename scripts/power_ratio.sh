@@ -123,7 +123,7 @@ fi
 command -v sta > /dev/null || fail "sta not found"
 for run in $runs; do
     [ -s "${vcd[$run]}" ] || fail "no activity dump for $run (${vcd[$run]})"
-    rm -f $work/$run.power.txt $work/$run.macros.txt
+    rm -f $work/$run.power.txt $work/$run.macros.txt $work/$run.spares.txt
     NETLIST=$verilog SPEF=$spef VCD=${vcd[$run]} OUT=$work/$run timeout 1800 \
         sta -no_init -no_splash -threads 4 -exit scripts/power_ratio.tcl < /dev/null > $work/$run.sta.log 2>&1 &
 done
@@ -131,7 +131,7 @@ wait
 
 declare -A cell_mw
 for run in $runs; do
-    [ -s $work/$run.macros.txt ] || fail "power of $run not reported, see $work/$run.sta.log"
+    [ -s $work/$run.macros.txt ] && [ -s $work/$run.spares.txt ] || fail "power of $run not reported, see $work/$run.sta.log"
     read -r dumped unannotated < <(awk '$1 == "vcd" { d = $2 } $1 == "unannotated" { u = $2 } END { print d + 0, u + 0 }' \
         $work/$run.annotation.txt)
     annotated=$(awk -v d="$dumped" -v u="$unannotated" 'BEGIN { printf "%.1f", (d + u) ? 100 * d / (d + u) : 0 }')
@@ -145,10 +145,19 @@ for run in $runs; do
         $work/$run.macros.txt)
     [ "${macros#* }" = "$count" ] || fail "$run: $count SRAM macros, ${macros#* } reported"
     macros=${macros% *}
-    cell_mw[$run]=$(awk -v t="$total" -v m="$macros" 'BEGIN { printf "%.3f", 1000 * (t - m) }')
-    printf "power_ratio %-8s  total %8.3f mW  SRAM (%d) %7.3f mW  cells %8.3f mW  pins annotated %5.1f %%\n" \
+
+    # Spare cells (spare_c*) are left out of the cell power
+    spare_count=$(awk '$1 == "spare" && $2 == "cells" { print $3 }' $work/$run.spares.txt)
+    spares=$(awk '$4 ~ /^[0-9.]+e[-+][0-9]+$/ && NF == 5 { sum += $4; rows++ } END { printf "%.6e %d", sum, rows }' \
+        $work/$run.spares.txt)
+    [ -n "$spare_count" ] && [ "${spares#* }" = "$spare_count" ] \
+        || fail "$run: ${spare_count:-no} spare cells, ${spares#* } reported"
+    spares=${spares% *}
+
+    cell_mw[$run]=$(awk -v t="$total" -v m="$macros" -v s="$spares" 'BEGIN { printf "%.3f", 1000 * (t - m - s) }')
+    printf "power_ratio %-8s  total %8.3f mW  SRAM (%d) %7.3f mW  spares (%d) %6.3f mW  cells %8.3f mW  pins annotated %5.1f %%\n" \
         $run "$(awk -v t="$total" 'BEGIN { print 1000 * t }')" "$count" "$(awk -v m="$macros" 'BEGIN { print 1000 * m }')" \
-        "${cell_mw[$run]}" "$annotated"
+        "$spare_count" "$(awk -v s="$spares" 'BEGIN { print 1000 * s }')" "${cell_mw[$run]}" "$annotated"
 done
 
 # ---------------------------------------------------------------------------
@@ -160,7 +169,7 @@ half=$(awk -v h="${cell_mw[half]}" -v f="${cell_mw[workload]}" 'BEGIN { printf "
 parasitics=${spef:-none}
 
 echo "power_ratio idle/full $idle % (target $idle_target %), half/full $half % (target $half_target %)," \
-     "typical corner, netlist $netlist, parasitics $parasitics"
+     "typical corner, spare cells (spare_c*) left out, netlist $netlist, parasitics $parasitics"
 awk -v r="$idle" -v t="$idle_target" 'BEGIN { exit !(r <= t) }' || fail "idle/full $idle % over $idle_target %"
 awk -v r="$half" -v t="$half_target" 'BEGIN { exit !(r <= t) }' || fail "half/full $half % over $half_target %"
 exit 0

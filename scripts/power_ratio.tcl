@@ -35,4 +35,13 @@ close $listing
 if {[llength $macros]} {
     report_power -instances $macros -digits 5 >> $out.macros.txt
 }
+
+# Spare cells, which the ratios leave out
+set spares [get_cells -quiet spare_c*]
+set listing [open $out.spares.txt w]
+puts $listing "spare cells [llength $spares]"
+close $listing
+if {[llength $spares]} {
+    report_power -instances $spares -digits 5 >> $out.spares.txt
+}
 exit 0

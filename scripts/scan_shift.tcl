@@ -29,6 +29,10 @@ proc stop {message} {
     exit 1
 }
 
+proc is_spare {inst} {
+    return [string match spare_c* [$inst getName]]
+}
+
 proc is_scan_flop {inst} {
     return [expr {[$inst findITerm SCD] ne "NULL"}]
 }
@@ -66,9 +70,17 @@ proc clock_source {inst} {
 # ---------------------------------------------------------------------------
 # Chains, traced back from each scan output
 # ---------------------------------------------------------------------------
+# Spare flip-flops (spare_c*) have a scan pin but are on no chain
 set scan_total 0
+set spare_flops 0
+set spare_cells 0
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {[is_spare $inst]} {
+        incr spare_cells
+        if {[is_scan_flop $inst]} {
+            incr spare_flops
+        }
+    } elseif {[is_scan_flop $inst]} {
         incr scan_total
     }
 }
@@ -150,6 +162,7 @@ for {set index 0} {$index < 10} {incr index} {
 }
 close $chain_file
 puts "scan_shift traced $on_chains of $scan_total scan flops on chains, through $latches lockup latches"
+puts "scan_shift left out $spare_flops spare flip-flops and all $spare_cells spare cells (spare_c*)"
 if {$on_chains != $scan_total} {
     stop "[expr {$scan_total - $on_chains}] scan flops are on no chain"
 }
@@ -175,10 +188,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spare cells are dropped from the copy. Their flip-flops never clock, so
+# their probes would report flops that were never annotated.
 set input [open $source r]
 set output [open $work/netlist.v w]
 set count 0
+set dropped 0
+set in_spare 0
 while {[gets $input line] >= 0} {
+    if {!$in_spare && [regexp {^\s*(\S+)\s+spare_c\S*\s*\(} $line -> master] && [dict exists $masters $master]} {
+        set in_spare 1
+        incr dropped
+    }
+    if {$in_spare} {
+        set in_spare [expr {![regexp {\);\s*$} $line]}]
+        continue
+    }
     if {[regexp {^(\s*)(\S+)(\s+)\\(\S+)(\s.*)?$} $line -> indent master gap name rest]
         && [dict exists $masters $master] && [dict exists $renamed $name]} {
         set line "$indent$master$gap\\[dict get $renamed $name]$rest"
@@ -190,6 +215,9 @@ close $input
 close $output
 if {$count != [dict size $renamed]} {
     stop "renamed $count of [dict size $renamed] instances with a dot in their name"
+}
+if {$dropped != $spare_cells} {
+    stop "dropped $dropped of $spare_cells spare cells from the simulated copy"
 }
 
 # ---------------------------------------------------------------------------
@@ -238,7 +266,7 @@ puts $sdf "(DELAYFILE\n(SDFVERSION \"3.0\")\n(DESIGN \"dbr\")\n(DIVIDER .)\n(TIM
 set flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_s?df} $master]} {
+    if {![regexp {^sg13g2_s?df} $master] || [is_spare $inst]} {
         continue
     }
     set paths ""
