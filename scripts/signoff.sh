@@ -23,7 +23,7 @@ settle() {
         failures+=("$name")
         echo "--- $name: FAIL (build/signoff-log/$name.log)"
     fi
-    grep -h "^SIGNOFF\|^[a-z_]* [0-9.]* %\|ratio\|chains\|FAIL\|^ok " "build/signoff-log/$name.log" | head -n 12 || true
+    grep -h "^SIGNOFF\|^[a-z_]* [0-9.]* %\|ratio\|chains\|FAIL\|^ok \|^check_spares:" "build/signoff-log/$name.log" | head -n 12 || true
 }
 
 # Runs a step to its end
@@ -73,6 +73,7 @@ step reset        make check-reset
 step scan         make check-scan
 step gates        make check-gates
 step floorplan    make check-floorplan
+step spares       make check-spares
 step topmetal     make check-topmetal
 collect
 

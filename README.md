@@ -335,8 +335,10 @@ repeats.
 | `make views` | GDS with fill, LEF, Liberty, netlist, SPEF, SDC and power reports under `build/views/` |
 | `make views-commit` | copies the LEF and the functional and shift Liberty models into `views/` |
 | `make check-views` | reads LEF and Liberty with a wrapper, checks ports against the netlist and pins against the pin plan, times the scan ports from the shift models |
-| `make check-own` | scan shift, four-state reset, power ratios, clock-gate coverage |
-| `make check-floorplan`, `check-topmetal` | outline, utilization, pins, layers, scan chains and lockup latches on the placed design, SRAM input drivers on the placed and final ones; nothing on TopMetal2 in the filled GDS |
+| `make check-own` | scan shift, four-state reset, power ratios, clock-gate coverage, each leaving out the spare cells (`spare_c*`) |
+| `make check-floorplan`, `check-topmetal` | outline, utilization with and without the spare cells, pins, layers, scan chains and lockup latches on the placed design, SRAM input drivers on the placed and final ones; nothing on TopMetal2 in the filled GDS |
+| `make check-spares` | the 40 spare clusters on the final database: cells and masters, inputs on their own cluster's tie nets, at most eight loads per tie net, open outputs and diode pins, fixed places, dont_touch, and places equal to `runs/spare_map.tsv` once it is written |
+| `make spare-map` | `runs/spare_map.tsv`, every spare cell's cluster, master, place, orientation and nets, from the final database |
 | `make clock-tree` | the clock tree by group (levels, buffers, latency, spread), mean arrivals, SRAM lead and the worst SRAM input slew of each bank, on sign-off's parasitics |
 | `make clock-tree-cts` | the same on the tree stage's database with the flow's estimate |
 | `make clock-rc-fit` | the flow's clock-wire estimate against sign-off's extraction |
@@ -374,6 +376,6 @@ repeats.
 | `scripts/` | the own checks, CI and sign-off drivers |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, review and integration notes |
-| `runs/` | run table, run records and pictures |
+| `runs/` | run table, run records, pictures and the spare map |
 | `views/` | the committed abstract and timing models of release 1.1.1, written by `make views-commit` |
 | `eco/` | release 1.2: the patch series, its design description, the ECO scripts, the ECO's committed views and the bad inputs of its clock-target check |
