@@ -162,7 +162,7 @@ for {set index 0} {$index < 10} {incr index} {
 }
 close $chain_file
 puts "scan_shift traced $on_chains of $scan_total scan flops on chains, through $latches lockup latches"
-puts "scan_shift left out $spare_flops spare flip-flops and all $spare_cells spare cells (spare_c*)"
+puts "scan_shift left out $spare_cells spare cells (spare_c*), $spare_flops of them flip-flops"
 if {$on_chains != $scan_total} {
     stop "[expr {$scan_total - $on_chains}] scan flops are on no chain"
 }
