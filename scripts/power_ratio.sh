@@ -155,9 +155,9 @@ for run in $runs; do
     spares=${spares% *}
 
     cell_mw[$run]=$(awk -v t="$total" -v m="$macros" -v s="$spares" 'BEGIN { printf "%.3f", 1000 * (t - m - s) }')
-    printf "power_ratio %-8s  total %8.3f mW  SRAM (%d) %7.3f mW  spares (%d) %6.3f mW  cells %8.3f mW  pins annotated %5.1f %%\n" \
+    printf "power_ratio %-8s  total %8.3f mW  SRAM (%d) %7.3f mW  spares (%d) %7.3f uW  cells %8.3f mW  pins annotated %5.1f %%\n" \
         $run "$(awk -v t="$total" 'BEGIN { print 1000 * t }')" "$count" "$(awk -v m="$macros" 'BEGIN { print 1000 * m }')" \
-        "$spare_count" "$(awk -v s="$spares" 'BEGIN { print 1000 * s }')" "${cell_mw[$run]}" "$annotated"
+        "$spare_count" "$(awk -v s="$spares" 'BEGIN { print 1e6 * s }')" "${cell_mw[$run]}" "$annotated"
 done
 
 # ---------------------------------------------------------------------------
