@@ -70,7 +70,7 @@ reason = "read word held by the core until the acknowledge falls; the configurat
 # Power
 # ---------------------------------------------------------------------------
 [power]
-workload = "test=workload,cases=tests/cases"
+workload = "test=workload,cases=cases"
 from_ns  = 45000
 to_ns    = 78000
 
