@@ -158,3 +158,7 @@ export PRE_GLOBAL_ROUTE_TCL   = $(DBR_ROOT)/flow/route.tcl
 # ------------------------------------------------------------------------------
 # Decaps are left out of the fill, which runs after detailed routing
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Latest register on the ECO stage's extraction, which equals sign-off's, in
+# ns at the slow corner: 2.2 ns less the 0.05 ns to spare, less 0.03 ns for
+# the rerouting that follows
+export CLOCK_TREE_LATENCY_ROUTED = 2.12

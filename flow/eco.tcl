@@ -41,13 +41,61 @@ set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[
 set_input_delay -min 0.0 -clock core_clk -reference_pin $earliest_sink $scan_inputs
 utl::info FLW 964 "scan inputs held against [get_full_name $earliest_sink], [format %.3f $earliest_arrival] ns"
 
+# ------------------------------------------------------------------------------
+# Clock latency on the extracted tree
+# ------------------------------------------------------------------------------
+# The tree is trimmed at the clock tree stage on the flow's wire estimate, which
+# run 22's extraction read 0.10 ns late on average and up to 0.20 ns on lane
+# registers far from their gate, and the SRAM lead step added load to lane 2's
+# tree after that trim. Registers later than CLOCK_TREE_LATENCY_ROUTED on the
+# extracted parasitics get the strong buffer at the slowest regular buffer of
+# their clock path, a round at a time, before the repairs below see the tree.
+proc latency_late {} {
+    set late {}
+    foreach pin [all_registers -clock [get_clocks $::env(CLOCK_TREE_PORT)] -clock_pins] {
+        if {[get_property $pin arrival_max_rise] > $::env(CLOCK_TREE_LATENCY_ROUTED)} {
+            lappend late [sta::sta_to_db_pin $pin]
+        }
+    }
+    return $late
+}
+
+proc latency_slowest_buffer {iterm} {
+    set slowest ""
+    set slowest_delay 0.0
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $::env(CLOCK_TREE_BUFFER)} {
+            set delay [expr {[get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
+                             - [get_property [get_pins "[$inst getName]/A"] arrival_max_rise]}]
+            if {$delay > $slowest_delay} {
+                set slowest $inst
+                set slowest_delay $delay
+            }
+            set net [[$inst findITerm A] getNet]
+        } elseif {$master eq $::env(CLOCK_TREE_STRONG)} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {$master eq $::env(CLOCK_GATE_CELL)} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return $slowest
+}
+
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
 utl::info FLW 960 "ECO inputs: $setup_misses setup, $hold_misses hold, $slew_misses slew, $cap_misses capacitance misses"
 
-if {$setup_misses + $hold_misses + $slew_misses + $cap_misses == 0} {
+set late_registers [llength [latency_late]]
+utl::info FLW 967 "$late_registers registers later than $::env(CLOCK_TREE_LATENCY_ROUTED) ns"
+
+if {$setup_misses + $hold_misses + $slew_misses + $cap_misses + $late_registers == 0} {
     utl::info FLW 961 "nothing to repair, the routed database goes on unchanged"
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
     exit
@@ -70,6 +118,32 @@ remove_fillers
 source $::env(DBR_ROOT)/flow/layers.tcl
 source $::env(DBR_ROOT)/flow/route.tcl
 global_route -start_incremental
+
+set strong [[ord::get_db] findMaster $::env(CLOCK_TREE_STRONG)]
+set latency_swapped 0
+for {set round 1} {$round <= 10} {incr round} {
+    set late [latency_late]
+    set latest 0.0
+    foreach pin [all_registers -clock [get_clocks $::env(CLOCK_TREE_PORT)] -clock_pins] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    utl::info FLW 965 [format "routed trim round %d: latest register %.3f ns, %d over %.3f ns" $round $latest \
+        [llength $late] $::env(CLOCK_TREE_LATENCY_ROUTED)]
+    if {![llength $late]} break
+    set chosen [dict create]
+    foreach iterm $late {
+        set inst [latency_slowest_buffer $iterm]
+        if {$inst ne ""} {
+            dict set chosen $inst 1
+        }
+    }
+    if {![dict size $chosen]} break
+    foreach inst [dict keys $chosen] {
+        $inst swapMaster $strong
+        incr latency_swapped
+    }
+}
+utl::info FLW 966 "routed trim: $latency_swapped buffers made $::env(CLOCK_TREE_STRONG)"
 
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
