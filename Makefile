@@ -60,7 +60,7 @@ size-bad:
 include scripts/Makefile.own.inc
 
 # ---------------------------------------------------------------------------
-# Release 1.2 patch and layout ECO
+# Patched copy and layout ECO on a routed database
 # ---------------------------------------------------------------------------
 include eco/Makefile.inc
 

@@ -150,6 +150,8 @@ release 1.1.1) was reviewed before the patch and the ECO script were
 written. The findings and what covers each are listed below. The sign-off
 runs named in the last column are those of run 20, the release run of
 release 1.2, and the ECO rounds of run 19 (run record of runs 19 and 20).
+Release 1.2's patch series and its ``dbr_eco`` configurations are at commit
+259a860, from which that release is rebuilt.
 
 .. list-table:: Change request findings
    :header-rows: 1

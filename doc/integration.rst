@@ -761,8 +761,9 @@ Two new flip-flops went into chain 2 of section 8.1 and one into chain 6,
 which are now 792 and 791 long, and no lockup latch was added. The shift models
 follow the new lengths.
 
-The views of release 1.2 are in ``eco/views/`` and ``build/eco/views/``
-(``make eco-views``). The LEF equals release 1.1.1's below its first line.
+The views of release 1.2 are committed in ``eco/views/`` at commit
+259a860, from which release 1.2 is rebuilt. The LEF equals release 1.1.1's
+below its first line.
 The table compares the committed Liberty models with release 1.1.1's.
 Timing moved only where a port's net was routed again.
 

@@ -6,10 +6,10 @@
 # ECO layout, patched sources and sign-off results
 # ------------------------------------------------------------------------------
 ECO_OWN_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-ECO_OWN_WORK       ?= $(ECO_OWN_ROOT)/build/eco
+ECO_OWN_WORK       ?= $(ECO_WORK)
 ECO_OWN_RESULTS    ?= $(ECO_OWN_WORK)/flow/results/ihp-sg13g2/dbr/base
 ECO_OWN_SYNTH      ?= $(ECO_OWN_WORK)/synth/results/ihp-sg13g2/dbr/base/1_2_yosys.v
-ECO_OWN_SIGNOFF    ?= $(ECO_OWN_ROOT)/build/signoff/dbr_eco
+ECO_OWN_SIGNOFF    ?= $(ECO_OWN_ROOT)/build/signoff/$(ECO_LEVEL)
 ECO_OWN_SPEF       ?= $(ECO_OWN_SIGNOFF)/parasitics
 ECO_OWN_POWER_SPEF ?= $(ECO_OWN_RESULTS)/6_final.spef
 ECO_OWN_TREE_SDC   ?= $(ECO_OWN_RESULTS)/6_final.sdc
@@ -21,9 +21,9 @@ ECO_OWN_VIEWS      ?= $(ECO_OWN_WORK)/views
 # Threads of the clock tree session
 ECO_OWN_THREADS    ?= 4
 
-# The ECO keeps every placement of the release, so utilization is read from
-# the release's placed database
-ECO_OWN_PLACED     ?= $(ECO_OWN_ROOT)/build/flow/results/ihp-sg13g2/dbr/base/3_place.odb
+# The ECO keeps every placement of its start, so utilization is read from
+# the start's placed database
+ECO_OWN_PLACED     ?= $(ECO_START_DIR)3_place.odb
 
 eco_own_final = $(ECO_OWN_RESULTS)/6_final.$(1)
 
@@ -36,7 +36,7 @@ eco_own_fresh = for input in $(1); do \
 	done
 
 .PHONY: eco-check-own eco-check-scan eco-check-reset eco-check-power eco-check-gates eco-check-floorplan \
-        eco-check-topmetal eco-clock-tree eco-check-clock eco-check-clock-bad eco-views-models eco-views \
+        eco-check-topmetal eco-clock-tree eco-check-clock eco-views-models eco-views \
         eco-views-commit eco-check-views
 
 eco-check-own: eco-check-reset eco-check-scan eco-check-power eco-check-gates
@@ -148,30 +148,7 @@ eco-check-views:
 # ------------------------------------------------------------------------------
 # Clock latency, SRAM lead, tree and idle power
 # ------------------------------------------------------------------------------
+# The release's check, whose bad inputs make check-clock-bad runs
 eco-check-clock:
 	scripts/clock_targets.sh $(ECO_OWN_TREE)/clock_tree.txt $(ECO_OWN_VIEWS)/power_workload.rpt \
 	    $(ECO_OWN_VIEWS)/power_idle.rpt
-
-# Copies of release 1.1.1's reports with the latest lane register late,
-# two banks leading by too little and too much, a hot tree and a hot idle run
-eco_own_clock_bad    = scripts/clock_targets.sh eco/cases/clock_tree_late.txt eco/cases/power_workload_hot.rpt \
-                       eco/cases/power_idle_hot.rpt
-
-eco_own_clock_faults = "latency of core_clk 2.312 ns over 2.2 ns" "lane 1 SRAM lead 0.352 to 0.530 ns outside" \
-                       "lane 3 SRAM lead 0.412 to 0.617 ns outside" "tree power 17.406 mW over 17.0 mW" \
-                       "idle power 6.612 mW over 6.5 mW"
-
-eco-check-clock-bad:
-	@out=$$($(eco_own_clock_bad) 2>&1); status=$$?; echo "$$out"; \
-	if [ $$status -eq 0 ]; then echo "$@: passed on a bad input"; exit 1; fi; \
-	for fault in $(eco_own_clock_faults); do \
-	    grep -q -- "FAIL: $$fault" <<< "$$out" || { echo "$@: no failure for $$fault"; exit 1; }; \
-	done; \
-	echo "$@: failed as expected"
-
-# ------------------------------------------------------------------------------
-# ECO layout, its sign-off and every step above
-# ------------------------------------------------------------------------------
-.PHONY: eco-signoff
-eco-signoff:
-	JOBS=$(JOBS) scripts/signoff_eco.sh

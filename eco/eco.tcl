@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl : release 1.2 functional ECO on the routed release 1.1.1
+# eco.tcl : functional ECO on a routed release
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -75,17 +75,21 @@ proc scan_master {master} {
 # ------------------------------------------------------------------------------
 set start_masters [dict create]
 set fillers {}
+set spares 0
 foreach inst [$block getInsts] {
     dict set start_masters [$inst getName] [[$inst getMaster] getName]
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
         lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    if {[string match spare_c* [$inst getName]]} {
+        incr spares
     }
 }
 set start_nets [dict create]
 foreach net [$block getNets] {
     dict set start_nets [$net getName] 1
 }
-utl::info FLW 972 "ECO start: [dict size $start_masters] cells, [llength $fillers] of them fillers"
+utl::info FLW 972 "ECO start: [dict size $start_masters] cells, [llength $fillers] fillers, $spares spare cells"
 
 # The latest register at the slow corner and the nets of its clock path
 set latest_pin ""
@@ -272,6 +276,8 @@ proc spare_net {inst pin root} {
     set candidates {}
     foreach other [$block getInsts] {
         if {![dict exists $start_masters [$other getName]]} continue
+        # Spare flip-flops sit on tie-low nets
+        if {[string match spare_c* [$other getName]]} continue
         set iterm [$other findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         lappend candidates [list [distance [$other getLocation] $here] [$iterm getNet]]
@@ -402,6 +408,8 @@ while {1} {
         set master [$inst getMaster]
         if {![dict exists $start_masters [$inst getName]] || [$master isSequential] || [$master isBlock]
             || [$master findMTerm GATE] ne "NULL"} continue
+        # Spare outputs are open by design, so the sweep leaves every spare
+        if {[string match spare_c* [$inst getName]]} continue
         if {[unloaded $inst]} {
             lappend dead $inst
         }
@@ -511,10 +519,11 @@ legalize_new
 # sizes and buffers only the cones, the new flip-flops and their pins
 set held {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start_masters [$inst getName]]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-    }
+    if {![dict exists $start_masters [$inst getName]]} continue
+    # Spares keep their own dont_touch, which the release below must not clear
+    if {[string match spare_c* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
 }
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -729,7 +738,7 @@ foreach inst [$block getInsts] {
     lappend added [$inst getName]
 }
 set report [open $::env(ECO_REPORT) w]
-puts $report "# ECO cells of release 1.2, written by eco/eco.tcl"
+puts $report "# Cells and nets changed by eco/eco.tcl"
 foreach inst $cone_insts {
     puts $report "added cone [$inst getName] [[$inst getMaster] getName]"
 }
@@ -757,5 +766,12 @@ utl::info FLW 988 [format "ECO: %d cells added (%d cone, %d flip-flops, %d repai
 %d fillers displaced of %d, %d new fillers" [llength $added] [llength $cone_insts] [llength $new_flops] \
     [llength $repair_cells] [llength $antenna_cells] [llength $swept] [llength $displaced] [llength $fillers] \
     $new_fillers]
+set spares_left 0
+foreach inst [$block getInsts] {
+    if {[string match spare_c* [$inst getName]]} {
+        incr spares_left
+    }
+}
+utl::info FLW 989 "ECO: $spares_left of $spares spare cells left"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -61,12 +61,11 @@ step fill         make fill
 # committed ones
 step models       make views-models
 
-# The sign-off command with every check, its density deck on the same GDS,
-# the power ratios and the release 1.2 ECO's layout (the longest steps) side by
-# side, then the shorter own checks. A density marker other than the listed TopMetal2 rule fails the
+# The sign-off command with every check, its density deck on the same GDS
+# and the power ratios (the longest steps) side by side, then the shorter own
+# checks. A density marker other than the listed TopMetal2 rule fails the
 # density step.
 start signoff     signoff run signoff/dbr.toml -j "$jobs" --out build/signoff/dbr
-start eco         make eco
 start density     signoff run signoff/dbr_density.toml --only drc -j 4 --out build/signoff/dbr_density
 start power       make check-power
 step reset        make check-reset
@@ -83,9 +82,6 @@ step clocktree    make clock-tree
 # The hand-off views, which take the power reports of the two steps above
 step views        make views
 step check-views  make check-views
-
-# Release 1.2: the ECO on this layout, its sign-off and its own checks
-step eco-signoff  scripts/signoff_eco.sh
 
 echo "sign-off: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -1,5 +1,0 @@
-include = ["signoff/dbr_eco.toml"]
-
-[decks]
-density     = true
-extra_rules = false

@@ -26,8 +26,10 @@ made the ECO from it and signed that off with `signoff/dbr_eco.toml`
 16 of 16 own steps passing. `signoff run --release` then passed on its
 build for both `signoff/dbr_eco.toml` and `signoff/dbr.toml`. The clone was commit ed26682, moved by
 `git pull` to 259a860 (the ECO's committed views and record, made from the
-same script on run 18's build) before its ECO steps began. Commits after
-259a860 hold documents only. Release 1.2's figures: setup +0.410 ns, hold
+same script on run 18's build) before its ECO steps began. Release 1.2 is
+rebuilt from commit 259a860, which holds its patch series, sign-off
+configurations, committed views and sign-off driver. Later commits leave
+them out of the tree. Release 1.2's figures: setup +0.410 ns, hold
 +0.044 ns, 59.19 mW, latest register 2.194 ns at slow, 113 cells added and
 22 removed by the ECO, none moved.
 
@@ -36,8 +38,7 @@ Release 1.1.1 stays **signed off** (run 18, commit 59fbccf), and
 rebuilds it. Its block configuration runs the kit's main and extra DRC rules
 on the filled GDS without the density deck, whose global rules are a
 finished chip's. The density deck runs in `make signoff` from
-`signoff/dbr_density.toml` and, for release 1.2, `signoff/dbr_eco_density.toml`,
-where TM2.c (no TopMetal2 against a 25% global minimum) stays listed in
+`signoff/dbr_density.toml`, where TM2.c (no TopMetal2 against a 25% global minimum) stays listed in
 [signoff/pending](signoff/pending), because TopMetal2 belongs to the chip.
 Releases 1.2, 1.1.1, 1.1 and 1.0 are described below.
 
@@ -102,14 +103,15 @@ ECO on release 1.1.1's routed layout
 `git diff 59fbccf -- rtl constraints flow tb tests` is empty, so `make`
 still rebuilds release 1.1.1 and signs it off with `signoff/dbr.toml`.
 
-- The change is the patch series `eco/0001` to `eco/0004` (RTL, model and
-  generator, vectors, testbench). `make eco-src` applies it to a copy under
-  `build/eco/src`, never to the checkout, and `eco/design.json` lists that
+- The change was the patch series `eco/0001` to `eco/0004` of commit
+  259a860 (RTL, model and generator, vectors, testbench), from which
+  release 1.2 is rebuilt. `make eco-src` applied it to a copy under
+  `build/eco/src`, never to the checkout, and `eco/design.json` listed that
   copy for `signoff/dbr_eco.toml`. The new run `+test=saturation` covers
   the cases of the change request, bit-exact against the patched model and
   with clearing writes and reads in exact core cycles. No locked case
   changes an expected value.
-- The patched RTL is synthesized with the release's script in
+- The patched RTL was synthesized with the release's script in
   `build/eco/synth`. `eco/cones.py` finds the changed registers (the three
   new flip-flops, `STATUS`'s gate enable and `access_rdata[20]`) and their
   110-cell cones, and `eco/eco.tcl` copies them into release 1.1.1's final
@@ -118,18 +120,25 @@ still rebuilds release 1.1.1 and signs it off with `signoff/dbr.toml`.
   after one of them. Start cells are locked, the 22 cells left without a
   load are swept, and the touched nets and every SRAM and port net are
   routed again.
-- `signoff/dbr_eco.toml` (level `dbr_eco`) includes the locked limits, so
-  the targets are the release's. Its `[frozen]` table keeps ports, pins,
+- `signoff/dbr_eco.toml` (level `dbr_eco`) included the locked limits, so
+  the targets were the release's. Its `[frozen]` table kept ports, pins,
   pin order, outline, placement and clock tree against release 1.1.1's
-  database and holds TopVia1 to TopMetal2. `signoff/dbr_eco_frozen.toml`,
-  written from the ECO's own report, names the new sinks and swept cells
-  and sets the goals: no cell moved, cells added and removed equal to the
-  ECO's counts. `signoff/dbr_eco_density.toml` runs the density deck on the
+  database and held TopVia1 to TopMetal2. `signoff/dbr_eco_frozen.toml`,
+  written from the ECO's own report, named the new sinks and swept cells
+  and set the goals: no cell moved, cells added and removed equal to the
+  ECO's counts. `signoff/dbr_eco_density.toml` ran the density deck on the
   ECO's GDS.
-- The ECO's views are built in `build/eco/views`, and its LEF and Liberty
-  are committed in `eco/views/`. The LEF equals release 1.1.1's below its
-  first line. The integration notes (section 11) give the Liberty
-  differences.
+- The ECO's views were built in `build/eco/views`, and its LEF and Liberty
+  are committed in `eco/views/` at commit 259a860. The LEF equals release
+  1.1.1's below its first line. The integration notes (section 11) give
+  the Liberty differences.
+
+The tools in `eco/` stay as the all-layer fallback, with the start database
+(`ECO_START`) and the patch series (`ECO_PATCHES`) as make settings. The
+sweep of start cells left with no load, the hold of start cells from
+repair and the choice of reset and scan-enable nets skip the spare cells
+(`spare_c*`), so an ECO leaves every spare in place. `make eco-trial` shows
+it on a routed database with spares.
 
 ## Release 1.1.1
 
@@ -238,13 +247,15 @@ integration are in [doc/integration.rst](doc/integration.rst).
   define that timing. The writes are checked against it independently.
 - The patched model's BIST handling of the read windows is simplified, so
   the reads after BIST in the saturation run compare bit 20 only.
-- The utilization rule of `make eco-check-floorplan` reads release 1.1.1's
-  placed database, so the ECO's 128 new cells are not counted in it.
-- The bad inputs of the ECO's clock-target check are in `eco/cases/`, not in
-  `tests/cases/own/`, because `tests/` stays as released.
-- `scripts/signoff_eco.sh` repeats the step runner of `scripts/signoff.sh`,
-  and `eco/eco.tcl` locks the start cells in two places with the same loop.
-  They were left as run 20 ran them.
+- The utilization rule of `make eco-check-floorplan` reads the start's
+  placed database, so an ECO's new cells are not counted in it (128 in
+  release 1.2).
+- `eco/eco.tcl` locks the start cells in two places with the same loop, as
+  run 20 ran it.
+- `eco/cones.py` finds changed registers only through a new flip-flop: a
+  change must add at least one, and every register whose cone reads a new
+  one is rebuilt. A change that alters logic without a new flip-flop is
+  outside the all-layer ECO.
 - Run 20's clone took two commits by `git pull` (the ECO's views and its
   sign-off record, made by the same ECO script on run 18's build) after its
   release flow had started and before its ECO steps, so it was not a clone
@@ -306,23 +317,18 @@ The test command, which continuous integration runs through `.ci/run`:
 It runs the model's unit tests, checks that the committed vectors equal the
 generator's output, runs each own check on a bad input that it must reject,
 runs the scan-shift check on its own small netlists with lockup latches,
-reads the density and release 1.2 configurations with `signoff validate`,
-runs `signoff run --only lock,design,bench,mutants,coverage` for `dbr`,
-builds release 1.2's patched copy and runs its model tests, vector check
-and the same `signoff run` for `dbr_eco`, shows the ECO's clock-target
-check failing on its bad reports, takes the flow through placement, runs
-`signoff run --early` on the placed database and holds it to the
-floorplan, scan and lockup rules (17 steps, all passing on fresh clones
-with an empty HOME: 19 minutes for commit 259a860 beside run 20's sign-off
-on the same machine, 12 minutes for bc333ef alone). Both levels' benches fit the 20-minute aim, so `dbr`
-keeps its own. `make signoff` rebuilds the layout to GDS, runs the whole
-sign-off beside the density run, the power ratios and release 1.2's ECO
-layout, then the other own checks and the hand-off views, and then release
-1.2's sign-off driver (`scripts/signoff_eco.sh`): the ECO's `[frozen]`
-record against its report, its models, `signoff/dbr_eco.toml` beside its
-density run and the own checks on the ECO layout, its clock tree, views,
-check-views and clock targets. In run 20 this took 109 minutes from an
-empty build folder. The flow runs on a fixed 7 threads, so that a run
+reads the density configuration with `signoff validate`, runs
+`signoff run --only lock,design,bench,mutants,coverage` for `dbr`, shows
+the ECO's clock-target check failing on its bad reports, takes the flow
+through placement, runs `signoff run --early` on the placed database and
+holds it to the floorplan, scan and lockup rules. Release 1.2's CI, which
+also built and checked its patched copy, took 19 minutes for commit
+259a860 beside run 20's sign-off on the same machine and 12 minutes for
+bc333ef alone, on fresh clones with an empty HOME. `make signoff` rebuilds
+the layout to GDS, runs the whole sign-off beside the density run and the
+power ratios, then the other own checks and the hand-off views. In run 20
+this took 109 minutes from an empty build folder, release 1.2's ECO and
+its sign-off included. The flow runs on a fixed 7 threads, so that a run
 repeats.
 
 | target | what it does |
@@ -344,15 +350,16 @@ repeats.
 | `make clock-rc-fit` | the flow's clock-wire estimate against sign-off's extraction |
 | `make size` | the synthesized size by unit, written into the specification |
 | `make layout-picture`, `clock-picture` | `runs/layout.png`, `runs/clock_tree.png` and `runs/clock_nets.png` from the final report's pictures |
-| `make eco-src` | release 1.2's sources: the released RTL, model, generator, testbench and cases copied to `build/eco/src` and patched with `eco/*.patch` |
-| `make eco-synth`, `eco-cones` | the patched RTL synthesized with the release's script in `build/eco/synth`; the changed registers and their cones from the two netlists |
-| `make eco-layout` | the ECO on release 1.1.1's routed database (`eco/eco.tcl`), finished, merged into GDS and filled in `build/eco/flow`; `make eco` runs the release's hold ECO stage and then this |
-| `make eco-frozen`, `eco-frozen-check` | writes `signoff/dbr_eco_frozen.toml` from the ECO's cell report; fails when the committed file differs from the layout's |
+| `make eco-src` | the sources (RTL, model, generator, testbench, cases, `design.json`) copied to `build/eco/src` and patched with `ECO_PATCHES` (a folder of patch files or a list of them, no default), and `build/eco/design.json` with the copy's paths |
+| `make eco-synth`, `eco-cones` | the patched RTL synthesized with the release's script in `build/eco/synth`; the changed registers and their cones against the start's synthesis netlist |
+| `make eco-layout` | the ECO on the routed database `ECO_START` (default: the release's `6_final.odb`, whose SDC, parasitics and netlist are read beside it) by `eco/eco.tcl`, finished, merged into GDS and filled in `build/eco/flow` |
+| `make eco-trial`, `eco-trial-bad` | the ECO with `tests/cases/own/eco_trial.patch` on `ECO_START` in `build/eco-trial`, then every spare cell of the result against the start; the same comparison on a copy of the start with one spare removed, one moved and one input moved, which must fail |
+| `make eco-frozen`, `eco-frozen-check` | writes `signoff/$(ECO_LEVEL)_frozen.toml` (level `dbr_eco` by default) from the ECO's cell report; fails when the committed file differs from the layout's |
 | `make eco-cases-check`, `eco-reset` | the patched vectors against the patched generator; the reset simulation on the patched RTL |
 | `make eco-check-scan`, `eco-check-reset`, `eco-check-power`, `eco-check-gates`, `eco-check-floorplan`, `eco-check-topmetal`, `eco-clock-tree`, `eco-check-clock` | the own checks on the ECO layout, under `build/eco/` |
 | `make eco-views`, `eco-views-commit`, `eco-check-views` | the ECO's hand-off views in `build/eco/views`, its LEF and Liberty copied to `eco/views/`, and their checks |
-| `make eco-picture` | `runs/eco_layout.png` and `runs/eco_area.png`, the ECO's new cells circled |
-| `make signoff` | everything above from a clean checkout, with the density runs of `signoff/dbr_density.toml` and `signoff/dbr_eco_density.toml` |
+| `make eco-picture` | `layout.png` and `area.png` in `build/eco/picture`, the ECO's new cells circled |
+| `make signoff` | everything above but the ECO from a clean checkout, with the density run of `signoff/dbr_density.toml` |
 
 ## Required tools
 
@@ -378,4 +385,4 @@ repeats.
 | `doc/` | specification, interface, review and integration notes |
 | `runs/` | run table, run records, pictures and the spare map |
 | `views/` | the committed abstract and timing models of release 1.1.1, written by `make views-commit` |
-| `eco/` | release 1.2: the patch series, its design description, the ECO scripts, the ECO's committed views and the bad inputs of its clock-target check |
+| `eco/` | the all-layer ECO scripts: patched copy, cone finder, layout ECO, spare comparison, `[frozen]` writer and picture |
