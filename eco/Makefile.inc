@@ -166,7 +166,8 @@ ECO_TRIAL_SPARES = 720
 eco_spares = SPARES_DB=$(1) SPARES_OUT=$(2).txt SPARES_COUNT=$(ECO_TRIAL_SPARES) SPARES_START=$(3) \
 	openroad -no_init -exit $(ECO_ROOT)/eco/spares.tcl < /dev/null > $(2).log 2>&1; status=$$?; \
 	grep "^spares" $(2).log; \
-	[ $$status -eq 0 ] && grep -q "^spares: .* 0 differences" $(2).log || { tail -3 $(2).log; exit 1; }
+	grep -q "^spares: " $(2).log || { tail -5 $(2).log; exit 1; }; \
+	[ $$status -eq 0 ] && grep -q "^spares: .* 0 differences" $(2).log
 
 .PHONY: eco-trial eco-trial-bad
 eco-trial:
