@@ -16,7 +16,10 @@ ECO_START   ?= $(FLOW_RESULTS)/6_final.odb
 ECO_PATCHES ?=
 ECO_LEVEL   ?= dbr_eco
 
-ECO_SRC       := $(abspath $(ECO_WORK))/src
+# ORFS runs in its own folder, so the work folder is made absolute
+override ECO_WORK := $(abspath $(ECO_WORK))
+
+ECO_SRC       := $(ECO_WORK)/src
 ECO_COPIED    := rtl model tb tests design.json
 ECO_PATCH_SET  = $(abspath $(foreach item,$(ECO_PATCHES),$(if $(wildcard $(item)/.),$(sort $(wildcard $(item)/*.patch)),$(item))))
 

@@ -61,11 +61,12 @@ step fill         make fill
 # committed ones
 step models       make views-models
 
-# The sign-off command with every check, its density deck on the same GDS
-# and the power ratios (the longest steps) side by side, then the shorter own
-# checks. A density marker other than the listed TopMetal2 rule fails the
-# density step.
+# The sign-off command with every check, its density deck on the same GDS,
+# the power ratios and the trial ECO, which must keep every spare cell (the
+# longest steps) side by side, then the shorter own checks. A density marker
+# other than the listed TopMetal2 rule fails the density step.
 start signoff     signoff run signoff/dbr.toml -j "$jobs" --out build/signoff/dbr
+start eco-trial   make eco-trial
 start density     signoff run signoff/dbr_density.toml --only drc -j 4 --out build/signoff/dbr_density
 start power       make check-power
 step reset        make check-reset
@@ -74,6 +75,7 @@ step gates        make check-gates
 step floorplan    make check-floorplan
 step spares       make check-spares
 step topmetal     make check-topmetal
+step eco-trial-bad make eco-trial-bad
 collect
 
 # Clock tree by branch and SRAM input slews, on sign-off's parasitics

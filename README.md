@@ -325,8 +325,9 @@ holds it to the floorplan, scan and lockup rules. Release 1.2's CI, which
 also built and checked its patched copy, took 19 minutes for commit
 259a860 beside run 20's sign-off on the same machine and 12 minutes for
 bc333ef alone, on fresh clones with an empty HOME. `make signoff` rebuilds
-the layout to GDS, runs the whole sign-off beside the density run and the
-power ratios, then the other own checks and the hand-off views. In run 20
+the layout to GDS, runs the whole sign-off beside the density run, the
+power ratios and the trial ECO (`make eco-trial`, with `eco-trial-bad`),
+then the other own checks and the hand-off views. In run 20
 this took 109 minutes from an empty build folder, release 1.2's ECO and
 its sign-off included. The flow runs on a fixed 7 threads, so that a run
 repeats.
@@ -359,7 +360,7 @@ repeats.
 | `make eco-check-scan`, `eco-check-reset`, `eco-check-power`, `eco-check-gates`, `eco-check-floorplan`, `eco-check-topmetal`, `eco-clock-tree`, `eco-check-clock` | the own checks on the ECO layout, under `build/eco/` |
 | `make eco-views`, `eco-views-commit`, `eco-check-views` | the ECO's hand-off views in `build/eco/views`, its LEF and Liberty copied to `eco/views/`, and their checks |
 | `make eco-picture` | `layout.png` and `area.png` in `build/eco/picture`, the ECO's new cells circled |
-| `make signoff` | everything above but the ECO from a clean checkout, with the density run of `signoff/dbr_density.toml` |
+| `make signoff` | everything above from a clean checkout but an ECO of a patch series and its own checks, with the density run of `signoff/dbr_density.toml` |
 
 ## Required tools
 
