@@ -939,6 +939,15 @@ builder. The project's own scan, clock-gate and power counts leave the
 spares out by their name pattern ``spare_c*``. The 720 cells take about
 9,600 um2, 0.42 points of utilization.
 
+The all-layer ECO script (``eco/eco.tcl``) skips ``spare_c*`` where it
+removes start cells left with no load, where it holds start cells from
+repair and releases them, and where it picks reset and scan-enable nets for
+a new flip-flop, so an ECO leaves every unused spare as placed. ``make
+eco-trial`` runs it with a patch that changes no function on the routed
+database and compares all 720 spare cells with the start: master, place,
+orientation, placement status, ``dont_touch``, the net on every pin and the
+pins on every spare net.
+
 15 Timing Budgets
 =================
 

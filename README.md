@@ -318,9 +318,8 @@ It runs the model's unit tests, checks that the committed vectors equal the
 generator's output, runs each own check on a bad input that it must reject,
 runs the scan-shift check on its own small netlists with lockup latches,
 reads the density configuration with `signoff validate`, runs
-`signoff run --only lock,design,bench,mutants,coverage` for `dbr`, shows
-the ECO's clock-target check failing on its bad reports, takes the flow
-through placement, runs `signoff run --early` on the placed database and
+`signoff run --only lock,design,bench,mutants,coverage` for `dbr`, takes
+the flow through placement, runs `signoff run --early` on the placed database and
 holds it to the floorplan, scan and lockup rules. Release 1.2's CI, which
 also built and checked its patched copy, took 19 minutes for commit
 259a860 beside run 20's sign-off on the same machine and 12 minutes for
