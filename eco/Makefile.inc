@@ -7,9 +7,9 @@
 # ------------------------------------------------------------------------------
 # ECO_START is the routed database that the ECO starts from. Its SDC, the
 # hold ECO stage's parasitics and the synthesis netlist are read from the
-# same folder. ECO_PATCHES is a folder of patch files or a list of them,
-# applied in name order. No series is committed: release 1.2's is at commit
-# 259a860, from which that release is rebuilt.
+# same folder. ECO_PATCHES is a folder of patch files, applied in name
+# order, or a list of them. No series is committed: release 1.2's is at
+# commit 259a860, from which that release is rebuilt.
 ECO_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 ECO_WORK    ?= $(ECO_ROOT)/build/eco
 ECO_START   ?= $(FLOW_RESULTS)/6_final.odb
@@ -39,8 +39,8 @@ ECO_OWN_START = $(filter $(FLOW_RESULTS)/6_final.odb,$(abspath $(ECO_START)))
 # ------------------------------------------------------------------------------
 # The patch goes onto a fresh copy of the sources. Files whose content did
 # not change keep their dates in the copy, so later stages follow content
-# only. The copy's design.json is rewritten with the copy's paths for a
-# sign-off configuration of the ECO level.
+# only. The copy's design.json is rewritten with the copy's paths, plusargs
+# such as +cases= included, for a sign-off configuration of the ECO level.
 ECO_DESIGN = $(ECO_WORK)/design.json
 
 eco_design = import json, os, sys; \
@@ -49,6 +49,8 @@ eco_design = import json, os, sys; \
 	design["files"] = [copied(path) for path in design["files"]]; \
 	design["bench"]["files"] = [copied(path) for path in design["bench"]["files"]]; \
 	design["bench"]["data"] = [copied(path) for path in design["bench"]["data"]]; \
+	plusarg = lambda word: word.split("=")[0] + "=" + copied(word.split("=", 1)[1]) if word.startswith("+") and "=" in word else word; \
+	design["bench"]["plusargs"] = [" ".join(plusarg(word) for word in line.split()) for line in design["bench"]["plusargs"]]; \
 	design["model"] = copied(design["model"]); \
 	json.dump(design, open(sys.argv[4], "w"), indent=2); \
 	print("eco-src: " + sys.argv[4])
