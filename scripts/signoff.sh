@@ -85,6 +85,11 @@ step clocktree    make clock-tree
 step views        make views
 step check-views  make check-views
 
+# Clock latency with its spare, SRAM lead, tree and idle power, and the
+# abstract's outline and pins against release 1.2's
+step clock        make check-clock
+step lef          make compare-lef
+
 echo "sign-off: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
