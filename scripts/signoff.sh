@@ -23,7 +23,7 @@ settle() {
         failures+=("$name")
         echo "--- $name: FAIL (build/signoff-log/$name.log)"
     fi
-    grep -h "^SIGNOFF\|^[a-z_]* [0-9.]* %\|ratio\|chains\|FAIL\|^ok \|^check_spares:" "build/signoff-log/$name.log" | head -n 12 || true
+    grep -h "^SIGNOFF\|^[a-z_]* [0-9.]* %\|ratio\|chains\|FAIL\|^ok \|^check_spares:\|^clock_targets\|^PASS dbr" "build/signoff-log/$name.log" | head -n 12 || true
 }
 
 # Runs a step to its end
