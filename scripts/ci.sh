@@ -48,6 +48,9 @@ step early          make early
 step floorplan      make check-floorplan
 step floorplan-bad  make check-floorplan-bad
 
+# The all-layer ECO's patched copy, synthesis and cone finder on the trial patch
+step eco-cones      make eco-cones ECO_WORK=build/eco-ci ECO_PATCHES=tests/cases/own/eco_trial.patch
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
