@@ -205,3 +205,74 @@ Release 1.2's patch series and its ``dbr_eco`` configurations are at commit
      - The goal equals the cone cells, new flip-flops, and hold and antenna
        cells that the ECO script reports by name.
      - ``cells_added`` of the ``dbr_eco`` run against the ECO's cell report
+
+4 Spare Cells and the New Layout
+================================
+
+The plan for release 1.3 (release 1.2's change in the source, 40 spare
+clusters for metal-only changes, a fresh layout and a wider latency margin)
+was reviewed before the spare step and the layout were made. The findings
+and what covers each are listed below. The runs named in the last column
+are run 22, whose layout the release's views and record were taken from,
+and run 23, the release run (run record of runs 21 to 23).
+
+.. list-table:: Release 1.3 findings
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - The all-layer ECO script sweeps every start cell left with no load
+       and clears ``dont_touch`` on start cells. Every spare output is open,
+       so its first run on the new layout would remove every combinational
+       spare, and its own cells-removed count would still pass.
+     - The sweep, the hold of start cells around repair and the choice of
+       reset and scan-enable nets for a new flip-flop skip ``spare_c*``
+       (``eco/eco.tcl``).
+     - ``make eco-trial`` in run 23: the ECO on the release's routed
+       database with a trial patch keeps all 720 spare cells, compared cell
+       by cell from the database; ``make eco-trial-bad`` fails on a copy
+       with one spare removed, one moved and one input retied
+   * - S2
+     - medium
+     - With 48 clusters of two flip-flops the spares took 0.59 points of
+       utilization, leaving about 0.06 points under the band's 54.5% for the
+       new synthesis and repair.
+     - 40 clusters of one flip-flop, 0.42 points in all.
+     - ``make check-floorplan``: 54.10% placed with spares, 53.68% without,
+       9,580 um2 of spares
+   * - S3
+     - medium
+     - Trimming the tree on the refitted wire estimate removes only the
+       mean error and moved every spine tap, so 0.05 ns to spare was not
+       assured.
+     - The run 07 wire values are kept, the trim aims at 2.02 ns, and the
+       ECO stage trims again on the extracted tree to 2.12 ns.
+     - ``make check-clock`` on sign-off's parasitics: latest register at
+       or before 2.15 ns at slow, SRAM lead 0.4 to 0.6 ns
+   * - S4
+     - low
+     - Created before stitching, the spare scan flip-flops would stop the
+       stitching script, and the chain rule that finds scan flip-flops by
+       their scan pin would count them.
+     - The clusters are made after stitching, and every scan-pin count
+       skips ``spare_c*`` and says so.
+     - ``make check-scan`` (every chain shifts exactly) and the chain rule
+       of ``make check-floorplan`` on the release layout
+   * - S5
+     - low
+     - A metal-only change can add no cell, but a rerouted net can break
+       the antenna rule.
+     - One ``sg13g2_antennanp`` per cluster, pin open.
+     - ``make check-spares`` and ``runs/spare_map.tsv``: 40 diodes, every
+       pin open
+
+The review also noted that sign-off's fanout check counts a tie net's
+loads, so each tie cell drives at most eight spare inputs. Sign-off's
+electrical check passes with the 160 tie nets, and ``make check-spares``
+holds each to eight loads.

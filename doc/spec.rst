@@ -683,6 +683,16 @@ The tree is built in these steps.
    candidates timed in place, and the buffer on its SRAM clock pin is then
    sized (``sg13g2_buf_4``, ``_8`` or ``_16``) for the rest.
 
+6. The routed trim. The ECO stage after detailed routing times the tree
+   on sign-off's extraction. Every register later than 2.12 ns there gets
+   ``sg13g2_buf_16`` at the slowest ``sg13g2_buf_8`` of its clock path, a
+   round at a time, before the stage's hold and setup repairs, and the
+   touched nets are routed again. On run 22 the extraction read the lane
+   registers 0.10 ns later than the estimate on average and up to 0.20 ns
+   on registers far from their gate, and the SRAM lead step had put lane
+   2's latest register 0.055 ns past the trim. Five buffers took the latest
+   register from 2.251 to 2.110 ns.
+
 No inverter is in the tree, and no delay cell. The tool's dummy loads (746
 inverters on run 10's tree) and its latency balancing (chains of up to 30
 buffers ahead of the root registers on run 10's tree) are off
@@ -920,7 +930,8 @@ and a spare clock gate's output stays low. The diode is kept for antenna
 repair by metal, because a metal-only change can add no cell.
 
 Each lane band holds eight clusters. Four lie at the channel's mid-height in
-a row from the channel below the banks to the band's east end, and four a
+a row from the west end of the channel below the banks to the band's east
+end, and four a
 quarter band below the band's top across the lane logic east of the banks.
 Each is centred in one of four equal columns of its row's span. The band's
 east end is where its lane's cells end after global placement (lane 3 ends
@@ -928,7 +939,8 @@ about 190 um short of the core's edge). Eight more sit among the register
 file, control port and combiner, where functional changes land most often.
 Their cells are taken in four groups of equal count by height, each group is
 halved by x, and a cluster goes to each half's median point. No lane cell is
-then further than about 250 um from a cluster.
+then further than about 250 um from a cluster (215 um on run 22's cells
+with these points).
 
 The clusters are made by ``flow/spares.tcl`` after the scan chains are
 stitched, so no spare joins a chain or a clock net, and before detailed

@@ -71,19 +71,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each lane band: a south row of four from the channel below the banks to the
-# band's east end, at the channel's height, and a north row of four across
-# the lane logic east of the banks, a quarter band below the band's top. Each
-# point is the middle of one of four equal columns of its row's span.
+# Each lane band: a south row of four from the west end of the channel below
+# the banks to the band's east end, at the channel's height, and a north row
+# of four across the lane logic east of the banks, a quarter band below the
+# band's top. Each point is the middle of one of four equal columns of its
+# row's span.
 set points {}
 for {set band 0} {$band < 4} {incr band} {
     set top     [expr {$core_y1 - $band * $band_height}]
     set bottom  [expr {$top - $band_height}]
     set east    [expr {min([lindex $lane_east $band], [lindex $lane_end $band])}]
     set channel [expr {$bottom + ($band_height - $sram_height - $halo_y) / 2}]
-    set west    [expr {($core_x0 + $sram_east) / 2}]
     for {set column 0} {$column < 4} {incr column} {
-        lappend points [list [expr {$west + ($column + 0.5) * ($east - $west) / 4}] $channel]
+        lappend points [list [expr {$core_x0 + ($column + 0.5) * ($east - $core_x0) / 4}] $channel]
     }
     for {set column 0} {$column < 4} {incr column} {
         lappend points [list [expr {$sram_east + ($column + 0.5) * ($east - $sram_east) / 4}] \
