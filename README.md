@@ -340,6 +340,7 @@ repeats.
 | `make clock-tree` | the clock tree by group (levels, buffers, latency, spread), mean arrivals, SRAM lead and the worst SRAM input slew of each bank, on sign-off's parasitics |
 | `make clock-tree-cts` | the same on the tree stage's database with the flow's estimate |
 | `make clock-rc-fit` | the flow's clock-wire estimate against sign-off's extraction |
+| `make fill-effect` | worst setup and hold paths of both modes and corners with the density fill extracted as grounded VSS wiring, against the layout without it, in `build/fill_effect/fill_effect.txt`; `FILL_EFFECT_INPUT` names another build's results folder |
 | `make size` | the synthesized size by unit, written into the specification |
 | `make layout-picture`, `clock-picture` | `runs/layout.png`, `runs/clock_tree.png` and `runs/clock_nets.png` from the final report's pictures |
 | `make eco-src` | release 1.2's sources: the released RTL, model, generator, testbench and cases copied to `build/eco/src` and patched with `eco/*.patch` |
