@@ -140,7 +140,8 @@ def compare_capacitance(arguments):
     print(f"  total C with fill       {fill_total:>10.3f} pF  ({100 * (fill_total / base_total - 1):+.2f}%)")
     print(f"  median rise by net      {100 * median:>10.2f} %")
     print()
-    print("Largest increases of net capacitance (nominal, fF):")
+    print("Largest increases of net capacitance (nominal, fF; the slow corner reads 1.12 times these, the fast")
+    print("corner 0.88 times):")
     print(f"  {'without':>9} {'with':>9} {'change':>9} {'%':>7}  net")
     for delta, name in change[:arguments.count]:
         print(f"  {1e3 * base[name]:>9.2f} {1e3 * filled[name]:>9.2f} {1e3 * delta:>+9.2f} "
