@@ -213,8 +213,8 @@ The plan for release 1.3 (release 1.2's change in the source, 40 spare
 clusters for metal-only changes, a fresh layout and a wider latency margin)
 was reviewed before the spare step and the layout were made. The findings
 and what covers each are listed below. The runs named in the last column
-are run 22, whose layout the release's views and record were taken from,
-and run 23, the release run (run record of runs 21 to 23).
+are run 24, whose layout the release's views and record were taken from,
+and run 25, the release run (run record of runs 21 to 25).
 
 .. list-table:: Release 1.3 findings
    :header-rows: 1
@@ -234,7 +234,7 @@ and run 23, the release run (run record of runs 21 to 23).
      - The sweep, the hold of start cells around repair and the choice of
        reset and scan-enable nets for a new flip-flop skip ``spare_c*``
        (``eco/eco.tcl``).
-     - ``make eco-trial`` in run 23: the ECO on the release's routed
+     - ``make eco-trial`` in run 25: the ECO on the release's routed
        database with a trial patch keeps all 720 spare cells, compared cell
        by cell from the database; ``make eco-trial-bad`` fails on a copy
        with one spare removed, one moved and one input retied
@@ -244,8 +244,8 @@ and run 23, the release run (run record of runs 21 to 23).
        utilization, leaving about 0.06 points under the band's 54.5% for the
        new synthesis and repair.
      - 40 clusters of one flip-flop, 0.42 points in all.
-     - ``make check-floorplan``: 54.10% placed with spares, 53.68% without,
-       9,580 um2 of spares
+     - ``make check-floorplan`` in run 25: 54.10% placed with spares,
+       53.69% without, 9,580 um2 of spares
    * - S3
      - medium
      - Trimming the tree on the refitted wire estimate removes only the

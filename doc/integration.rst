@@ -16,19 +16,16 @@ clocks, resets, scan and SRAM BIST enter on the north edge. The port list and
 register map are in the interface document, and the function and its timing
 in the specification.
 
-Release 1.2 (section 11) adds ``STATUS`` bit 20 as an ECO on release
-1.1.1's layout and is signed off on run 20. Release 1.1.1 is signed off on
-run 18. ``make signoff`` on a fresh clone of
-commit 59fbccf into an empty build folder built the layout, ran the
-sign-off and the project's own checks and built the hand-off views of these
-notes, which equal those that commit ecfb965 holds. ``signoff run`` gave
-SIGNOFF PASS, and ``signoff run --release`` passed on that build. The
-layout is run 15's, the final layout of release 1.1, to the last digit, so
-a figure of run 15 below is also run 18's. The kit's density rule TM2.c is
-the chip's part (section 2). Release 1.0 was run 10, signed off at commit
-096a05a, and figures of run 10 still stand where a section names it and the
-block did not change (pins, chains). Every figure below names the run that
-made it.
+Release 1.3 (section 13) is a new layout of the block, with release 1.2's
+``STATUS`` bit 20 in the source and 40 spare-cell clusters for metal-only
+changes (section 12). It is signed off on run 25, ``make signoff`` on a
+fresh clone of commit 736394c into an empty build folder, which built the
+layout, ran the sign-off and the project's own checks and built the
+hand-off views of these notes, equal to those committed in ``views/``. The
+kit's density rule TM2.c is the chip's part (section 2). Release 1.2 (section
+11, run 20, commit 259a860), release 1.1.1 (run 18, commit 59fbccf) and
+release 1.0 (run 10, commit 096a05a) stay signed off and are rebuilt from
+their commits. Every figure below names the run that made it.
 
 2 Hand-off Views
 ================
@@ -98,7 +95,8 @@ Metal4 keeps off the SRAMs. Each layer's fill keeps the distance in the
 table below from the block's own shapes on that layer and from the block's
 edge, so that shapes which the chip places against the edge see the same
 distance. The extracted parasitics of sign-off and of the views do not
-include the fill, and its effect on timing was not measured.
+include the fill. Its effect on timing was measured once on the release's
+layout (section 13).
 
 The block's sign-off (``signoff/dbr.toml``) runs the kit's main and extra
 DRC rules on the filled GDS, as for a hard macro. The kit's density rules
@@ -109,10 +107,10 @@ coverage of every 800 x 800 um window for Activ (AFil.g2 and AFil.g3) and
 Metal1 to Metal5 (MnFil.h and MnFil.k). ``make signoff`` runs them on the
 same file from ``signoff/dbr_density.toml``, which adds the kit's density
 deck to the block's configuration. The table gives the global figures of
-that run on run 18's GDS. The deck found no marker other than TM2.c, so
-every window rule holds.
+run 25's GDS from ``make fill``'s log. The deck found no marker other than
+TM2.c in that run, so every window rule holds.
 
-.. list-table:: Density of run 18's GDS with fill
+.. list-table:: Density of run 25's GDS with fill
    :header-rows: 1
 
    * - layer
@@ -122,31 +120,31 @@ every window rule holds.
    * - Activ
      - 1.1 um
      - 35 to 55%
-     - 36.07%
+     - 36.11%
    * - GatPoly
      - 1.1 um
      - 15% or more
-     - 23.35%
+     - 23.27%
    * - Metal1
      - 0.42 um
      - 35 to 60%
-     - 45.12%
+     - 45.10%
    * - Metal2
      - 0.5 um
      - 35 to 60%
-     - 38.46%
+     - 38.38%
    * - Metal3
      - 0.5 um
      - 35 to 60%
-     - 38.54%
+     - 38.47%
    * - Metal4
      - 0.8 um
      - 35 to 60%
-     - 39.38%
+     - 39.33%
    * - Metal5
      - 0.8 um
      - 35 to 60%
-     - 42.90%
+     - 42.60%
    * - TopMetal1
      - 3.0 um
      - 25 to 70%
@@ -176,17 +174,17 @@ scaled by 1.12 at the slow corner and by 0.88 at the fast corner. The power
 reports are those of the testbench's idle, half-load and full-load runs at
 the typical corner, and sign-off's report by instance.
 
-3 Figures of Run 15
+3 Figures of Run 25
 ===================
 
-The figures below are those of run 15, the final layout of release 1.1,
-and run 18 gave each of them again. They are stated once here, and later sections refer to them. "Sign-off"
-means the report of ``signoff run`` on run 15's build. The clock arrivals at
+The figures below are those of run 25, the release run of release 1.3.
+They are stated once here, and later sections refer to them. "Sign-off"
+means the report of ``signoff run`` on run 25's build. The clock arrivals at
 the registers come from ``make clock-tree`` on sign-off's parasitics, and
 the port registers' mean is sign-off's, with ``sg13g2_buf_4`` driving the
 clock pin.
 
-.. list-table:: Layout figures of run 15
+.. list-table:: Layout figures of run 25
    :header-rows: 1
 
    * - figure
@@ -199,29 +197,29 @@ clock pin.
      - 37 VDD and 37 VSS TopMetal1 straps (section 7.1)
      - LEF
    * - static IR drop inside the block, typical corner
-     - VDD 0.653 mV (0.054%), VSS 0.754 mV (0.063%)
+     - VDD 0.739 mV (0.062%), VSS 0.777 mV (0.065%)
      - sign-off
    * - share of the 3% budget that the block uses
-     - VDD 1.8%, VSS 2.1%
+     - VDD 2.1%, VSS 2.2%
      - from the drop
    * - left to the chip, from its supply to the feed points
-     - VDD 2.95% (35.3 mV), VSS 2.94% (35.2 mV), at 1.2 V
+     - VDD 2.94% (35.3 mV), VSS 2.94% (35.2 mV), at 1.2 V
      - from the drop
    * - power on the testbench's workload, typical corner
      - 59.2 mW, of which 4.7 mW in the SRAMs
      - sign-off
    * - ``core_clk`` arrival at the registers, from the pin
-     - mean 1.951 ns, 1.629 to 2.198 ns slow; mean 0.734 ns, 0.597 to
-       0.842 ns fast
+     - mean 1.935 ns, 1.676 to 2.114 ns slow; mean 0.742 ns, 0.632 to
+       0.832 ns fast
      - ``make clock-tree``
    * - ``core_clk`` mean arrival at the port registers, sg13g2_buf_4 at the pin
-     - 1.856 ns slow, 1.168 ns typical, 0.772 ns fast
+     - 1.841 ns slow, 1.169 ns typical, 0.781 ns fast
      - sign-off
    * - ``core_clk`` clock tree path in the Liberty, min to max
-     - 1.28 to 2.02 ns slow, 0.55 to 0.86 ns fast
+     - 1.11 to 1.91 ns slow, 0.49 to 0.84 ns fast
      - Liberty (``make check-views``)
    * - longest input hold at the pin in the slow Liberty
-     - 1.42 ns (``ant_i[8]``)
+     - 1.42 ns (``ant_q[10]``)
      - Liberty
    * - ``cfg_clk`` arrival at the registers, from the pin
      - mean 0.802 ns slow, 0.299 ns fast
@@ -230,19 +228,21 @@ clock pin.
      - 0.763 ns slow, 0.477 ns typical, 0.315 ns fast
      - sign-off
    * - port registers' clock, furthest from the mean
-     - ``core_clk`` 0.234 ns, ``cfg_clk`` 0.411 ns, slow
+     - ``core_clk`` 0.173 ns, ``cfg_clk`` 0.415 ns, slow
      - sign-off
    * - setup slack, functional, slow
-     - +0.413 ns
+     - +0.454 ns
      - sign-off
    * - hold slack, both modes
-     - +0.044 ns fast, +0.134 ns slow
+     - +0.052 ns fast, +0.190 ns slow
      - sign-off
    * - slew, slow
-     - no pin over its limit, worst SRAM input 0.461 ns against 0.595 ns
-       (``A_MEN``)
-     - ``make clock-tree`` and sign-off
+     - no pin over its limit, worst SRAM input 0.562 ns against 0.595 ns
+       (``A_BIST_MEN`` of lane 1's odd bank)
+     - sign-off
 
+Release 1.2 (run 20) and release 1.1.1 (run 18) put the ``core_clk``
+registers 1.629 to 2.194 and 1.629 to 2.198 ns from the pin at slow.
 Release 1.0 (run 10) put the ``core_clk`` registers 3.227 to 3.967 ns from
 the pin at the slow corner and 1.210 to 1.502 ns at the fast corner, with a
 Liberty clock tree path of 2.67 to 3.51 ns slow.
@@ -342,8 +342,8 @@ with the Liberty's clock tree path does this. Without that lead, each port
 sees the whole latency as skew, and the Liberty asks the inputs to hold for
 most of it after the clock edge at the pin (section 3).
 
-For run 15 the lead is 1.856 ns at the slow corner, 1.168 ns at typical and
-0.772 ns at the fast corner for ``core_clk`` (the port registers' mean with
+For run 25 the lead is 1.841 ns at the slow corner, 1.169 ns at typical and
+0.781 ns at the fast corner for ``core_clk`` (the port registers' mean with
 ``sg13g2_buf_4`` at the pin), and 0.763, 0.477 and 0.315 ns for
 ``cfg_clk``. The designed tree of release 1.1 nearly halved the ``core_clk``
 lead that release 1.0 needed (3.458 ns slow), so 5% of on-chip variation now
@@ -488,7 +488,7 @@ straps and vias is the chip's.
 The requirements allow a static drop of 3% per rail. Drops add from the
 chip's supply down to the block's cells, so the 3% is shared between the chip
 and the block. The chip may use what the block's own drop leaves, from its
-supply to the feed points, and section 3 gives both shares for run 15. Note
+supply to the feed points, and section 3 gives both shares for run 25. Note
 that the block's sign-off compared its drop with the whole 3%.
 
 7.4 Strap width and spacing
@@ -526,10 +526,11 @@ that clock is low, so it passes the bit on half a period after its launch and
 the next branch captures it at the following rising edge. At the 40 ns shift
 period the step therefore holds for up to 20 ns of skew between the two
 branches. The latches add no shift cycle, and each chain is exactly as long as
-its number of flip-flops. The table gives the chains of run 10, whose
-flip-flops sit on 201 clock branches joined by 200 lockup latches.
+its number of flip-flops. The table gives the chains of release 1.3 (run
+25), whose flip-flops sit on 201 clock branches joined by 200 lockup
+latches.
 
-.. list-table:: Scan chains (run 10)
+.. list-table:: Scan chains (run 25)
    :header-rows: 1
 
    * - chain
@@ -538,17 +539,17 @@ flip-flops sit on 201 clock branches joined by 200 lockup latches.
      - ports
    * - 0 to 8
      - ``core_clk``
-     - 789 (chains 0, 1, 3, 5, 7) or 790 (chains 2, 4, 6, 8)
+     - 789 (chains 0 and 4) or 790 (the others)
      - ``scan_in[k]``, ``scan_out[k]``
    * - 9
      - ``cfg_clk``
      - 84
      - ``scan_in[9]``, ``scan_out[9]``
 
-The 7,189 flip-flops are all on a chain. The lengths and the latch count are
-those of the flow's log in run 10 (FLW 923 and FLW 926) and of its shift
-simulation on the final netlist, which shifted 64 bits through every chain at
-40 ns without an error.
+The 7,192 functional flip-flops are all on a chain. The 40 spare
+flip-flops (section 12) are on none. The lengths and the latch count are
+those of the flow's log (FLW 923 and FLW 926), and ``make check-scan``
+shifts every chain exactly its length on the final netlist.
 
 To shift, hold ``scan_mode`` and ``scan_en`` at 1 and run both clocks at up to
 25 MHz. ``scan_mode`` forces every clock gate on, bypasses the reset
@@ -584,51 +585,51 @@ The chip's shift constraints hold ``scan_mode`` and ``scan_en`` at 1 and run
 both clocks at 40 ns (25 MHz). ``scan_in[k]`` and ``scan_out[k]`` belong to
 ``core_clk`` for chains 0 to 8 and to ``cfg_clk`` for chain 9, with 18 ns
 outside the block (section 6.3). The other ports carry no shift data. Their
-arcs in the shift models agree with the functional ones within 0.17 ps,
+arcs in the shift models agree with the functional ones within 0.2 ps,
 except at the resets. Because ``scan_mode`` bypasses the reset
 synchronizers, ``core_rst_n`` and ``cfg_rst_n`` reach the flip-flops
-directly. The setup of ``core_rst_n`` at the pin is therefore 3.027 ns at
-slow and 1.006 ns at fast, against -1.341 ns and -0.601 ns in the functional
+directly. The setup of ``core_rst_n`` at the pin is therefore 3.435 ns at
+slow and 1.117 ns at fast, against -1.292 ns and -0.585 ns in the functional
 models.
 
 The table gives the scan port figures of the shift models that
-``make views-models`` built from run 15's final database, which are the
+``make views-models`` built from run 25's final database, which are the
 models committed in ``views/``. Setup and hold are the largest values in
 each arc's tables, and clock-to-output spans the tables' slews and loads.
 
-.. list-table:: Scan ports in the shift models (run 15's layout)
+.. list-table:: Scan ports in the shift models (run 25's layout)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - ``core_clk`` clock tree path, min to max
-     - 1.280 to 2.015 ns
-     - 0.545 to 0.859 ns
+     - 1.113 to 1.913 ns
+     - 0.490 to 0.840 ns
    * - ``cfg_clk`` clock tree path, min to max
-     - 0.209 to 0.708 ns
-     - 0.094 to 0.307 ns
+     - 0.208 to 0.706 ns
+     - 0.094 to 0.303 ns
    * - ``scan_in[8:0]`` setup, largest
-     - -0.353 ns (``scan_in[3]``)
-     - -0.186 ns (``scan_in[1]``)
+     - -0.078 ns (``scan_in[5]``)
+     - -0.089 ns (``scan_in[5]``)
    * - ``scan_in[8:0]`` hold, largest
-     - 0.892 ns (``scan_in[7]``)
-     - 0.404 ns (``scan_in[7]``)
+     - 0.761 ns (``scan_in[1]``)
+     - 0.297 ns (``scan_in[1]``)
    * - ``scan_in[9]`` setup and hold
-     - 0.396 ns and -0.272 ns
-     - 0.136 ns and -0.097 ns
+     - 0.407 ns and -0.284 ns
+     - 0.144 ns and -0.104 ns
    * - ``scan_out[8:0]`` clock-to-output
-     - 2.43 to 4.67 ns
-     - 0.95 to 1.96 ns
+     - 2.38 to 4.64 ns
+     - 0.95 to 1.95 ns
    * - ``scan_out[9]`` clock-to-output
-     - 1.42 to 2.73 ns
-     - 0.58 to 1.12 ns
+     - 1.67 to 2.99 ns
+     - 0.67 to 1.20 ns
    * - worst setup slack in ``make check-views``
-     - +19.604 ns (``scan_out[8]``)
-     - +20.826 ns (``scan_out[8]``)
+     - +19.534 ns (``scan_out[8]``)
+     - +20.801 ns (``scan_out[8]``)
    * - worst hold slack in ``make check-views``
-     - +0.337 ns (``scan_in[7]``)
-     - +0.064 ns (``scan_out[1]``)
+     - +0.360 ns (``scan_in[1]``)
+     - +0.079 ns (``scan_out[1]``)
 
 The check takes the chip's scan registers anywhere within the block's clock
 tree path, whose minimum is the SRAM clock pins, which lead the registers.
@@ -639,7 +640,7 @@ mean arrival. On run 13, built before that, the check failed at
 
 The ECO reads these inputs 0.075 to 0.118 ns worse at slow than the shift
 models give them, and 0.057 to 0.071 ns worse at fast (run 15, traced in
-the run record of run 18). The ECO times with sign-off's 5% OCV, which
+the run record of run 18, and not traced again for run 25). The ECO times with sign-off's 5% OCV, which
 the models do not hold, and takes the scan inputs' ``sg13g2_buf_4``
 driver, which the models leave out. Its reference is the SRAM clock pin
 that the clock reaches first at the fast corner. At slow another SRAM
@@ -788,11 +789,116 @@ Timing moved only where a port's net was routed again.
 
 ``beam_valid``'s clock-to-output moved by 0.011 ns. The table compares the
 models of run 19's fifth ECO round, which run 20 built again to the byte
-(sign-off's ``rebuilt``). Section 3's figures are release 1.1.1's. Those of
+(sign-off's ``rebuilt``). The figures of
 release 1.2 are in the run record of runs 19 and 20: setup +0.410 ns, hold
 +0.044 ns, 59.19 mW, latest register 2.194 ns at slow.
 
-12 What the Chip Provides
+12 Spare Cells
+==============
+
+The layout holds 40 clusters of spare cells for the next small functional
+change, which can then be made on the metal layers alone. Each cluster
+``spare_cNN`` is a fixed block of two rows about 34 um wide with 18 cells,
+listed in the table below. ``runs/spare_map.tsv`` gives every spare cell's
+cluster, master, place, orientation and nets, and ``runs/spare_layout.png``
+shows the clusters numbered on the layout.
+
+.. list-table:: Cells of a spare cluster
+   :header-rows: 1
+
+   * - cells
+     - use
+   * - one ``sg13g2_sdfrbp_1``
+     - a register, with scan input and asynchronous reset
+   * - one ``sg13g2_slgcp_1``
+     - a clock gate with test enable
+   * - two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and
+       ``sg13g2_inv_1``, one each of ``sg13g2_xor2_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_a21oi_1`` and ``sg13g2_o21ai_1``
+     - logic
+   * - one ``sg13g2_buf_4``
+     - a buffer for a long or heavy rerouted net
+   * - one ``sg13g2_antennanp``
+     - antenna repair of a rerouted net
+   * - four ``sg13g2_tielo``
+     - tie-low nets ``spare_cNN_lo_a`` to ``_lo_d``
+
+Every input of a spare cell is on one of its cluster's tie-low nets, at
+most eight to a net, and every output and the diode's pin are open. A spare
+flip-flop is held in reset with its output low, and a spare clock gate's
+output stays low, so the spares draw only leakage (about 0.1 uW in all at
+the typical corner). They are on no scan chain and no clock net.
+
+Each lane band holds eight clusters, four along the bank channel at its
+mid-height from the channel's west end to the east end of the lane's logic
+and four a quarter band below the band's top across the lane logic. Eight
+more sit among the register file, control port and combiner at the east
+end of bands 0 to 2. No lane register is further than about 215 um from a
+cluster.
+
+A metal-only change takes a spare's inputs off its tie net and onto the
+new logic's nets, and connects its output, on Metal1 to Metal5. A spare
+flip-flop used as a register is clocked from a leaf of the clock tree near
+it, and is then outside the scan chains unless the change also stitches it
+into one. A rerouted net that breaks the antenna rule is joined to its
+cluster's diode. The chip must then take the new GDS and views, and the
+base layers (Activ to Contact) stay unchanged. The all-layer ECO of
+``eco/`` remains the fallback for a change that the spares cannot carry,
+and it leaves every unused spare in place.
+
+13 Release 1.3
+==============
+
+Release 1.3 is a new layout from the release's own flow, floorplan script,
+outline, pins and grid. The function is release 1.2's: ``STATUS`` bit 20
+is set by an output sample whose I or Q the combiner limited. No port,
+pin, clock, latency, throughput or register address changed, and the LEF
+equals release 1.2's in size, pins and pin shapes (``make compare-lef``
+on run 25). The chip must take the new GDS, netlist and timing models,
+since placement, tree and routing changed everywhere. Every arc of the
+models moved against release 1.2's. Setup and hold of the inputs moved by
+up to 1.03 ns at slow (``bist_din[9]``, then ``ant_i[13]`` and
+``ant_q[10]``) and 0.37 ns at fast (``ant_i[13]``), and clock-to-output by
+up to 0.18 ns (``scan_out[0]``). The port budgets of section 6 still hold
+at sign-off.
+
+The scan chains keep their ports and clock split, and their lengths are
+those of section 8.1. The clock tree ends at its latest register 2.114 ns
+from the pin at slow, 0.086 ns inside the 2.2 ns target, with the SRAM
+clock pins 0.450 to 0.581 ns ahead of their lane's mean register.
+
+The density fill is drawn into the GDS only, so the parasitics of
+sign-off and of the views do not include it. Its effect was measured on
+the release's layout (run 24, the same layout as run 25) with ``make
+fill-effect``, which adds the fill of Metal1 to TopMetal1 to a copy of the
+final database as grounded wiring, extracts both and times both modes at
+both corners. Grounded fill bounds the coupling of floating fill from
+above. The table gives the worst slacks.
+
+.. list-table:: Fill effect on the worst slack (ns)
+   :header-rows: 1
+
+   * - mode and corner
+     - setup, without and with fill
+     - hold, without and with fill
+   * - functional, slow
+     - +0.454, +0.276
+     - +0.192, +0.205
+   * - functional, fast
+     - +3.423, +3.395
+     - +0.055, +0.058
+   * - shift, slow
+     - +3.315, +2.885
+     - +0.192, +0.205
+   * - shift, fast
+     - +6.768, +6.633
+     - +0.055, +0.058
+
+Total capacitance rose by 8.4%, most on the clock tree's heavy nets, and
+the clock reached lane 1's registers 0.04 to 0.08 ns later. The chip can
+take these as the margin that the block's own fill may use.
+
+14 What the Chip Provides
 =========================
 
 The chip must provide the following.
@@ -810,7 +916,7 @@ The chip must provide the following.
 * The scan test patterns, and a BIST controller with its march algorithm
   and comparison.
 
-13 What Was Not Measured
+15 What Was Not Measured
 ========================
 
 The items below were not read or not measured for these notes.
@@ -832,3 +938,5 @@ The items below were not read or not measured for these notes.
   covered by sign-off's shift mode alone.
 * The effect of the -55 C SRAM model at the fast corner was not quantified
   (section 10).
+* The fill effect of section 13 treats the fill as grounded and leaves the
+  Activ and GatPoly fill out. Floating fill was not modelled.

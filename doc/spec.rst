@@ -690,8 +690,8 @@ The tree is built in these steps.
    touched nets are routed again. On run 22 the extraction read the lane
    registers 0.10 ns later than the estimate on average and up to 0.20 ns
    on registers far from their gate, and the SRAM lead step had put lane
-   2's latest register 0.055 ns past the trim. Five buffers took the latest
-   register from 2.251 to 2.110 ns.
+   2's latest register 0.055 ns past the trim. On run 24 five buffers took
+   the latest register from 2.228 to 2.102 ns.
 
 No inverter is in the tree, and no delay cell. The tool's dummy loads (746
 inverters on run 10's tree) and its latency balancing (chains of up to 30
@@ -780,6 +780,9 @@ run 10. Its latest register is 2.198 ns from the pin at the slow corner
 (lane 2), within the 2.2 ns budget, and its mean 1.951 ns. Without the trim
 (run 13) the latest was 2.374 ns. The SRAM clock pins lead their lane's
 mean register by 0.424 to 0.530 ns at the slow corner.
+In release 1.3 (run 25), after the routed trim, the registers lie 1.676 to
+2.114 ns from the pin at slow, and the SRAM clock pins lead by 0.450 to
+0.581 ns.
 
 The combiner and the output registers sit behind gates enabled by the
 strobe, not by any lane enable, so their clock keeps running while every
@@ -812,6 +815,10 @@ included in the totals and excluded from the ratios), with 95.9% of the
 flip-flops gated. Its clock tree draws 2.48 mW at idle, 8.15 mW at half
 load and 13.80 mW on the workload, against 5.53, 15.02 and 24.47 mW in
 run 10, and the standard cells draw 5.48 mW at idle, against 8.57 mW.
+Release 1.3 (run 25) gives 10.0% idle and 54.9% at half load (5.59, 33.04
+and 60.51 mW), 95.8% of its 7,192 functional flip-flops gated, 13.91 mW in
+the clock tree on the workload and 5.48 mW of standard-cell power at idle.
+The 720 spare cells draw about 0.1 uW and are left out of these figures.
 
 14 Floorplan
 ============
@@ -846,7 +853,9 @@ nearest (54.07% expected).
    * - lane bands
      - four of 81 rows (306.18 um) from the north edge, two rows below them
    * - placed utilization
-     - 53.8% in runs 10 and 13 (872,304 um2 of cells and 362,474 um2 of SRAM)
+     - 53.8% in runs 10 and 13 (872,304 um2 of cells and 362,474 um2 of
+       SRAM); 54.10% in run 25 with the spare cells (878,866 um2 of cells,
+       9,580 um2 of them spares), 53.69% without them
 
 The placed area of runs 09 and 10 came out about 5,900 um2 below the
 expectation, because the wire-length repair after placement added 440
@@ -939,8 +948,7 @@ about 190 um short of the core's edge). Eight more sit among the register
 file, control port and combiner, where functional changes land most often.
 Their cells are taken in four groups of equal count by height, each group is
 halved by x, and a cluster goes to each half's median point. No lane cell is
-then further than about 250 um from a cluster (215 um on run 22's cells
-with these points).
+then further than about 250 um from a cluster (220 um on run 24).
 
 The clusters are made by ``flow/spares.tcl`` after the scan chains are
 stitched, so no spare joins a chain or a clock net, and before detailed

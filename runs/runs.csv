@@ -20,3 +20,8 @@ run,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,die area um2,n
 18,59fbccf,GDS and full sign-off,0.413,0.000,0.044,0,0,2362462,release 1.1.1: make signoff from a fresh clone of 59fbccf into an empty build folder in 81 min; run 15's layout and figures to the last digit; block configuration without the density deck: SIGNOFF PASS; density run: TM2.c only; 14 of 14 own steps
 19,ed26682,ECO to GDS and full sign-off,0.410,0.000,0.044,0,0,2362462,release 1.2 ECO rounds 1 to 5 on run 18's build; round 5: dbr_eco SIGNOFF PASS with --record (31 passed); 113 cells added (110 cone and 3 flip-flops) and 15 antenna diodes; 22 swept; no cell moved
 20,259a860,GDS and full sign-off of both levels,0.410,0.000,0.044,0,0,2362462,release 1.2: make signoff from a fresh clone of ed26682 (moved to 259a860 for views and record) into an empty build folder in 109 min; dbr run 18's figures and SIGNOFF PASS; dbr_eco SIGNOFF PASS (32 passed); both density runs TM2.c only; 16 of 16 own steps
+21,1a573cc,GDS and full sign-off,0.399,0.000,0.073,0,0,2362462,release 1.3 first layout with 40 spare clusters; 27 checks passed; power and ir stopped on the bench run's new name; rebuilt and record failed on release 1.1.1's views and figures; floorplan check failed on an ECO hold buffer beside lane 3's odd bank
+22,8f81e99,GDS and partial sign-off,0.520,0.000,0.067,0,,2362462,spare points follow the placed logic (place and route of b295f08); ECO keeps SRAM drivers in their channel and trims the tree on the extraction: latest register 2.251 to 2.110 ns with 5 buffers; record run of 16 checks
+23,8874e8a,placement,,,,,,2362462,release run stopped during placement when the spare points changed
+24,9b510d4,GDS and partial sign-off,0.454,0.000,0.052,0,,2362462,final spare points (south row from the channel's west end; lane registers within 220 um); latest register 2.114 ns; utilization 54.10% with spares and 53.69% without; views; spare map and record committed in 736394c
+25,736394c,GDS and full sign-off,0.454,0.000,0.052,0,0,2362462,release 1.3: make signoff from a fresh clone of 736394c into an empty build folder in 68 min; run 24's layout and figures; SIGNOFF PASS (31 passed); density run TM2.c only; 19 of 19 own steps (spare check; ECO trial kept all 720 spares; latest register 2.114 ns; LEF equal to release 1.2's)

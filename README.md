@@ -17,81 +17,126 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.2 is **signed off**. It adds `STATUS` bit 20, `SATURATED`, as an
-ECO on release 1.1.1's routed layout. Run 20, `make signoff` on a fresh
-clone into an empty build folder (109 minutes), rebuilt release 1.1.1 and
-signed it off with `signoff/dbr.toml` (SIGNOFF PASS, run 18's figures),
-made the ECO from it and signed that off with `signoff/dbr_eco.toml`
-(SIGNOFF PASS, 32 passed), with both density runs listing TM2.c alone and
-16 of 16 own steps passing. `signoff run --release` then passed on its
-build for both `signoff/dbr_eco.toml` and `signoff/dbr.toml`. The clone was commit ed26682, moved by
-`git pull` to 259a860 (the ECO's committed views and record, made from the
-same script on run 18's build) before its ECO steps began. Release 1.2 is
-rebuilt from commit 259a860, which holds its patch series, sign-off
-configurations, committed views and sign-off driver. Later commits leave
-them out of the tree. Release 1.2's figures: setup +0.410 ns, hold
-+0.044 ns, 59.19 mW, latest register 2.194 ns at slow, 113 cells added and
-22 removed by the ECO, none moved.
+Release 1.3 is **signed off**: SIGNOFF PASS for `signoff/dbr.toml` (31
+passed), the density run listing TM2.c alone, 19 of 19 own steps passing,
+and `signoff run --release` passing on the same build. It is a new layout
+of the same block:
+release 1.2's `STATUS` bit 20 is now in the source, 40 spare-cell clusters
+(720 cells) are placed with the logic for metal-only changes, and the clock
+latency meets its 2.2 ns target with 0.086 ns to spare. Run 25 was
+`make signoff` on a fresh clone of commit 736394c into an empty build
+folder, with no pull or checkout during the run
+([runs/25_release_1_3.rst](runs/25_release_1_3.rst)). Commits after
+736394c hold documents only.
 
-Release 1.1.1 stays **signed off** (run 18, commit 59fbccf), and
-`git diff 59fbccf -- rtl constraints flow tb tests` is empty, so `make`
-rebuilds it. Its block configuration runs the kit's main and extra DRC rules
-on the filled GDS without the density deck, whose global rules are a
-finished chip's. The density deck runs in `make signoff` from
-`signoff/dbr_density.toml`, where TM2.c (no TopMetal2 against a 25% global minimum) stays listed in
-[signoff/pending](signoff/pending), because TopMetal2 belongs to the chip.
-Releases 1.2, 1.1.1, 1.1 and 1.0 are described below.
+The earlier releases are rebuilt from their commits. Releases 1.2, 1.1.1
+and 1.0 stay signed off, and release 1.1 never was (TM2.c in its block
+configuration).
 
-The flow inputs are those of commit 968e9b5 apart from a comment in
-`flow/config.mk`, and release 1.1.1's committed views in `views/` are those
-of ecfb965, which runs 18 and 20 built again. The released RTL is frozen at
-commit b8215c4, and release 1.2's is the patched copy. The outline is 1,882.50 x 1,254.96 um
+| release | contents | run | commit |
+| --- | --- | --- | --- |
+| 1.3 | saturation status in the source, 40 spare clusters, new layout | 25 | 736394c |
+| 1.2 | `STATUS` bit 20 as an all-layer ECO on 1.1.1 | 20 | 259a860 |
+| 1.1.1 | release 1.1's layout signed off as a block, density deck apart | 18 | 59fbccf |
+| 1.1 | new clock tree, fill, shift models (not signed off, TM2.c) | 15 | 432e91d |
+| 1.0 | first layout | 10 | 096a05a |
+
+The block configuration `signoff/dbr.toml` runs the kit's main and extra DRC
+rules on the filled GDS without the density deck, whose global rules are a
+finished chip's. `make signoff` runs the density deck from
+`signoff/dbr_density.toml`, where TM2.c (no TopMetal2 against a 25% global
+minimum) stays listed in [signoff/pending](signoff/pending), because
+TopMetal2 belongs to the chip. The outline is 1,882.50 x 1,254.96 um
 (2,362,462 um2), with a core of 1,861.92 x 1,232.28 um in four lane bands
-of 81 rows.
+of 81 rows, and the LEF equals release 1.2's in size, pins and pin shapes
+(`make compare-lef`).
 
 ## Targets and results
 
 The table gives each target of the requirements and of release 1.1 against
-the measured figure of run 18 (sign-off of commit 59fbccf), which equals
-run 15's and run 20's release 1.1.1 level. Release 1.2 (run 20, `dbr_eco`)
-meets every one of them again; where its figure differs it is given after
-the release's, marked 1.2.
+the measured figure of release 1.3 (run 25) and of release 1.2 (run 20).
 
-| target | required | measured | state |
-| --- | --- | --- | --- |
-| core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.413 ns (sine table path of lane 1); 1.2: +0.410 ns | met |
-| hold, every mode and corner | slack >= 0 | +0.044 ns at fast, +0.134 ns at slow (lane 0 phase pointer) | met |
-| scan shift, 25 MHz | slack >= 0 | setup +6.739 ns at slow, hold +0.044 ns at fast; 200 lockup latches between clock branches | met |
-| uncertainty, OCV, port budgets | 260/50 ps, 5%, as specified | sdc and constrained checks pass; port-register skew 0.234 ns of 0.5 (slow) | met |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical check passes; worst SRAM input 0.4610 ns of 0.5952 (lane 1, odd bank, `A_MEN`) | met |
-| clock-pin slew (sign-off, typical) | 150 ps | 95.7 ps | met |
-| clock latency, pin to every register, slow | 2.2 ns | 1.629 to 2.198 ns (run 10: 3.227 to 3.967); 1.2: 1.629 to 2.194 ns | met |
-| SRAM clock lead over the lane's registers, slow | 0.4 to 0.6 ns | 0.424 to 0.530 ns on sign-off's parasitics; 1.2: 0.425 to 0.531 ns | met |
-| clock tree power, workload, typical | 17.0 mW | 13.80 mW (run 10: 24.47) | met |
-| standard-cell power at idle, typical | 6.5 mW | 5.48 mW (run 10: 8.57); 1.2: 5.49 mW | met |
-| outline | 1.5:1, long side west-east | 1.500 (1,882.50 x 1,254.96 um) | met |
-| utilization, placed with scan | 54% | 53.8% | met (53.5 to 54.5) |
-| pin edges and layers | as specified | check_floorplan and check-views' pin checks pass | met |
-| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | no signal wire above Metal5; nothing on TopMetal2 or TopVia2 in the GDS | met |
-| density, `signoff/dbr_density.toml` (the kit's density deck on the filled GDS, main rules again, no extra rules) | the kit's density rules | every global and window rule passes but TM2.c (TopMetal2 0.00% of 25%) | TM2.c listed, the chip's part |
-| static IR drop | 3% per rail | 0.054% VDD, 0.063% VSS | met |
-| power, all lanes disabled | <= 15% of full load | 10.0% | met |
-| power, two of four lanes | <= 60% of full load | 55.0% | met |
-| flip-flops behind a clock gate | >= 90% | 95.9% (6,891 of 7,189); 1.2: 95.8% (6,893 of 7,192) | met |
-| scan chains | full scan | 10 chains shift exactly (9 x 789 or 790, 84); 1.2: chains 2 and 6 are 792 and 791 | met |
-| shift-mode timing models | slow and fast, read by check-views | built and committed; check-views passes (worst hold +0.337 ns slow, +0.064 ns fast) | met |
-| latency | <= 32 cycles | 23 | met |
-| throughput | 2 cycles per output | 2.0 | met |
-| size | estimate about 32,000 cells, plan about 45,000 (specification, section 16) | 45,043 cells after synthesis, buffers and ties aside | 41% over the estimate, within the plan |
-| DRC and LVS, `signoff/dbr.toml` (the kit's main and extra rules on the filled GDS, no density deck) | kit decks, no waiver | DRC: no marker; LVS clean | met |
-| coverage | 90% of lines and branches | 99.8% lines, 99.2% branches; 1.2: 99.9% and 99.7% | met |
-| release 1.2 ECO, `[frozen]` against release 1.1.1 | ports, pins, pin order, outline, placement, clock tree, TopVia1 to TopMetal2 kept; no cell moved; cells added and removed as the ECO reports | 0 changes; 113 added, 22 removed, 0 moved, 0 resized; 430 nets rerouted | met |
+| target | required | release 1.3, run 25 | release 1.2, run 20 | state |
+| --- | --- | --- | --- | --- |
+| core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.454 ns (lane 1 phase evaluator) | +0.410 ns | met |
+| hold, every mode and corner | slack >= 0 | +0.052 ns at fast, +0.190 ns at slow (lane 1 sample input) | +0.044 ns fast | met |
+| scan shift, 25 MHz | slack >= 0 | setup +6.477 ns at slow, hold +0.052 ns at fast; 200 lockup latches | as 1.1.1 | met |
+| uncertainty, OCV, port budgets | 260/50 ps, 5%, as specified | sdc and constrained checks pass; port-register skew 0.173 ns of 0.5 (slow) | met | met |
+| slew, capacitance, fanout (spare tie nets included) | Liberty and SDC limits | electrical check passes; worst SRAM input 0.562 ns of 0.595 (lane 1, odd bank, `A_BIST_MEN`) | 0.461 ns | met |
+| clock-pin slew (sign-off, typical) | 150 ps | 93.5 ps | 95.7 ps | met |
+| clock latency, pin to every register, slow | 2.2 ns, and 0.05 ns to spare | 1.676 to 2.114 ns, 0.086 ns to spare | 1.629 to 2.194 ns | met |
+| SRAM clock lead over the lane's registers, slow | 0.4 to 0.6 ns | 0.450 to 0.581 ns on sign-off's parasitics | 0.425 to 0.531 ns | met |
+| clock tree power, workload, typical | 17.0 mW | 13.91 mW | 13.80 mW | met |
+| standard-cell power at idle, typical | 6.5 mW | 5.48 mW | 5.49 mW | met |
+| outline | 1.5:1, long side west-east | 1.500 (1,882.50 x 1,254.96 um) | same | met |
+| utilization, placed with scan | 53.5 to 54.5% | 54.10% with the spare cells, 53.69% without (9,580 um2 of spares) | 53.8% | met |
+| pin edges, layers and shapes | as specified, equal to release 1.2 | check_floorplan, check-views and `make compare-lef` (268 pins, 340 shapes equal) pass | met | met |
+| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | no signal wire above Metal5; nothing on TopMetal2 or TopVia2 in the GDS | met | met |
+| density, `signoff/dbr_density.toml` | the kit's density rules | every global and window rule passes but TM2.c (TopMetal2 0.00% of 25%) | same | TM2.c listed, the chip's part |
+| static IR drop | 3% per rail | 0.062% VDD, 0.065% VSS | 0.054%, 0.063% | met |
+| power, all lanes disabled | <= 15% of full load | 10.0% | 10.0% | met |
+| power, two of four lanes | <= 60% of full load | 54.9% | 55.0% | met |
+| flip-flops behind a clock gate | >= 90% | 95.8% (6,893 of 7,192, spares left out) | 95.8% | met |
+| scan chains | full scan | 10 chains shift exactly (789 or 790, and 84); the 40 spare flip-flops on none | chains 2 and 6 792 and 791 | met |
+| spare cells | 40 clusters of 18 cells, inputs tied, at most 8 loads a tie net, outputs open | `make check-spares`: 40 clusters, 720 cells, 160 tie nets of at most 8 loads, places equal to the map | none | met |
+| shift-mode timing models | slow and fast, read by check-views | built and committed; check-views passes (worst hold +0.360 ns slow, +0.079 ns fast) | met | met |
+| latency | <= 32 cycles | 23 | 23 | met |
+| throughput | 2 cycles per output | 2.0 | 2.0 | met |
+| size | estimate about 32,000 cells, plan about 45,000 (specification, section 16) | 44,706 logic cells after synthesis, buffers and ties aside | 45,043 (1.1.1) | 40% over the estimate, within the plan |
+| DRC and LVS, `signoff/dbr.toml` | kit decks, no waiver | DRC: no marker; LVS clean | met | met |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.9% lines, 99.7% branches; 29 and 19 | same | met |
 
-The power figures are those of `make views` and `make check-power` on run
-15's netlist with its extracted parasitics at the typical corner: idle
-5.58 mW, half load 33.14 mW and full load 60.56 mW with the SRAMs, which the
-ratios leave out. The clock tree draws 2.48 mW at idle, 8.15 mW at half
-load and 13.80 mW on the workload (run 10: 5.53, 15.02 and 24.47 mW).
+The power figures are those of `make views` and `make check-power` on the
+final netlist with its extracted parasitics at the typical corner.
+
+## Release 1.3
+
+Release 1.3 is the block's next layout
+([runs/25_release_1_3.rst](runs/25_release_1_3.rst)).
+
+- Source. Release 1.2's patch series is applied to `rtl/`, `model/`,
+  `tb/dbr_tb.v` and `tests/cases/` (commit a4e1fbc), which now equal the
+  locked copies, and the bench runs `+test=saturation`. The locked
+  testbench opens its vectors under release 1.2's patched copy
+  (`build/eco/src/tests/cases`) unless told otherwise, so every run in
+  `design.json` passes `+cases=tests/cases`. `constraints/` is unchanged.
+- Spare cells. `flow/spares.tcl` places 40 clusters `spare_c00` to
+  `spare_c39` after the scan chains are stitched: eight per lane band in two
+  rows of four, from the west end of the bank channel to the east end of
+  the lane's logic, and eight among the register file, control port and
+  combiner. Each holds a scan flip-flop, a clock gate, ten logic gates, a
+  `sg13g2_buf_4`, an antenna diode and four tie-low cells, with every input
+  on a tie net of at most eight loads and every output open (specification,
+  section 14.4; integration notes, section 12). They take 9,580 um2. Every
+  lane register lies within 220 um of a cluster. The map is
+  [runs/spare_map.tsv](runs/spare_map.tsv), written by `make spare-map` and
+  checked against the layout by `make check-spares`, and
+  [runs/spare_layout.png](runs/spare_layout.png) shows the clusters.
+- Utilization. 54.10% placed with the spares and 53.69% without them
+  (`make check-floorplan`), inside the project's 53.5 to 54.5% band.
+- Own checks. Every count that finds flip-flops, scan flip-flops or clock
+  gates (scan rules, scan shift, gated share, power) leaves `spare_c*` out
+  and says so.
+- Clock latency. The tree stage trims to 2.02 ns on the run 07 wire values
+  (2.08 ns before), and the ECO stage after routing trims again on sign-off's
+  extraction to 2.12 ns (five buffers made `sg13g2_buf_16`), since the
+  extraction read the lane registers 0.10 ns later than the estimate on
+  average and up to 0.20 ns on registers far from their gate. The latest
+  register is at 2.114 ns at slow.
+- Fill. `make fill-effect` measures the density fill's effect on timing
+  with the fill extracted as grounded wiring: the worst functional setup
+  slack at slow falls from +0.454 to +0.276 ns, shift setup from +3.315 to
+  +2.885 ns, and hold moves by less than 0.02 ns (run 24, the release's
+  layout).
+- All-layer fallback. The tools in `eco/` take the start database
+  (`ECO_START`) and the patch series (`ECO_PATCHES`) as settings. Their
+  sweep of unloaded start cells, their hold of start cells around repair
+  and their choice of reset and scan-enable nets skip `spare_c*`.
+  `make eco-trial` runs the ECO on the release's routed database with a
+  trial patch and compares all 720 spare cells with the start, and
+  `make eco-trial-bad` must fail on a copy with one spare removed.
+- Release 1.2's patch series, `signoff/dbr_eco*.toml` and `eco/views` stay
+  in history at 259a860, and `make signoff` no longer builds them.
 
 ## Release 1.2
 
@@ -99,9 +144,11 @@ Release 1.2 adds `STATUS` bit 20, `SATURATED`: sticky, write 1 to clear,
 set by an output sample whose I or Q the combiner limited to 0x7FFF or
 0x8000 (interface, sections 3 and 4; specification, section 6.4). It is an
 ECO on release 1.1.1's routed layout
-([runs/20_eco_release.rst](runs/20_eco_release.rst)), and
-`git diff 59fbccf -- rtl constraints flow tb tests` is empty, so `make`
-still rebuilds release 1.1.1 and signs it off with `signoff/dbr.toml`.
+([runs/20_eco_release.rst](runs/20_eco_release.rst)), signed off on run 20
+(setup +0.410 ns, hold +0.044 ns, 59.19 mW, latest register 2.194 ns at
+slow, 113 cells added and 22 removed, none moved). It is rebuilt from commit
+259a860, where `make signoff` builds release 1.1.1 and the ECO and signs
+off both.
 
 - The change was the patch series `eco/0001` to `eco/0004` of commit
   259a860 (RTL, model and generator, vectors, testbench), from which
@@ -133,18 +180,12 @@ still rebuilds release 1.1.1 and signs it off with `signoff/dbr.toml`.
   1.1.1's below its first line. The integration notes (section 11) give
   the Liberty differences.
 
-The tools in `eco/` stay as the all-layer fallback, with the start database
-(`ECO_START`) and the patch series (`ECO_PATCHES`) as make settings. The
-sweep of start cells left with no load, the hold of start cells from
-repair and the choice of reset and scan-enable nets skip the spare cells
-(`spare_c*`), so an ECO leaves every spare in place. `make eco-trial` shows
-it on a routed database with spares.
-
 ## Release 1.1.1
 
 Release 1.1.1 signs off release 1.1's layout as a block
 ([runs/18_block_signoff.rst](runs/18_block_signoff.rst)). No flow input that
-changes the layout changed.
+changes the layout changed. It is rebuilt by `make signoff` at commit
+59fbccf.
 
 - `signoff/dbr.toml` runs the kit's DRC without the density deck. The fill
   stays in the top cell of the checked GDS, so the main rules check every
@@ -222,86 +263,68 @@ integration are in [doc/integration.rst](doc/integration.rst).
 
 ## Not done and known weaknesses
 
-- Release 1.2's `[frozen]` table holds TopVia1 to TopMetal2, not Metal1 to
-  Metal5 as the change request asked. The check holds a listed layer
-  unchanged and fails on an excused name that matches no change. The ECO
-  routes on Metal1 to Metal5 by design, and the detailed router also moved
-  wires of 44 to 129 nets per layer that the ECO did not route again (run
-  19), so those layers are recorded as `nets_rerouted` instead.
-- Sign-off's `cells_added` leaves antenna diodes out, as it does fillers
-  (113 counted against the ECO's 128 in run 19), so the goal holds the cone
-  cells, new flip-flops and repair cells, and the ECO's report names the 15
-  diodes apart.
-- Rerouting every port net (design review E4) moved the port timing of the
-  release 1.2 models by up to 0.029 ns and the input capacitance of
-  `ant_q[11]` and `ant_q[13]` by 0.026 and 0.022 pF at slow (integration
-  notes, section 11).
-- No mutant of the random draw fell in release 1.2's new logic, so mutation
-  tested none of it. Six faults were planted by hand in a copy of the
-  patched RTL once (held I decision stuck, Q decision dropped, pulse a cycle
-  early, bit 20 not clearable, read bit 20 stuck, exact limit counted as
-  saturated), and each failed `+test=saturation`. These are not kept as a
-  repeatable check.
-- The saturation run finds the core cycle in which a control-port access
-  is performed from its own reads, so the read in the event's cycle helps
-  define that timing. The writes are checked against it independently.
-- The patched model's BIST handling of the read windows is simplified, so
-  the reads after BIST in the saturation run compare bit 20 only.
-- The utilization rule of `make eco-check-floorplan` reads the start's
-  placed database, so an ECO's new cells are not counted in it (128 in
-  release 1.2).
-- `eco/eco.tcl` locks the start cells in two places with the same loop, as
-  run 20 ran it.
-- `eco/cones.py` finds changed registers only through a new flip-flop: a
-  change must add at least one, and every register whose cone reads a new
-  one is rebuilt. A change that alters logic without a new flip-flop is
-  outside the all-layer ECO.
-- Run 20's clone took two commits by `git pull` (the ECO's views and its
-  sign-off record, made by the same ECO script on run 18's build) after its
-  release flow had started and before its ECO steps, so it was not a clone
-  of one commit throughout. Its ECO gave round 5's report line for line and
-  its models byte for byte.
-- The clock latency meets its 2.2 ns target by 0.002 ns. Sign-off read the
-  latest register 0.123 ns later than the flow's estimate on which the trim
-  aimed at 2.08 ns (`make clock-rc-fit` on that layout: the estimate is
-  0.069 ns early on the lane registers, standard deviation 0.040 ns). A
-  change to the tree must lower the trim's budget
-  (runs/15_latency_trim.rst).
-- The flow's clock wire estimate (run 07's fit) reads this kind of tree
-  0.07 to 0.12 ns early at the slow corner for the lane registers. A refit
-  within 0.041 ns on run 12 exists but is not used, because the tree's
-  nominal delays were read on the old values; the SRAM lead's range and
-  the trim's budget in the flow allow for the difference.
+- The locked testbench opens its vectors under `build/eco/src/tests/cases`
+  (release 1.2's patched copy) unless `+cases=` says otherwise. Every run
+  of `design.json` passes `+cases=tests/cases`, so sign-off names the runs
+  `test=workload,cases=cases` and so on. A bench run without it fails on a
+  fresh checkout.
+- No mutant of either draw falls in the saturation logic, so mutation tests
+  none of it. Nine hand-planted faults of sign-off's kinds each failed the
+  bench once and are not kept as a check. A second draw (`--seed 13`)
+  catches 22 of 30, below the 26 that sign-off's own draw passes with 29.
+  Of its survivors, 25 (lane 2's `DELAY_D1_LO` write decode), 27 (a swap
+  armed less than two samples ahead is accepted), 28 (a first output marked
+  on a disabled lane) and 90 (`core_up` never reset) look like gaps of the
+  bench, and 10 and 108 are undecided. They were read from the RTL, not
+  simulated. The bench is locked and holds the twelve runs that sign-off
+  allows, so no test was added.
+- Mutants 26 and 104 of sign-off's draw (read window, `odd_decided`
+  inverted and `fetch_decided` never reset) survive; they are equivalent to
+  the design at the ports ([runs/10_release.rst](runs/10_release.rst)).
+- The clock latency has 0.086 ns of its 2.2 ns target to spare on sign-off's
+  parasitics. The flow's clock-wire estimate (run 07's fit) reads the lane
+  registers 0.10 ns early on average and up to 0.20 ns early far from their
+  gate, so the tree stage's trim alone leaves the target short, and the ECO
+  stage trims again on the extraction. With the fill extracted as grounded
+  wiring, the clock reaches lane 1's registers 0.04 to 0.08 ns later.
+- The fill's effect on timing was measured once, on run 24's layout, as
+  grounded wiring on Metal1 to TopMetal1, which bounds floating fill from
+  above. Activ and GatPoly fill were not extracted. The fill stays out of
+  the parasitics of sign-off and of the views.
+- A spare flip-flop used by a metal-only change is on no scan chain unless
+  the change stitches it into one. The metal-only change itself, and its
+  `[frozen]` check of the base layers, are not tried in this release.
+- `make eco-trial`'s patch changes no function by reading only. The trial
+  layout was not signed off or simulated, and the trial with the spare skip
+  turned off was run only on release 1.1.1's database with spares added
+  (the sweep stopped on a `dont_touch` spare).
+- The final Verilog netlist of the flow has no antenna diodes, so the checks
+  that read it see 680 spare cells, and `make check-spares` reads the
+  database, which has all 720.
 - The timing models hold no OCV derate, because `write_timing_model`
   leaves the constraints' 5% derates out (the slow shift model came out the
   same without them). The chip must derate the block's arcs itself
   (integration notes, section 2). The functional models come from the same
   command and were not tested that way.
-- The ECO holds the scan inputs against a launch at the earliest SRAM
-  clock pin with sign-off's OCV and the ports' `sg13g2_buf_4` driver, which
-  reads them 0.075 to 0.118 ns worse at slow than the shift models do
-  (0.057 to 0.071 at fast), so the four repaired inputs end at 0.54 to
-  0.77 ns of hold slack at slow in `make check-views`. Its reference pin is
-  the earliest at the fast corner. At slow another SRAM clock pin is
-  0.056 ns earlier, which the OCV more than makes up for
-  (runs/18_block_signoff.rst).
+- The ECO holds the scan inputs against a launch at the earliest SRAM clock
+  pin with sign-off's OCV and the ports' `sg13g2_buf_4` driver, which reads
+  them more pessimistically than the shift models do
+  ([runs/18_block_signoff.rst](runs/18_block_signoff.rst)).
 - The block alone breaks the kit's TM2.c (no TopMetal2 against a 25% global
   minimum), because TopMetal2 belongs to the chip. It stays listed under
   the density configuration. With the block's own fill, the other layers
   meet their density rules.
-- The fill is not in the extracted parasitics of sign-off or the views,
-  and its effect on timing was not measured.
-- Mutants 26 and 104 (read window, `odd_decided` inverted and
-  `fetch_decided` never reset) survive; they are equivalent to the design at
-  the ports ([runs/10_release.rst](runs/10_release.rst)).
+- The all-layer ECO's utilization rule (`make eco-check-floorplan`) reads the
+  start's placed database, so an ECO's new cells are not counted in it.
+  `eco/cones.py` finds changed registers only through a new flip-flop, so a
+  change that alters logic without one is outside the all-layer ECO.
+- Release 1.2's own open items (its `[frozen]` layers, `cells_added`
+  without antenna diodes, port timing moved by rerouting, the clone moved by
+  `git pull` during run 20) are in its README at commit 259a860.
 - The packaged `func.sdc` and `shift.sdc` are the project's constraints
   resolved into plain SDC on the final layout at the slow corner; their port
   delays refer to a register clock pin inside the block
   (`-reference_pin`), as sign-off times them.
-- The ECO stage was proved on run 07's database (25 hold and 2 slew misses
-  repaired); on runs 10 and 13 it found nothing to repair, on run 12 it
-  repaired one hold miss, and on runs 14 and 15 the four scan inputs and
-  the paths under its 0.03 ns hold margin.
 - The scan-shift check simulates clock skew by stepping the clock gates in
   0.2 ns steps. It is not the layout's timing. The structural lockup rule in
   `check_floorplan` covers the steps between branches.
@@ -318,18 +341,17 @@ It runs the model's unit tests, checks that the committed vectors equal the
 generator's output, runs each own check on a bad input that it must reject,
 runs the scan-shift check on its own small netlists with lockup latches,
 reads the density configuration with `signoff validate`, runs
-`signoff run --only lock,design,bench,mutants,coverage` for `dbr`, takes
-the flow through placement, runs `signoff run --early` on the placed database and
-holds it to the floorplan, scan and lockup rules. Release 1.2's CI, which
-also built and checked its patched copy, took 19 minutes for commit
-259a860 beside run 20's sign-off on the same machine and 12 minutes for
-bc333ef alone, on fresh clones with an empty HOME. `make signoff` rebuilds
-the layout to GDS, runs the whole sign-off beside the density run, the
-power ratios and the trial ECO (`make eco-trial`, with `eco-trial-bad`),
-then the other own checks and the hand-off views. In run 20
-this took 109 minutes from an empty build folder, release 1.2's ECO and
-its sign-off included. The flow runs on a fixed 7 threads, so that a run
-repeats.
+`signoff run --only lock,design,bench,mutants,coverage` for `dbr` (with
+`+test=saturation`), takes the flow through placement, runs
+`signoff run --early` on the placed database, holds it to the floorplan,
+scan and lockup rules, and runs the all-layer ECO's patched copy,
+synthesis and cone finder on the trial patch. CI took RUN_CI_TIME on a fresh
+clone of CI_COMMIT with an empty HOME. `make signoff` rebuilds the layout to
+GDS, runs the whole sign-off beside the density run, the power ratios and
+the trial ECO (`make eco-trial`, with `eco-trial-bad`), then the other own
+checks, the hand-off views, the clock targets and the LEF comparison. In
+run 25 this took 68 minutes from an empty build folder. The flow runs on a
+fixed 7 threads, so that a run repeats.
 
 | target | what it does |
 | --- | --- |
@@ -348,6 +370,9 @@ repeats.
 | `make clock-tree` | the clock tree by group (levels, buffers, latency, spread), mean arrivals, SRAM lead and the worst SRAM input slew of each bank, on sign-off's parasitics |
 | `make clock-tree-cts` | the same on the tree stage's database with the flow's estimate |
 | `make clock-rc-fit` | the flow's clock-wire estimate against sign-off's extraction |
+| `make check-clock` | latest register with at least 0.05 ns of the 2.2 ns latency to spare, SRAM lead 0.4 to 0.6 ns, tree power 17.0 mW and idle power 6.5 mW, from `make clock-tree` and the views' power reports |
+| `make compare-lef` | the built LEF's size, class, pins and pin shapes against release 1.2's (`tests/fixtures/dbr_release_1_2.lef`); obstructions reported only |
+| `make spare-picture` | `runs/spare_layout.png`, the routed layout with each spare cluster circled and numbered |
 | `make fill-effect` | worst setup and hold paths of both modes and corners with the density fill extracted as grounded VSS wiring, against the layout without it, in `build/fill_effect/fill_effect.txt`; `FILL_EFFECT_INPUT` names another build's results folder |
 | `make size` | the synthesized size by unit, written into the specification |
 | `make layout-picture`, `clock-picture` | `runs/layout.png`, `runs/clock_tree.png` and `runs/clock_nets.png` from the final report's pictures |
@@ -379,11 +404,12 @@ repeats.
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact reference model and the vector generator |
 | `tests/cases/` | generated vectors, and bad inputs for the own checks |
+| `tests/fixtures/` | release 1.2's LEF, the reference of `make compare-lef` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings and Tcl hooks by stage |
 | `scripts/` | the own checks, CI and sign-off drivers |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, review and integration notes |
 | `runs/` | run table, run records, pictures and the spare map |
-| `views/` | the committed abstract and timing models of release 1.1.1, written by `make views-commit` |
+| `views/` | the committed abstract and timing models of release 1.3, written by `make views-commit` |
 | `eco/` | the all-layer ECO scripts: patched copy, cone finder, layout ECO, spare comparison, `[frozen]` writer and picture |
