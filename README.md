@@ -345,8 +345,8 @@ reads the density configuration with `signoff validate`, runs
 `+test=saturation`), takes the flow through placement, runs
 `signoff run --early` on the placed database, holds it to the floorplan,
 scan and lockup rules, and runs the all-layer ECO's patched copy,
-synthesis and cone finder on the trial patch. CI took RUN_CI_TIME on a fresh
-clone of CI_COMMIT with an empty HOME. `make signoff` rebuilds the layout to
+synthesis and cone finder on the trial patch. CI passed 11 of 11 steps in 9 minutes on a fresh
+clone of 959c96b with an empty HOME. `make signoff` rebuilds the layout to
 GDS, runs the whole sign-off beside the density run, the power ratios and
 the trial ECO (`make eco-trial`, with `eco-trial-bad`), then the other own
 checks, the hand-off views, the clock targets and the LEF comparison. In
