@@ -63,6 +63,7 @@ include scripts/Makefile.own.inc
 # Patched copy and layout ECO on a routed database
 # ---------------------------------------------------------------------------
 include eco/Makefile.inc
+include eco/Makefile.mo.inc
 
 # Constraints and taps on the placed design
 early: place
