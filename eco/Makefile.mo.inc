@@ -29,3 +29,75 @@ mo-synth:
 # Testbench, mutants and coverage of the patched copy
 mo-bench: mo-src
 	$(SIGNOFF) run $(MO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-mo-bench
+
+# ------------------------------------------------------------------------------
+# Metal-only layout
+# ------------------------------------------------------------------------------
+# Each stage keeps the hash of its inputs' content in its stamp and runs
+# again only when that changes. The start is the release's final database.
+MO_START   = $(FLOW_RESULTS)/6_final.odb
+MO_RESULTS = $(MO_WORK)/flow/results/ihp-sg13g2/dbr/base
+MO_LOGS    = $(MO_WORK)/flow/logs/ihp-sg13g2/dbr/base
+MO_STAMPS  = $(MO_WORK)/stamps
+MO_THREADS = 4
+MO_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_ROOT)/flow/config.mk \
+             DBR_ROOT=$(ECO_ROOT) NUM_CORES=$(MO_THREADS) WORK_HOME=$(MO_WORK)/flow
+
+mo_stage = key=$$(cat $(2) | sha256sum | cut -c1-16); \
+	if [ "$$key" = "$$(cat $(MO_STAMPS)/$(1) 2> /dev/null)" ]; then \
+	    echo "mo $(1): inputs unchanged"; exit 0; fi; \
+	rm -f $(MO_STAMPS)/$(1); mkdir -p $(MO_STAMPS); \
+	$(3) && echo "$$key" > $(MO_STAMPS)/$(1)
+
+.PHONY: mo-map mo-route mo-layout
+
+# Spare cells rewired in a copy of the start; no wire changes here
+mo-map: $(FLOW_STAMPS)/final.done
+	@$(call mo_stage,map,$(MO_START) $(ECO_ROOT)/eco/no_lane_map.tcl,\
+	    mkdir -p $(MO_RESULTS) $(MO_LOGS) \
+	    && MO_MAP_INPUT=$(MO_START) MO_MAP_OUT=$(MO_RESULTS) \
+	        openroad -no_init -exit $(ECO_ROOT)/eco/no_lane_map.tcl < /dev/null > $(MO_LOGS)/no_lane_map.log 2>&1 \
+	    && grep "^no_lane_map: [0-9]" $(MO_LOGS)/no_lane_map.log \
+	    || { grep "FAIL\|ERROR\|Error" $(MO_LOGS)/no_lane_map.log; exit 1; })
+
+# The touched nets routed with every other wire held
+mo-route: mo-map
+	@$(call mo_stage,route,$(MO_RESULTS)/no_lane_mapped.odb $(MO_RESULTS)/touched_nets.txt $(ECO_ROOT)/eco/mo_route.tcl \
+	    $(wildcard $(ECO_ROOT)/eco/mo_route.py) $(FLOW_RESULTS)/6_final.sdc,\
+	    cp $(FLOW_RESULTS)/6_final.sdc $(MO_RESULTS)/5_route.sdc \
+	    && $(MO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/eco/mo_route.tcl RUN_LOG_NAME_STEM=5_mo_route \
+	        MO_ROUTE_INPUT=$(MO_RESULTS)/no_lane_mapped.odb MO_ROUTE_NETS=$(MO_RESULTS)/touched_nets.txt \
+	        MO_ROUTE_OUTPUT=$(MO_RESULTS)/5_route.odb > $(MO_WORK)/route.log 2>&1 \
+	    && grep -h "^mo_route:" $(MO_LOGS)/5_mo_route.log \
+	    || { tail -30 $(MO_WORK)/route.log; exit 1; })
+
+# Extraction and timing of the routed change, then the finishing stage,
+# GDS and density fill as the release makes them
+mo-layout: mo-route
+	@$(call mo_stage,layout,$(MO_RESULTS)/5_route.odb $(ECO_ROOT)/flow/eco_parasitics.tcl $(ECO_ROOT)/flow/fill.py,\
+	    $(MO_ORFS) ECO_INPUT=5_route.odb ECO_NAME=5_mo_after run RUN_SCRIPT=$(ECO_ROOT)/flow/eco_parasitics.tcl \
+	        RUN_LOG_NAME_STEM=5_mo_after > $(MO_WORK)/layout.log 2>&1 \
+	    && grep -h "FLW-0963" $(MO_LOGS)/5_mo_after.log \
+	    && $(MO_ORFS) do-finish do-gds >> $(MO_WORK)/layout.log 2>&1 \
+	    && $(or $(PYTHON_EXE),python3) $(ECO_ROOT)/flow/fill.py $(MO_RESULTS)/6_final.gds $(MO_RESULTS)/6_fill.gds.part \
+	        $(FILL_WORKERS) > $(MO_LOGS)/6_fill.log 2>&1 \
+	    && mv $(MO_RESULTS)/6_fill.gds.part $(MO_RESULTS)/6_fill.gds && grep "^fill:" $(MO_LOGS)/6_fill.log \
+	    || { tail -30 $(MO_WORK)/layout.log; exit 1; })
+
+# ------------------------------------------------------------------------------
+# Sign-off's record of the change
+# ------------------------------------------------------------------------------
+# signoff/dbr_mo_frozen.toml names the new clock sink and sets the goal of
+# rerouted nets to the mapping script's count; mo-frozen-check fails when the
+# committed file differs from the one that this mapping gives.
+MO_FROZEN = $(MO_WORK)/dbr_mo_frozen.toml
+
+.PHONY: mo-frozen mo-frozen-check
+$(MO_FROZEN): $(ECO_ROOT)/eco/mo_frozen.py mo-map
+	$(PYTHON) $(ECO_ROOT)/eco/mo_frozen.py $(MO_RESULTS)/touched_nets.txt $(MO_RESULTS)/used_spares.txt $@
+
+mo-frozen: $(MO_FROZEN)
+	cp $(MO_FROZEN) $(ECO_ROOT)/signoff/dbr_mo_frozen.toml
+
+mo-frozen-check: $(MO_FROZEN)
+	diff -q $(MO_FROZEN) $(ECO_ROOT)/signoff/dbr_mo_frozen.toml

@@ -1,7 +1,7 @@
 # ===========================================================================
 # dbr_mo.toml : sign-off of release 1.4, metal-only change on release 1.3
 # ===========================================================================
-include = ["signoff/dbr.limits.toml", "signoff/dbr_power.toml"]
+include = ["signoff/dbr.limits.toml", "signoff/dbr_power.toml", "signoff/dbr_mo_frozen.toml"]
 design  = "build/mo/design.json"
 
 [files]
@@ -11,6 +11,9 @@ gds   = "build/mo/flow/results/ihp-sg13g2/dbr/base/6_fill.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# As for the release, the kit's DRC runs without its density deck, and
+# signoff/dbr_mo_density.toml runs it on the same GDS.
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -68,3 +71,16 @@ reason = "read word held by the core until the acknowledge falls; the configurat
 workload = "test=workload,cases=cases"
 from_ns  = 45000
 to_ns    = 78000
+
+# ---------------------------------------------------------------------------
+# The metal-only change against release 1.3's final database
+# ---------------------------------------------------------------------------
+# signoff/dbr_mo_frozen.toml, written from the mapping script's lists, names
+# the spare flip-flop as the clock tree's new sink and sets the goals: no
+# cell added, removed, moved or resized, and exactly the touched nets
+# rerouted. Every mask from Via4 up is held.
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/dbr/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.4 adds STATUS bit 21 in metal only, on spare cells of release 1.3: the spare flip-flop that holds the flag joins a leaf net of STATUS's clock gate as a new sink, and only Metal1 to Metal4 and Via1 to Via3 are rerouted"
