@@ -20,6 +20,10 @@ ECO_OWN_CASES      ?= $(ECO_OWN_SOURCES)/tests/cases
 ECO_OWN_VIEWS      ?= $(ECO_OWN_WORK)/views
 # Threads of the clock tree session
 ECO_OWN_THREADS    ?= 4
+# The mapping script's list of used spares, once it has been written. The
+# own checks treat the listed spares as functional cells.
+ECO_OWN_SPARES     ?= $(wildcard $(ECO_OWN_RESULTS)/used_spares.txt)
+ECO_OWN_SPARE_MAP  ?= $(ECO_OWN_WORK)/spare_map.tsv
 
 # The ECO keeps every placement of its start, so utilization is read from
 # the start's placed database
@@ -36,8 +40,8 @@ eco_own_fresh = for input in $(1); do \
 	done
 
 .PHONY: eco-check-own eco-check-scan eco-check-reset eco-check-power eco-check-gates eco-check-floorplan \
-        eco-check-topmetal eco-clock-tree eco-check-clock eco-views-models eco-views \
-        eco-views-commit eco-check-views
+        eco-check-spares eco-spare-map eco-check-topmetal eco-clock-tree eco-check-clock eco-views-models \
+        eco-views eco-views-commit eco-check-views
 
 eco-check-own: eco-check-reset eco-check-scan eco-check-power eco-check-gates
 
@@ -54,22 +58,22 @@ eco-check-reset:
 # ------------------------------------------------------------------------------
 eco-check-scan:
 	@$(call eco_own_require,$(call eco_own_final,v))
-	SCAN_SHIFT_WORK=$(ECO_OWN_WORK)/scan_shift scripts/scan_shift.sh $(call eco_own_final,v)
+	SPARES_USED=$(ECO_OWN_SPARES) SCAN_SHIFT_WORK=$(ECO_OWN_WORK)/scan_shift scripts/scan_shift.sh $(call eco_own_final,v)
 
 # ------------------------------------------------------------------------------
 # Power ratios
 # ------------------------------------------------------------------------------
 eco-check-power:
 	@$(call eco_own_require,$(call eco_own_final,v) $(ECO_OWN_POWER_SPEF) $(ECO_OWN_BENCH) $(ECO_OWN_CASES))
-	POWER_RATIO_WORK=$(ECO_OWN_WORK)/power_ratio POWER_RATIO_BENCH=$(ECO_OWN_BENCH) POWER_RATIO_CASES=$(ECO_OWN_CASES) \
-	    scripts/power_ratio.sh $(call eco_own_final,v) $(ECO_OWN_POWER_SPEF)
+	SPARES_USED=$(ECO_OWN_SPARES) POWER_RATIO_WORK=$(ECO_OWN_WORK)/power_ratio POWER_RATIO_BENCH=$(ECO_OWN_BENCH) \
+	    POWER_RATIO_CASES=$(ECO_OWN_CASES) scripts/power_ratio.sh $(call eco_own_final,v) $(ECO_OWN_POWER_SPEF)
 
 # ------------------------------------------------------------------------------
 # Clock-gate coverage
 # ------------------------------------------------------------------------------
 eco-check-gates:
 	@$(call eco_own_require,$(call eco_own_final,v))
-	GATE_COVERAGE_WORK=$(ECO_OWN_WORK)/gate_coverage scripts/gate_coverage.sh $(call eco_own_final,v)
+	SPARES_USED=$(ECO_OWN_SPARES) GATE_COVERAGE_WORK=$(ECO_OWN_WORK)/gate_coverage scripts/gate_coverage.sh $(call eco_own_final,v)
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan rules
@@ -77,11 +81,27 @@ eco-check-gates:
 eco-check-floorplan:
 	@$(call eco_own_require,$(ECO_OWN_PLACED) $(call eco_own_final,odb))
 	@mkdir -p $(ECO_OWN_WORK)/check_floorplan
-	CHECK_DB=$(call eco_own_final,odb) CHECK_PLACED_DB=$(ECO_OWN_PLACED) CHECK_FINAL_DB=$(call eco_own_final,odb) \
-	    $(CHECK_FLOORPLAN) \
+	SPARES_USED=$(ECO_OWN_SPARES) CHECK_DB=$(call eco_own_final,odb) CHECK_PLACED_DB=$(ECO_OWN_PLACED) \
+	    CHECK_FINAL_DB=$(call eco_own_final,odb) $(CHECK_FLOORPLAN) \
 	    > $(ECO_OWN_WORK)/check_floorplan/check_floorplan.log 2>&1; \
 	    status=$$?; grep -v "^OpenROAD\|^Features\|^This program\|^Components" \
 	    $(ECO_OWN_WORK)/check_floorplan/check_floorplan.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Places are held to the release's committed map, since no spare moves. The
+# ECO's own map, with its used cells marked, is written to ECO_OWN_SPARE_MAP.
+eco-check-spares:
+	@$(call eco_own_require,$(call eco_own_final,odb))
+	SPARES_USED=$(ECO_OWN_SPARES) CHECK_DB=$(call eco_own_final,odb) SPARE_MAP=$(ECO_OWN_ROOT)/runs/spare_map.tsv \
+	    $(CHECK_SPARES)
+
+eco-spare-map:
+	@$(call eco_own_require,$(call eco_own_final,odb))
+	SPARES_USED=$(ECO_OWN_SPARES) SPARE_DB=$(call eco_own_final,odb) SPARE_MAP=$(ECO_OWN_SPARE_MAP) \
+	    openroad -no_init -no_splash -exit scripts/spare_map.tcl < /dev/null
+	sed -i '1s/written by make spare-map/written by make eco-spare-map/' $(ECO_OWN_SPARE_MAP)
 
 # ------------------------------------------------------------------------------
 # Nothing on TopMetal2 in the filled GDS

@@ -48,6 +48,24 @@ if {[dict get $settings SCAN_CHAINS_CORE] + 1 != $scan_chains} {
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
+
+# Spare cells on the used list count as functional cells
+source [file join [file dirname [info script]] spares_used.tcl]
+if {[catch {spares_used} used_spares]} {
+    fail $used_spares
+    exit 1
+}
+foreach name $used_spares {
+    if {[$block findInst $name] eq "NULL"} {
+        fail "used spare $name is not in $::env(CHECK_DB)"
+        exit 1
+    }
+}
+proc is_unused_spare {inst} {
+    global used_spares
+    set name [$inst getName]
+    return [expr {[string match spare_c* $name] && $name ni $used_spares}]
+}
 proc um {dbu} {
     return [ord::dbu_to_microns $dbu]
 }
@@ -105,7 +123,7 @@ foreach inst [$area_block getInsts] {
     } elseif {[$master getType] in {CORE CORE_ANTENNACELL}
               && ![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
-        if {[string match spare_c* [$inst getName]]} {
+        if {[is_unused_spare $inst]} {
             set spare_area [expr {$spare_area + $area}]
         }
     }
@@ -366,15 +384,19 @@ proc clock_root {inst} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
-# Spare flip-flops (spare_c*) carry a scan pin but belong to no chain
+# Unused spare flip-flops (spare_c*) carry a scan pin but belong to no chain
 set scan_flops 0
 set spare_flops 0
+set used_flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
-    if {[string match spare_c* [$inst getName]]} {
+    if {[is_unused_spare $inst]} {
         incr spare_flops
     } else {
         incr scan_flops
+        if {[string match spare_c* [$inst getName]]} {
+            incr used_flops
+        }
     }
 }
 
@@ -405,6 +427,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             break
         }
         set inst [$load getInst]
+        if {[is_unused_spare $inst]} {
+            fail "chain $chain passes the unlisted spare [$inst getName]"
+        }
         incr length
         if {[set root [clock_root $inst]] ni $clocks} {
             lappend clocks $root
@@ -426,6 +451,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 }
 set spare_note "$spare_flops spare flip-flops (spare_c*) left out"
+if {[llength $used_spares]} {
+    append spare_note ", $used_flops used spare flip-flops counted"
+}
 if {$complete == $scan_chains && $chained == $scan_flops} {
     pass "$scan_chains scan chains hold all $scan_flops scan flip-flops, $spare_note"
 } else {

@@ -1,7 +1,8 @@
 # ==============================================================================
 # check_spares.tcl : spare-cell clusters on the final dbr layout
 # ==============================================================================
-# openroad -exit scripts/check_spares.tcl, with CHECK_DB and SPARE_MAP set
+# openroad -exit scripts/check_spares.tcl, with CHECK_DB and SPARE_MAP set, and
+# SPARES_USED where a metal-only change uses spares
 
 set clusters  40
 set tie_loads 8
@@ -91,13 +92,60 @@ for {set number 0} {$number < $clusters} {incr number} {
 }
 
 # ------------------------------------------------------------------------------
+# Used spares
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] spares_used.tcl]
+if {[catch {spares_used} used_spares]} {
+    fail $used_spares
+    exit 1
+}
+foreach name $used_spares {
+    if {![dict exists $spares $name]} {
+        fail "$name of the used list is no spare cell of the layout"
+    } elseif {[string match *_tielo_* $name]} {
+        fail "$name of the used list is a tie cell"
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Inputs and outputs
 # ------------------------------------------------------------------------------
 set tied_inputs  0
 set open_outputs 0
 set open_diodes  0
+set used_cells   0
 dict for {name inst} $spares {
     regexp {^(spare_c\d\d)_(\w+)$} $name -> cluster suffix
+
+    # A listed cell must have left its tie nets and drive a load. Inputs it
+    # still has on its own tie nets are allowed.
+    if {$name in $used_spares && ![string match tielo_* $suffix]} {
+        set taken 0
+        set driving 0
+        foreach iterm [signal_iterms $inst] {
+            set net [$iterm getNet]
+            if {$suffix ne "diode" && [$iterm isInputSignal]} {
+                if {$net eq "NULL"} {
+                    fail "[pin_name $iterm] of the used $name is unconnected"
+                } elseif {![regexp "^${cluster}_lo_\[a-d\]\$" [$net getName]]} {
+                    incr taken
+                }
+            } elseif {$net ne "NULL" && [llength [other_terms $net $iterm]]} {
+                incr taken
+                incr driving
+            }
+        }
+        if {!$taken} {
+            fail "$name is on the used list but still tied and open"
+        } elseif {!$driving} {
+            fail "$name is on the used list but drives nothing"
+        } else {
+            incr used_cells
+        }
+        continue
+    }
+
+    set faults $failures
     foreach iterm [signal_iterms $inst] {
         set net [$iterm getNet]
         set pin [pin_name $iterm]
@@ -125,6 +173,9 @@ dict for {name inst} $spares {
         } else {
             incr open_outputs
         }
+    }
+    if {$failures > $faults && ![string match tielo_* $suffix]} {
+        fail "$name is in use but not on the used list"
     }
 }
 
@@ -216,7 +267,7 @@ if {$map_file eq ""} {
         incr line_number
         if {[string match #* $line] || [string match cluster\t* $line]} continue
         set fields [split $line \t]
-        if {[llength $fields] != 8} {
+        if {[llength $fields] != 9 || [lindex $fields 8] ni {yes no}} {
             fail "$map_file line $line_number unread: $line"
             continue
         }
@@ -251,8 +302,9 @@ if {$map_file eq ""} {
 # Verdict
 # ------------------------------------------------------------------------------
 puts [format "check_spares: %d of %d clusters complete, %d cells, %d inputs tied, %d of %d tie nets good (at most %d loads),\
-%d outputs and %d diodes open, %d FIRM, %d dont_touch, %s" $complete $clusters [dict size $spares] $tied_inputs \
-    $good_ties [expr {4 * $clusters}] $most_loads $open_outputs $open_diodes $firm $held $map_text]
+%d outputs and %d diodes open, %d FIRM, %d dont_touch, %s%s" $complete $clusters [dict size $spares] $tied_inputs \
+    $good_ties [expr {4 * $clusters}] $most_loads $open_outputs $open_diodes $firm $held $map_text \
+    [expr {[llength $used_spares] ? ", $used_cells of [llength $used_spares] listed cells in use" : ""}]]
 if {$failures} {
     puts "check_spares: $failures failures"
     exit 1

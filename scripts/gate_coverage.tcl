@@ -5,6 +5,7 @@
 set netlist $::env(NETLIST)
 set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+source [file join [file dirname [info script]] spares_used.tcl]
 
 # ---------------------------------------------------------------------------
 # Design
@@ -19,6 +20,18 @@ if {[string match *.odb $netlist]} {
     link_design dbr
 }
 set block [ord::get_db_block]
+
+# Spare cells on the used list count as functional cells
+if {[catch {spares_used} used_spares]} {
+    puts "gate_coverage $used_spares"
+    exit 1
+}
+foreach name $used_spares {
+    if {[$block findInst $name] eq "NULL"} {
+        puts "gate_coverage used spare $name is not in $netlist"
+        exit 1
+    }
+}
 
 proc grouped {number} {
     while {[regsub {^(\d+)(\d{3})} $number {\1,\2} number]} {}
@@ -55,18 +68,22 @@ proc clock_source {net} {
     return "loop"
 }
 
-# Spare flip-flops (spare_c*) are clocked by a tie cell and left out
+# Unused spare flip-flops (spare_c*) are clocked by a tie cell and left out
 set flops 0
 set gated 0
 set spares 0
+set used_flops 0
 set others [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
         continue
     }
     if {[string match spare_c* [$inst getName]]} {
-        incr spares
-        continue
+        if {[$inst getName] ni $used_spares} {
+            incr spares
+            continue
+        }
+        incr used_flops
     }
     incr flops
     set source [clock_source [[$inst findITerm CLK] getNet]]
@@ -85,8 +102,9 @@ if {$flops == 0} {
     exit 1
 }
 set share [expr {100.0 * $gated / $flops}]
-puts [format "gate_coverage %.1f %% (%s of %s flops) in %s, %d spare flip-flops (spare_c*) left out" \
-    $share [grouped $gated] [grouped $flops] $netlist $spares]
+puts [format "gate_coverage %.1f %% (%s of %s flops) in %s, %d spare flip-flops (spare_c*) left out%s" \
+    $share [grouped $gated] [grouped $flops] $netlist $spares \
+    [expr {[llength $used_spares] ? ", $used_flops used spare flip-flops counted" : ""}]]
 dict for {source count} $others {
     puts [format "gate_coverage ungated %6s  %s" [grouped $count] $source]
 }

@@ -146,8 +146,10 @@ for run in $runs; do
     [ "${macros#* }" = "$count" ] || fail "$run: $count SRAM macros, ${macros#* } reported"
     macros=${macros% *}
 
-    # Spare cells (spare_c*) are left out of the cell power
+    # Unused spare cells (spare_c*) are left out of the cell power
     spare_count=$(awk '$1 == "spare" && $2 == "cells" { print $3 }' $work/$run.spares.txt)
+    used_count=$(awk '$1 == "used" && $2 == "spare" && $3 == "cells" { print $4 }' $work/$run.spares.txt)
+    [ -n "$used_count" ] || fail "$run: no count of used spare cells in $work/$run.spares.txt"
     spares=$(awk '$4 ~ /^[0-9.]+e[-+][0-9]+$/ && NF == 5 { sum += $4; rows++ } END { printf "%.6e %d", sum, rows }' \
         $work/$run.spares.txt)
     [ -n "$spare_count" ] && [ "${spares#* }" = "$spare_count" ] \
@@ -167,9 +169,11 @@ awk -v f="${cell_mw[workload]}" 'BEGIN { exit !(f > 0) }' || fail "no full-load 
 idle=$(awk -v i="${cell_mw[idle]}" -v f="${cell_mw[workload]}" 'BEGIN { printf "%.1f", 100 * i / f }')
 half=$(awk -v h="${cell_mw[half]}" -v f="${cell_mw[workload]}" 'BEGIN { printf "%.1f", 100 * h / f }')
 parasitics=${spef:-none}
+spare_note="spare cells (spare_c*) left out"
+[ "$used_count" = 0 ] || spare_note="unused spare cells (spare_c*) left out, $used_count used ones counted"
 
 echo "power_ratio idle/full $idle % (target $idle_target %), half/full $half % (target $half_target %)," \
-     "typical corner, spare cells (spare_c*) left out, netlist $netlist, parasitics $parasitics"
+     "typical corner, $spare_note, netlist $netlist, parasitics $parasitics"
 awk -v r="$idle" -v t="$idle_target" 'BEGIN { exit !(r <= t) }' || fail "idle/full $idle % over $idle_target %"
 awk -v r="$half" -v t="$half_target" 'BEGIN { exit !(r <= t) }' || fail "half/full $half % over $half_target %"
 exit 0

@@ -4,6 +4,7 @@
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set out $::env(OUT)
+source [file join [file dirname [info script]] spares_used.tcl]
 
 # ---------------------------------------------------------------------------
 # Typical corner, 1.20 V and 25 C
@@ -36,10 +37,20 @@ if {[llength $macros]} {
     report_power -instances $macros -digits 5 >> $out.macros.txt
 }
 
-# Spare cells, which the ratios leave out
-set spares [get_cells -quiet spare_c*]
+# Unused spare cells, which the ratios leave out. Spares on the used list
+# count with the other cells.
+set used_spares [spares_used]
+foreach name $used_spares {
+    if {[get_cells -quiet $name] eq ""} {
+        error "used spare $name is not in $::env(NETLIST)"
+    }
+}
+set spares [lmap cell [get_cells -quiet spare_c*] {
+    expr {[get_full_name $cell] in $used_spares ? [continue] : $cell}
+}]
 set listing [open $out.spares.txt w]
 puts $listing "spare cells [llength $spares]"
+puts $listing "used spare cells [llength $used_spares]"
 close $listing
 if {[llength $spares]} {
     report_power -instances $spares -digits 5 >> $out.spares.txt

@@ -6,6 +6,7 @@ set netlist $::env(NETLIST)
 set work    $::env(WORK)
 set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+source [file join [file dirname [info script]] spares_used.tcl]
 
 # ---------------------------------------------------------------------------
 # Design
@@ -29,8 +30,22 @@ proc stop {message} {
     exit 1
 }
 
-proc is_spare {inst} {
-    return [string match spare_c* [$inst getName]]
+# Spare cells on the used list count as functional cells
+if {[catch {spares_used} used]} {
+    stop $used
+}
+set used_spares [dict create]
+foreach name $used {
+    if {[set inst [$block findInst $name]] eq "NULL"} {
+        stop "used spare $name is not in $netlist"
+    }
+    dict set used_spares $name $inst
+}
+
+proc is_unused_spare {inst} {
+    global used_spares
+    set name [$inst getName]
+    return [expr {[string match spare_c* $name] && ![dict exists $used_spares $name]}]
 }
 
 proc is_scan_flop {inst} {
@@ -70,12 +85,12 @@ proc clock_source {inst} {
 # ---------------------------------------------------------------------------
 # Chains, traced back from each scan output
 # ---------------------------------------------------------------------------
-# Spare flip-flops (spare_c*) have a scan pin but are on no chain
+# Unused spare flip-flops (spare_c*) have a scan pin but are on no chain
 set scan_total 0
 set spare_flops 0
 set spare_cells 0
 foreach inst [$block getInsts] {
-    if {[is_spare $inst]} {
+    if {[is_unused_spare $inst]} {
         incr spare_cells
         if {[is_scan_flop $inst]} {
             incr spare_flops
@@ -126,6 +141,9 @@ for {set index 0} {$index < 10} {incr index} {
             set invert [expr {!$invert}]
             set net [[$inst findITerm A] getNet]
         } elseif {[is_scan_flop $inst]} {
+            if {[is_unused_spare $inst]} {
+                stop "chain $index passes the unlisted spare [$inst getName]"
+            }
             if {[[$driver getMTerm] getName] eq "Q_N"} {
                 set invert [expr {!$invert}]
             }
@@ -163,6 +181,10 @@ for {set index 0} {$index < 10} {incr index} {
 close $chain_file
 puts "scan_shift traced $on_chains of $scan_total scan flops on chains, through $latches lockup latches"
 puts "scan_shift left out $spare_cells spare cells (spare_c*), $spare_flops of them flip-flops"
+if {[dict size $used_spares]} {
+    set used_flops [llength [lmap inst [dict values $used_spares] {expr {[is_scan_flop $inst] ? $inst : [continue]}}]]
+    puts "scan_shift counted [dict size $used_spares] used spare cells from $::env(SPARES_USED), $used_flops of them flip-flops"
+}
 if {$on_chains != $scan_total} {
     stop "[expr {$scan_total - $on_chains}] scan flops are on no chain"
 }
@@ -188,15 +210,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Spare cells are dropped from the copy. Their flip-flops never clock, so
-# their probes would report flops that were never annotated.
+# Unused spare cells are dropped from the copy. Their flip-flops never
+# clock, so their probes would report flops that were never annotated.
 set input [open $source r]
 set output [open $work/netlist.v w]
 set count 0
 set dropped 0
 set in_spare 0
 while {[gets $input line] >= 0} {
-    if {!$in_spare && [regexp {^\s*(\S+)\s+spare_c\S*\s*\(} $line -> master] && [dict exists $masters $master]} {
+    if {!$in_spare && [regexp {^\s*(\S+)\s+(spare_c\S*)\s*\(} $line -> master name]
+        && [dict exists $masters $master] && ![dict exists $used_spares $name]} {
         set in_spare 1
         incr dropped
     }
@@ -266,7 +289,7 @@ puts $sdf "(DELAYFILE\n(SDFVERSION \"3.0\")\n(DESIGN \"dbr\")\n(DIVIDER .)\n(TIM
 set flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_s?df} $master] || [is_spare $inst]} {
+    if {![regexp {^sg13g2_s?df} $master] || [is_unused_spare $inst]} {
         continue
     }
     set paths ""
