@@ -800,8 +800,9 @@ The layout holds 40 clusters of spare cells for the next small functional
 change, which can then be made on the metal layers alone. Each cluster
 ``spare_cNN`` is a fixed block of two rows about 34 um wide with 18 cells,
 listed in the table below. ``runs/spare_map.tsv`` gives every spare cell's
-cluster, master, place, orientation and nets, and ``runs/spare_layout.png``
-shows the clusters numbered on the layout.
+cluster, master, place, orientation and nets, and whether a metal-only change
+uses it, and ``runs/spare_layout.png`` shows the clusters numbered on the
+layout.
 
 .. list-table:: Cells of a spare cluster
    :header-rows: 1
@@ -845,6 +846,14 @@ cluster's diode. The chip must then take the new GDS and views, and the
 base layers (Activ to Contact) stay unchanged. The all-layer ECO of
 ``eco/`` remains the fallback for a change that the spares cannot carry,
 and it leaves every unused spare in place.
+
+A change names the spares that it uses in a list, one instance to a line,
+which the own checks read from ``SPARES_USED``. Listed spares count as
+functional cells in the scan shift, the chain rule, the clock-gate share and
+the power ratios. The spare check holds every other spare to its tie nets
+with its outputs open, and it fails a spare that is off its tie nets but not
+listed, and a listed spare that is still tied and open or drives nothing.
+Without a list, every spare is held as unused.
 
 13 Release 1.3
 ==============

@@ -99,6 +99,7 @@ eco-check-spares:
 
 eco-spare-map:
 	@$(call eco_own_require,$(call eco_own_final,odb))
+	@mkdir -p $(dir $(ECO_OWN_SPARE_MAP))
 	SPARES_USED=$(ECO_OWN_SPARES) SPARE_DB=$(call eco_own_final,odb) SPARE_MAP=$(ECO_OWN_SPARE_MAP) \
 	    openroad -no_init -no_splash -exit scripts/spare_map.tcl < /dev/null
 	sed -i '1s/written by make spare-map/written by make eco-spare-map/' $(ECO_OWN_SPARE_MAP)
