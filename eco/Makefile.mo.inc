@@ -101,3 +101,28 @@ mo-frozen: $(MO_FROZEN)
 
 mo-frozen-check: $(MO_FROZEN)
 	diff -q $(MO_FROZEN) $(ECO_ROOT)/signoff/dbr_mo_frozen.toml
+
+# ------------------------------------------------------------------------------
+# Own checks and hand-off views of the changed layout
+# ------------------------------------------------------------------------------
+# The ECO level's targets with the metal-only work folder. The abstract must
+# equal release 1.3's committed LEF.
+.PHONY: mo-clock-tree mo-views-models mo-views mo-views-commit mo-compare-lef
+
+mo-check-%:
+	$(MO_MAKE) eco-check-$*
+
+mo-clock-tree:
+	$(MO_MAKE) eco-clock-tree
+
+mo-views-models:
+	$(MO_MAKE) eco-views-models
+
+mo-views:
+	$(MO_MAKE) eco-views
+
+mo-views-commit:
+	$(MO_MAKE) eco-views-commit
+
+mo-compare-lef:
+	$(MAKE) --no-print-directory compare-lef LEF_REFERENCE=views/dbr.lef LEF_CANDIDATE=$(MO_WORK)/views/dbr.lef

@@ -143,7 +143,8 @@ ECO_OWN_VIEWS_MAKE = $(MAKE) --no-print-directory -f $(ECO_OWN_ROOT)/flow/Makefi
                      VIEWS_RESULTS=$(ECO_OWN_RESULTS) VIEWS_DIR=$(ECO_OWN_VIEWS) \
                      VIEWS_STAGE=$(call eco_own_final,odb) VIEWS_ODB=$(call eco_own_final,odb) \
                      VIEWS_FILL=$(ECO_OWN_RESULTS)/6_fill.gds VIEWS_GDS=$(ECO_OWN_RESULTS)/6_fill.gds \
-                     POWER_RATIO=$(ECO_OWN_WORK)/power_ratio POWER_SIGNOFF=$(ECO_OWN_SIGNOFF)/power
+                     POWER_RATIO=$(ECO_OWN_WORK)/power_ratio POWER_SIGNOFF=$(ECO_OWN_SIGNOFF)/power \
+                     SPARES_USED=$(ECO_OWN_SPARES)
 
 # The models to be committed name the ECO's targets in their first line
 eco_own_committed = $(addprefix $(ECO_OWN_VIEWS)/,dbr.lef dbr_slow.lib dbr_fast.lib dbr_shift_slow.lib dbr_shift_fast.lib)

@@ -90,13 +90,16 @@ proc group_of {inst} {
 # flattened logic and the cells that the flow added do not. Such a cell is
 # given to a lane when it lies in the fan-in of that lane's named cells and of
 # no other lane's, and to the shared logic otherwise. The spare cells
-# (spare_c*) form a part of their own, which the totals leave out.
+# (spare_c*) form a part of their own, which the totals leave out, except
+# those that a metal-only change lists as used (SPARES_USED).
+source [file join [file dirname [info script]] .. scripts spares_used.tcl]
+set used_spares [spares_used]
 set lanes {0 1 2 3}
 set lane_of [dict create]
 set unnamed {}
 foreach inst [get_cells *] {
     set name [get_full_name $inst]
-    if {[string match spare_c* $name]} {
+    if {[string match spare_c* $name] && $name ni $used_spares} {
         dict set lane_of $name spares
     } elseif {[regexp {^g_lane\[(\d+)\]\.} $name -> lane]} {
         dict set lane_of $name $lane

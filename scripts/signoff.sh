@@ -90,6 +90,40 @@ step check-views  make check-views
 step clock        make check-clock
 step lef          make compare-lef
 
+# ---------------------------------------------------------------------------
+# Release 1.4: the metal-only change on this layout
+# ---------------------------------------------------------------------------
+# The rebuilt start must match release 1.3's GDS on every layer before the
+# change is made. The layout and its sign-off then run as for the release,
+# on build/mo.
+failed_before=$failed
+step mo-start      make mo-start-check
+if [ "$failed" -eq "$failed_before" ]; then
+    step mo-layout     make mo-layout
+    step mo-frozen     make mo-frozen-check
+    step mo-masks      make mo-masks
+    step mo-models     make mo-views-models
+
+    start mo-signoff   signoff run signoff/dbr_mo.toml -j "$jobs" --out build/signoff/dbr_mo
+    start mo-density   signoff run signoff/dbr_mo_density.toml --only drc -j 4 --out build/signoff/dbr_mo_density
+    start mo-power     make mo-check-power
+    step mo-reset      make mo-check-reset
+    step mo-scan       make mo-check-scan
+    step mo-gates      make mo-check-gates
+    step mo-floorplan  make mo-check-floorplan
+    step mo-spares     make mo-check-spares
+    step mo-topmetal   make mo-check-topmetal
+    collect
+
+    step mo-clocktree  make mo-clock-tree
+    step mo-views      make mo-views
+    step mo-check-views make mo-check-views
+    step mo-clock      make mo-check-clock
+    step mo-lef        make mo-compare-lef
+else
+    echo "sign-off: release 1.4 not started, since the rebuilt start differs from release 1.3"
+fi
+
 echo "sign-off: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
