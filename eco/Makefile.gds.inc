@@ -24,7 +24,7 @@ MO_MASKS_RELEASED :=
 
 gds_comma := ,
 
-.PHONY: mo-fingerprints mo-start-check mo-start-check-bad mo-masks
+.PHONY: mo-fingerprints mo-start-check mo-start-check-bad mo-masks mo-masks-bad
 
 # ------------------------------------------------------------------------------
 # Release 1.3's fingerprints
@@ -59,3 +59,14 @@ mo-masks: mo-start-check
 	$(GDS_LAYERS) compare $(MO_START_GDS) $(MO_GDS) --masks $(MO_MASKS) \
 	    --allow $(MO_MASKS_ALLOWED)$(if $(strip $(MO_MASKS_RELEASED)),$(gds_comma)$(strip $(MO_MASKS_RELEASED)))
 	@echo "mo-masks: $$(wc -l < $(MO_MASKS)) changed masks in $(MO_MASKS)"
+
+# One Metal2 and one Metal5 shape moved in a copy of the start: Metal5 must
+# stop the list, and both must be listed
+mo-masks-bad: $(MO_START_STAGE)
+	@mkdir -p $(MO_GDS_SCRATCH)
+	$(GDS_PYTHON) $(ECO_ROOT)/tests/cases/own/gds_moved_shape.py $(MO_START_GDS) $(MO_GDS_SCRATCH)/moved_metal.gds \
+	    --layer 10/0 --layer 67/0
+	@$(call expect_fail,$(GDS_LAYERS) compare $(MO_START_GDS) $(MO_GDS_SCRATCH)/moved_metal.gds \
+	    --masks $(MO_GDS_SCRATCH)/masks.txt --allow $(MO_MASKS_ALLOWED),^FAIL changed: Metal5$$)
+	@printf 'Metal2\t10\nMetal5\t67\n' | cmp -s - $(MO_GDS_SCRATCH)/masks.txt \
+	    || { echo "$@: the mask list is not Metal2 and Metal5"; exit 1; }

@@ -72,7 +72,7 @@ def layer_name(names, layer):
 # ------------------------------------------------------------------------------
 # Fingerprints of a layout
 # ------------------------------------------------------------------------------
-layout = kdb.Layout()
+layout = None
 top = None
 PACK_BOX = struct.Struct("<cq4q").pack
 
@@ -122,7 +122,9 @@ def flat_counts():
 
 
 def read_layout(path):
-    global top
+    """A fresh layout for each file, since reading into a used one merges."""
+    global layout, top
+    layout = kdb.Layout()
     try:
         layout.read(path)
     except RuntimeError as error:
