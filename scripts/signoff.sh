@@ -120,6 +120,11 @@ if [ "$failed" -eq "$failed_before" ]; then
     step mo-check-views make mo-check-views
     step mo-clock      make mo-check-clock
     step mo-lef        make mo-compare-lef
+
+    # The release 1.4 checks, each on a bad input that it must reject
+    step mo-start-bad  make mo-start-check-bad
+    step mo-masks-bad  make mo-masks-bad
+    step mo-spares-bad make check-spares-used-bad
 else
     echo "sign-off: release 1.4 not started, since the rebuilt start differs from release 1.3"
 fi
