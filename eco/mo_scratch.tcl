@@ -11,13 +11,12 @@ set work $::env(MO_SCRATCH_WORK)
 # ------------------------------------------------------------------------------
 # Every net that is not routed here becomes special, with its wiring as
 # special wires. The router never changes a special net and keeps every other
-# net clear of its shapes. A branch net keeps its new pins and one old pin
-# (the kept pin); its old wiring and other pins go onto a special net of
-# their own, less the shapes on the kept pin, so that the router can reach it.
-proc hold_paths {swire paths skip} {
+# net clear of its shapes. A branch net keeps its new pins and one old pin of
+# each piece of its old wiring. The router reads a special box with no shape
+# type as a path with extended ends, so the boxes are typed COREWIRE.
+proc hold_paths {swire paths} {
     set tech [ord::get_db_tech]
     foreach path $paths {
-        if {$skip ne {} && [any_touch [lindex $path 1] $skip]} continue
         set last ""
         foreach op [lindex $path 0] {
             switch [lindex $op 0] {
@@ -140,7 +139,7 @@ if {$::env(MO_SCRATCH_STEP) eq "held"} {
             $net setSpecial
             incr held
             if {$paths ne {}} {
-                hold_paths [odb::dbSWire_create $net ROUTED] $paths {}
+                hold_paths [odb::dbSWire_create $net ROUTED] $paths
                 odb::dbWire_destroy $wire
             }
             continue
@@ -167,7 +166,7 @@ if {$::env(MO_SCRATCH_STEP) eq "held"} {
                     lappend piece_paths $path
                 }
             }
-            hold_paths [odb::dbSWire_create $owner ROUTED] $piece_paths {}
+            hold_paths [odb::dbSWire_create $owner ROUTED] $piece_paths
         }
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
