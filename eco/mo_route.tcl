@@ -591,7 +591,9 @@ proc notch_patches {report} {
     foreach {- type sources x1 y1 x2 y2 layer} [regexp -all -inline -line \
         {violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
         if {$type ne "Metal Spacing" || [llength $sources] != 1 || ![string match net:* $sources]} continue
-        set name [string range [lindex $sources 0] 4 end]
+        # The source is read as a string, since a bus bit's escaped brackets
+        # would be lost as a list element
+        set name [string range [string trim $sources] 4 end]
         if {$name ni $touched} continue
         lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * 1000)}}] x1 y1 x2 y2
         set x [expr {($x1 + $x2) / 2}]

@@ -1,9 +1,8 @@
 # ==============================================================================
 # no_lane_map.tcl : STATUS bit 21 mapped onto spare cells
 # ==============================================================================
-# Reads release 1.3's final database and rewires spare cells of cluster 37
-# (among the STATUS flip-flops) and one mux of clusters 36 and 35 each into
-# the NO_LANE flag. No cell is
+# Reads release 1.3's final database and rewires spare cells of clusters 37
+# (among the STATUS flip-flops), 36 and 35 into the NO_LANE flag. No cell is
 # added, moved or resized, and no wire is touched here: the routing step
 # routes the nets that this script lists.
 
@@ -32,10 +31,21 @@ set status_scan_en  net12967
 set chain_before    {u_regs.status\[2\]_reg}
 set chain_after     {u_regs.status\[1\]_reg}
 
-set cluster spare_c37
-set clear_cluster spare_c36
-set read_cluster  spare_c35
-set flag    ${cluster}_dff
+# Spare cells by role. Held wiring of other nets covers the output pins of
+# cluster 37's flip-flop, second NOR and first inverter (Metal2 over the
+# Metal1 pin, 0.98 to 1.42 of the pin area), and the router could not reach
+# them without a short, so cluster 36 gives those roles.
+set lanes_low_gate  spare_c37_nor2_a
+set lanes_high_gate spare_c36_nor2_a
+set set_gate        spare_c37_nand2_a
+set clear_gate      spare_c36_mux2
+set flag            spare_c36_dff
+set data_gate       spare_c36_o21ai
+set event_gate      spare_c37_a21oi
+set event_inverter  spare_c37_inv_b
+set enable_gate     spare_c37_mux2
+set mask_gate       spare_c37_nand2_b
+set read_gate_spare spare_c35_mux2
 
 # ------------------------------------------------------------------------------
 # Helpers
@@ -176,24 +186,24 @@ foreach name $before_nets {
 set lanes_01  [new_net no_lane_lanes_01]
 set lanes_23  [new_net no_lane_lanes_23]
 set set_n     [new_net no_lane_set_n]
-join_pin ${cluster}_nor2_a A  [find_net [lindex $lane_active 0]]
-join_pin ${cluster}_nor2_a B  [find_net [lindex $lane_active 1]]
-join_pin ${cluster}_nor2_a Y  $lanes_01
-join_pin ${cluster}_nor2_b A  [find_net [lindex $lane_active 2]]
-join_pin ${cluster}_nor2_b B  [find_net [lindex $lane_active 3]]
-join_pin ${cluster}_nor2_b Y  $lanes_23
-join_pin ${cluster}_nand2_a A $lanes_01
-join_pin ${cluster}_nand2_a B $lanes_23
-join_pin ${cluster}_nand2_a Y $set_n
+join_pin $lanes_low_gate A  [find_net [lindex $lane_active 0]]
+join_pin $lanes_low_gate B  [find_net [lindex $lane_active 1]]
+join_pin $lanes_low_gate Y  $lanes_01
+join_pin $lanes_high_gate A  [find_net [lindex $lane_active 2]]
+join_pin $lanes_high_gate B  [find_net [lindex $lane_active 3]]
+join_pin $lanes_high_gate Y  $lanes_23
+join_pin $set_gate A $lanes_01
+join_pin $set_gate B $lanes_23
+join_pin $set_gate Y $set_n
 
 # ------------------------------------------------------------------------------
 # Clear term: STATUS write with bit 21
 # ------------------------------------------------------------------------------
 # The mux's A1 stays on its tie net, so clear = write select ? bit 21 : 0
 set clear [new_net no_lane_clear]
-join_pin ${clear_cluster}_mux2 A0 [find_net $write_bit]
-join_pin ${clear_cluster}_mux2 S  [find_net $status_write_n]
-join_pin ${clear_cluster}_mux2 X  $clear
+join_pin $clear_gate A0 [find_net $write_bit]
+join_pin $clear_gate S  [find_net $status_write_n]
+join_pin $clear_gate X  $clear
 
 # ------------------------------------------------------------------------------
 # Flag flip-flop
@@ -203,10 +213,10 @@ join_pin ${clear_cluster}_mux2 X  $clear
 set flag_q    [new_net no_lane_flag]
 set flag_q_n  [new_net no_lane_flag_n]
 set flag_d    [new_net no_lane_flag_d]
-join_pin ${cluster}_o21ai A1 $flag_q_n
-join_pin ${cluster}_o21ai A2 $clear
-join_pin ${cluster}_o21ai B1 $set_n
-join_pin ${cluster}_o21ai Y  $flag_d
+join_pin $data_gate A1 $flag_q_n
+join_pin $data_gate A2 $clear
+join_pin $data_gate B1 $set_n
+join_pin $data_gate Y  $flag_d
 join_pin $flag D        $flag_d
 join_pin $flag Q        $flag_q
 join_pin $flag Q_N      $flag_q_n
@@ -224,16 +234,16 @@ join_pin $chain_after SCD $flag_q
 set event_n  [new_net no_lane_event_n]
 set event    [new_net no_lane_event]
 set enable   [new_net no_lane_enable]
-join_pin ${cluster}_a21oi A1 $lanes_01
-join_pin ${cluster}_a21oi A2 $lanes_23
-join_pin ${cluster}_a21oi B1 $clear
-join_pin ${cluster}_a21oi Y  $event_n
-join_pin ${cluster}_inv_a A  $event_n
-join_pin ${cluster}_inv_a Y  $event
-join_pin ${cluster}_mux2 A0  [find_net $gate_enable]
-join_pin ${cluster}_mux2 A1  $event
-join_pin ${cluster}_mux2 S   $event
-join_pin ${cluster}_mux2 X   $enable
+join_pin $event_gate A1 $lanes_01
+join_pin $event_gate A2 $lanes_23
+join_pin $event_gate B1 $clear
+join_pin $event_gate Y  $event_n
+join_pin $event_inverter A  $event_n
+join_pin $event_inverter Y  $event
+join_pin $enable_gate A0  [find_net $gate_enable]
+join_pin $enable_gate A1  $event
+join_pin $enable_gate S   $event
+join_pin $enable_gate X   $enable
 join_pin $status_gate GATE   $enable
 
 # ------------------------------------------------------------------------------
@@ -244,12 +254,12 @@ join_pin $status_gate GATE   $enable
 # saturation flag. The mux's A0 stays on its tie net.
 set read_mask [new_net no_lane_read_n]
 set read_term [new_net no_lane_read_terms]
-join_pin ${cluster}_nand2_b A [find_net $status_select]
-join_pin ${cluster}_nand2_b B $flag_q
-join_pin ${cluster}_nand2_b Y $read_mask
-join_pin ${read_cluster}_mux2 A1 [find_net $read_terms]
-join_pin ${read_cluster}_mux2 S  $read_mask
-join_pin ${read_cluster}_mux2 X  $read_term
+join_pin $mask_gate A [find_net $status_select]
+join_pin $mask_gate B $flag_q
+join_pin $mask_gate Y $read_mask
+join_pin $read_gate_spare A1 [find_net $read_terms]
+join_pin $read_gate_spare S  $read_mask
+join_pin $read_gate_spare X  $read_term
 join_pin $read_gate A2        $read_term
 
 # ------------------------------------------------------------------------------
