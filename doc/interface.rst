@@ -330,6 +330,9 @@ Reads of the lane registers return the shadow values, not the active ones.
    * - 20
      - ``SATURATED``
      - a combined output sample had its I or Q saturated (from release 1.2)
+   * - 21
+     - ``NO_LANE``
+     - a core cycle passed in which ``LANE_ACTIVE`` read 0 (from release 1.4)
 
 From release 1.2, ``SATURATED`` is set by an output sample whose I or Q the
 combiner limited to 0x7FFF or 0x8000. A sum that rounds exactly to 32,767 or
@@ -340,6 +343,15 @@ has stopped. ``core_rst_n`` clears the bit and ``cfg_rst_n`` leaves it.
 Samples that were past a lane's read staging when BIST was enabled still leave
 the combiner and can set it. While every lane is disabled the beam is zero and
 the bit is never set.
+
+From release 1.4, ``NO_LANE`` is set in every core cycle in which no lane is
+active, which is every cycle in which a ``LANE_ACTIVE`` read would return 0,
+and it reads as 1 from the next cycle on. Its reset value is 0, but every lane
+is disabled after ``core_rst_n``, so the bit reads 1 from the first cycles
+after the reset until a swap has made a lane active and a 1 has been written
+to it. While a lane is active the bit keeps its value until a clearing write.
+A clearing write in a cycle without an active lane leaves it set.
+``core_rst_n`` clears the bit and ``cfg_rst_n`` leaves it.
 
 4 Requests That Meet
 ====================
@@ -368,6 +380,18 @@ register or resource in the same core cycle.
    * - ``STATUS`` write and a saturated output (from release 1.2)
      - as for any status event: a write in the sample's ``beam_valid`` cycle
        leaves ``SATURATED`` set, a write in any later cycle clears it
+   * - swap and ``LANE_ACTIVE`` read
+     - a read in the fourth core cycle after the sampling cycle of the swap's
+       sample, or later, returns the new enables, and a read in an earlier
+       cycle the old ones
+   * - ``STATUS`` write and no active lane (from release 1.4)
+     - a write in a cycle in which ``LANE_ACTIVE`` reads 0 leaves ``NO_LANE``
+       set, and a write in the first cycle in which it reads non-zero clears it
+   * - ``STATUS`` read and the first cycle without an active lane (from
+       release 1.4)
+     - a read in the first cycle in which ``LANE_ACTIVE`` reads 0 returns
+       ``NO_LANE`` as it was before that cycle, and a read in the next cycle
+       returns it as 1
    * - ``SWAP_TIME`` write while armed
      - the armed time does not change
    * - BIST access and functional access

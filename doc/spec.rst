@@ -373,6 +373,17 @@ effect at a swap. The active enable E(n) and weight W(n) of output n are the
 values in force at that output's swap state, so the new values apply from the
 swap's own output onward, on I and Q alike.
 
+The active enables are read back in ``LANE_ACTIVE``, which shows a swap from
+the fourth core cycle after the sampling cycle of the swap's sample (cycle 0 of
+the schedule in section 9). From release 1.4 the register file sets
+``STATUS`` bit 21 (``NO_LANE``) at the end of every core cycle in which none
+of them is 1, so a beam recorded while every antenna is stowed is flagged.
+The set term is the NOR of the four ``lane_active`` inputs of the register
+file, and like every status event it wins over a clearing write in the same
+cycle, so the bit can be cleared only while a lane is active. Because every
+lane is disabled after ``core_rst_n``, the bit reads 1 from the first cycles
+after that reset.
+
 7.2 Contribution
 ----------------
 
