@@ -7,11 +7,12 @@ reset in mid-traffic, with every lane disabled:
 - the bit reads 1 after the core reset, with every other bit cleared, and a
   clear while no lane is active leaves it set
 - LANE_ACTIVE read in the last cycle before and the first cycle after an
-  enabling and a disabling swap of lane 0 alone, at the cycle that the
+  enabling and a disabling swap of one lane alone, at the cycle that the
   interface document gives in section 4
+- a clear with each lane alone active clears the bit, and it is set again
+  once that lane is disabled
 - a clear in the last cycle without a lane loses, and the bit then holds
   with a lane active, also across cfg_rst_n alone
-- a clear with a lane active clears it
 - a read in the first cycle without a lane returns 0, a read in the second
   returns 1, and a clear in the first cycle with a lane wins
 
@@ -46,7 +47,7 @@ diff -ruN a/tb/dbr_tb.v b/tb/dbr_tb.v
      cfg_read_reg(REG_COUNT_LO, data);
      cfg_check_reg(REG_COUNT_HI, 32'h0, 32'hFFFF_FFFF);
      cfg_write_reg(8'h08, 32'hFFFF_FFFF);
-@@ -2065,12 +2069,135 @@
+@@ -2065,12 +2069,144 @@
      shadow_reset;
      wait_beam;
      wait_core_cycles(100);
@@ -68,10 +69,12 @@ diff -ruN a/tb/dbr_tb.v b/tb/dbr_tb.v
 +  end
 +endfunction
 +
-+// Swaps lane 0's enable in, alone, and performs one access in the core cycle
-+// offset from the first one in which LANE_ACTIVE shows the swap. The request
-+// edge is chosen first and the swap count follows from it.
++// Swaps one lane's enable in, the others staying disabled, and performs one
++// access in the core cycle offset from the first one in which LANE_ACTIVE
++// shows the swap. The request edge is chosen first and the swap count
++// follows from it.
 +task lane_swap_access;
++  input integer lane;
 +  input         enable;
 +  input         write;
 +  input  [7:0]  address;
@@ -84,7 +87,7 @@ diff -ruN a/tb/dbr_tb.v b/tb/dbr_tb.v
 +  integer       swap_count;
 +  real          raise_ns;
 +  begin
-+    cfg_write_reg(lane_reg(0, LANE_CTRL), {16'd0, 8'd64, 7'd0, enable});
++    cfg_write_reg(lane_reg(lane, LANE_CTRL), {16'd0, 8'd64, 7'd0, enable});
 +    wait_cycles = 48;
 +    swap_count  = -1;
 +    while (swap_count < 0 && wait_cycles < 52) begin
@@ -137,23 +140,30 @@ diff -ruN a/tb/dbr_tb.v b/tb/dbr_tb.v
 +    cfg_check_reg(REG_STATUS, NO_LANE, 32'hFFFF_FFFF);
 +    cfg_write_reg(REG_SWAP_TIME_HI, 32'd0);
 +
-+    // LANE_ACTIVE on each side of an enabling and a disabling swap
-+    lane_swap_access(1'b1, 1'b0, REG_LANE_ACTIVE, 32'd0, -1, data);
++    // LANE_ACTIVE on each side of an enabling and a disabling swap, and a
++    // clear with lane 0 or lane 1 alone active
++    lane_swap_access(0, 1'b1, 1'b0, REG_LANE_ACTIVE, 32'd0, -1, data);
 +    check_word(data, 32'd0, 32'hFFFF_FFFF, "LANE_ACTIVE before the enabling swap");
-+    lane_swap_access(1'b0, 1'b0, REG_LANE_ACTIVE, 32'd0, -1, data);
++    cfg_write_reg(REG_STATUS, NO_LANE);
++    cfg_check_reg(REG_STATUS, 32'd0, NO_LANE);
++    lane_swap_access(0, 1'b0, 1'b0, REG_LANE_ACTIVE, 32'd0, -1, data);
 +    check_word(data, 32'd1, 32'hFFFF_FFFF, "LANE_ACTIVE before the disabling swap");
-+    lane_swap_access(1'b1, 1'b0, REG_LANE_ACTIVE, 32'd0, 0, data);
-+    check_word(data, 32'd1, 32'hFFFF_FFFF, "LANE_ACTIVE at the enabling swap");
-+    lane_swap_access(1'b0, 1'b0, REG_LANE_ACTIVE, 32'd0, 0, data);
++    cfg_check_reg(REG_STATUS, NO_LANE, NO_LANE);
++    lane_swap_access(1, 1'b1, 1'b0, REG_LANE_ACTIVE, 32'd0, 0, data);
++    check_word(data, 32'd2, 32'hFFFF_FFFF, "LANE_ACTIVE at the enabling swap");
++    cfg_write_reg(REG_STATUS, NO_LANE);
++    cfg_check_reg(REG_STATUS, 32'd0, NO_LANE);
++    lane_swap_access(1, 1'b0, 1'b0, REG_LANE_ACTIVE, 32'd0, 0, data);
 +    check_word(data, 32'd0, 32'hFFFF_FFFF, "LANE_ACTIVE at the disabling swap");
++    cfg_check_reg(REG_STATUS, NO_LANE, NO_LANE);
 +
 +    // a clear in the last cycle without a lane loses, and the bit then holds
-+    lane_swap_access(1'b1, 1'b1, REG_STATUS, NO_LANE, -1, data);
++    lane_swap_access(2, 1'b1, 1'b1, REG_STATUS, NO_LANE, -1, data);
 +    cfg_check_reg(REG_STATUS, NO_LANE, NO_LANE);
 +    wait_core_cycles(200);
 +    cfg_check_reg(REG_STATUS, NO_LANE, NO_LANE);
 +
-+    // cfg_rst_n alone keeps it, a clear with a lane active clears it
++    // cfg_rst_n alone keeps it, a clear with lane 2 alone active clears it
 +    @(negedge cfg_clk);
 +    cfg_rst_n = 1'b0;
 +    #(RESET_NS);
@@ -163,16 +173,16 @@ diff -ruN a/tb/dbr_tb.v b/tb/dbr_tb.v
 +    cfg_check_reg(REG_STATUS, 32'd0, NO_LANE);
 +
 +    // a read in the first cycle without a lane returns the bit from before
-+    lane_swap_access(1'b0, 1'b0, REG_STATUS, 32'd0, 0, data);
++    lane_swap_access(2, 1'b0, 1'b0, REG_STATUS, 32'd0, 0, data);
 +    check_word(data, 32'd0, NO_LANE, "STATUS in the first cycle without a lane");
 +    cfg_check_reg(REG_STATUS, NO_LANE, NO_LANE);
 +
-+    // a clear in the first cycle with a lane wins
-+    lane_swap_access(1'b1, 1'b1, REG_STATUS, NO_LANE, 0, data);
++    // a clear in the first cycle with lane 3 active wins
++    lane_swap_access(3, 1'b1, 1'b1, REG_STATUS, NO_LANE, 0, data);
 +    cfg_check_reg(REG_STATUS, 32'd0, NO_LANE);
 +
 +    // a read in the second cycle without a lane sees the bit
-+    lane_swap_access(1'b0, 1'b0, REG_STATUS, 32'd0, 1, data);
++    lane_swap_access(3, 1'b0, 1'b0, REG_STATUS, 32'd0, 1, data);
 +    check_word(data, NO_LANE, NO_LANE, "STATUS in the second cycle without a lane");
 +    $display("no lane: LANE_ACTIVE %0d cycles after the swap sample, STATUS accesses at exact cycles around it",
 +             SWAP_ACTIVE_CYCLES);
@@ -183,7 +193,7 @@ diff -ruN a/tb/dbr_tb.v b/tb/dbr_tb.v
  // Main
  // ===========================================================================
  initial begin
-@@ -2191,6 +2318,7 @@
+@@ -2191,6 +2327,7 @@
    end else if (test_name == "saturation") begin
      run_vectors;
      run_saturation_cycles;
