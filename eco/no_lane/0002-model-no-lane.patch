@@ -41,7 +41,7 @@ diff -ruN a/model/dbr_model.py b/model/dbr_model.py
              for lane in self.lanes:
                  lane.step()
  
-+        # no lane active, an event in every cycle; only the rise is logged
++        # every strobe without an active lane sets NO_LANE, logged when it rises
 +        if self.no_lane() and not self.status >> BIT_NO_LANE & 1:
 +            self.set_status(n, BIT_NO_LANE)
 +

@@ -116,9 +116,9 @@ diff -ruN a/tb/dbr_tb.v b/tb/dbr_tb.v
 +endtask
 +
 +task check_word;
-+  input [31:0]   data;
-+  input [31:0]   expected;
-+  input [31:0]   mask;
++  input [31:0]     data;
++  input [31:0]     expected;
++  input [31:0]     mask;
 +  input [8*48-1:0] what;
 +  begin
 +    if ((data & mask) !== (expected & mask)) begin
