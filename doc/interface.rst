@@ -367,9 +367,15 @@ register or resource in the same core cycle.
    * - shadow write and swap
      - the swap loads the shadow value from before the write; the write then
        lands in the shadow register
+   * - shadow write and swap, exact cycle
+     - a write in the sampling cycle of the swap's sample, or earlier, is
+       loaded by the swap, and a write in a later cycle lands after it
    * - arm write and swap
      - the swap takes place for the time armed before; the new arm is then in
        force (if accepted)
+   * - ordinary arm and the counter, exact cycle
+     - the arm is checked against the count of the first strobe whose
+       sampling cycle is two or more core cycles after the write's cycle
    * - arm write and epoch strobe
      - the epoch acts first (cancel, or an epoch arm becomes ordinary); the
        write then arms, checked against count 0 for an ordinary arm
@@ -433,6 +439,9 @@ minimum length (specification, section 10.2).
 
 A request raised in the first ``cfg_clk`` cycle after either reset ends is
 held until both domains are out of reset and is then performed normally.
+A request held over a core reset reaches the core only after the
+configuration side has seen the core out of reset, at least two ``cfg_clk``
+cycles after the core's reset synchronizer releases.
 While ``core_rst_n`` is asserted the sample inputs and the BIST inputs are
 ignored and every core register holds its reset value. While ``cfg_rst_n``
 is asserted the core keeps running and its registers keep their values.
