@@ -91,10 +91,11 @@ mo-layout: mo-route
 # signoff/dbr_mo_frozen.toml names the new clock sink and sets the goal of
 # rerouted nets to the mapping script's count; mo-frozen-check fails when the
 # committed file differs from the one that this mapping gives.
-MO_FROZEN = $(MO_WORK)/dbr_mo_frozen.toml
+MO_FROZEN = $(MO_WORK)/frozen/dbr_mo_frozen.toml
 
 .PHONY: mo-frozen mo-frozen-check
 $(MO_FROZEN): $(ECO_ROOT)/eco/mo_frozen.py mo-map
+	mkdir -p $(dir $@)
 	$(PYTHON) $(ECO_ROOT)/eco/mo_frozen.py $(MO_RESULTS)/touched_nets.txt $(MO_RESULTS)/used_spares.txt $@
 
 mo-frozen: $(MO_FROZEN)
