@@ -42,6 +42,9 @@ step density-config signoff validate signoff/dbr_density.toml
 # Testbench, mutants and coverage of the RTL
 step bench          signoff run signoff/dbr.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
+# Release 1.4's patched copy: testbench, mutants and coverage
+step mo-bench       make mo-bench
+
 # Flow through global placement
 step place          make place
 step early          make early
