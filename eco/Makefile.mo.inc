@@ -161,3 +161,28 @@ mo-route-trial-bad: $(MO_ROUTE_TRIAL)/trial.odb
 	@if $(call mo_route,$(MO_ROUTE_TRIAL)/nets_bad.txt,routed_bad); then \
 	    echo "$@: passed on a bad input"; exit 1; fi; \
 	echo "$@: failed as expected"
+
+# ------------------------------------------------------------------------------
+# Layout pictures and spare map
+# ------------------------------------------------------------------------------
+# runs/mo_spare_layout.png marks every cluster and the used spares in green;
+# runs/mo_spare_area.png shows the used spares with the new wiring.
+# runs/mo_spare_map.tsv is the spare map of the changed layout.
+MO_PICTURE = $(MO_WORK)/picture/spares
+
+.PHONY: mo-spare-picture mo-spare-map
+mo-spare-picture:
+	mkdir -p $(dir $(MO_PICTURE))
+	PICTURE_ODB=$(MO_RESULTS)/6_final.odb PICTURE_OUT=$(MO_PICTURE) SPARES_USED=$(MO_RESULTS)/used_spares.txt \
+	    PICTURE_NETS=$(MO_RESULTS)/touched_nets.txt \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(ECO_ROOT)/scripts/spare_picture.tcl < /dev/null \
+	    > $(MO_PICTURE).log 2>&1 || { tail -5 $(MO_PICTURE).log; exit 1; }
+	[ -s $(MO_PICTURE).png ] && [ -s $(MO_PICTURE)_used.png ] || { echo "mo-spare-picture: no picture"; exit 1; }
+	convert $(MO_PICTURE).png -draw "$$(cat $(MO_PICTURE).mvg)" -resize 720x -colors 256 -strip \
+	    $(ECO_ROOT)/runs/mo_spare_layout.png
+	convert $(MO_PICTURE)_used.png -draw "$$(cat $(MO_PICTURE)_used.mvg)" -resize 720x -colors 256 -strip \
+	    $(ECO_ROOT)/runs/mo_spare_area.png
+
+mo-spare-map:
+	$(MO_MAKE) eco-spare-map
+	cp $(MO_WORK)/spare_map.tsv $(ECO_ROOT)/runs/mo_spare_map.tsv
