@@ -276,3 +276,101 @@ The review also noted that sign-off's fanout check counts a tie net's
 loads, so each tie cell drives at most eight spare inputs. Sign-off's
 electrical check passes with the 160 tie nets, and ``make check-spares``
 holds each to eight loads.
+
+5 Metal-Only Change: Lane-Idle Status
+=====================================
+
+The plan for release 1.4 (``STATUS`` bit 21 ``NO_LANE`` mapped onto release
+1.3's spare cells, with every base layer and every mask from Via4 up kept)
+was reviewed before the mapping script and the routing step were written.
+Part of the review rests on the specification's stage delays and on how the
+tree builder works, not on a timing run. The last column names run 26, the
+trial layout on run 25's build from which the release's views and record
+were taken, and run 27, the release run (run record of runs 26 and 27).
+
+.. list-table:: Release 1.4 findings
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - A flag flip-flop clocked by the spare clock gate, fed from the net
+       that drives ``STATUS``'s gate, is clocked 0.4 to 0.7 ns ahead of
+       the register file at slow, so hold fails on the read path and on
+       the scan step out of it, and no buffer or lockup latch can be added.
+       Fed from the gate's output instead, the flag would set only when
+       another status event opens the gate.
+     - The spare clock gate stays tied. The flip-flop hangs on a leaf of
+       ``STATUS``'s own gate with a load to spare (``clktree_net_762``, 7
+       loads), the set and clear terms are ORed into that gate's enable,
+       its data is set OR (flag AND NOT clear), and it is stitched between
+       ``status[2]`` and ``status[1]``, which are on the same leaf.
+     - Sign-off's ``equiv`` of ``dbr_mo`` against the patched synthesis,
+       its hold of both modes at fast, ``make mo-check-scan`` (every chain
+       shifts exactly), the NO_LANE cases of ``+test=saturation`` in
+       ``gatesim``, and the idle power of ``make mo-check-clock``
+   * - M2
+     - high
+     - Keeping the ``spare_c*`` names, the project's scripts would drop the
+       used spares: the scan-shift check cuts the chain at the flag, the
+       chain rule counts 7,192 scan flip-flops but walks 7,193, the spare
+       check fails on every used pin, and gate share and power leave the
+       new cells out.
+     - ``eco/no_lane_map.tcl`` writes the list of used spares, and every
+       own script reads it (``SPARES_USED``): listed spares count as logic,
+       unused ones must stay on their tie nets, and the spare map marks the
+       used cells.
+     - The own checks of ``make signoff`` on the changed layout, and ``make
+       check-spares-used-bad``, which fails on a used spare left off the
+       list
+   * - M3
+     - medium
+     - The tree builder fills clock nets to the kit's eight loads, so a new
+       sink on a full clock, reset or scan-enable net breaks the fanout
+       limit, and no buffer can be added.
+     - The mapping script reads each joined net's load count from the
+       start and stops on any net that would pass eight. Every joined net
+       had a load to spare, so the spare ``buf_4`` stayed unused.
+     - Sign-off's ``electrical`` check of ``dbr_mo`` (fanout, slew,
+       capacitance)
+   * - M4
+     - medium
+     - Destroying and rerouting a touched net removes its old wiring on
+       Metal5 and Via4, which ``[frozen]`` holds, and moves the clock at the
+       other sinks of a touched clock net.
+     - The mapping script lists each touched net's layers from the start.
+       ``eco/mo_route.tcl`` keeps every piece of old wiring, cuts only the
+       stubs to pins that left a net, and routes only the new branches, on
+       Metal1 to Metal4, with every other net held as special wiring.
+     - ``[frozen]`` layers of ``dbr_mo`` (Via4 and up), ``make mo-masks``
+       (changed masks Metal1 to Metal4 and Via1 to Via3 only), and ``make
+       mo-check-clock`` on the changed layout
+   * - M5
+     - medium
+     - The start is a rebuild of release 1.3 and no GDS of release 1.3 is
+       committed, so ``[frozen]`` and the mask list prove identity with a
+       rebuild, not with the masks already made.
+     - Per-layer fingerprints of release 1.3's GDS (run 25) are committed
+       in ``eco/release_1_3_layers.tsv``, and ``make signoff`` compares the
+       rebuilt start with them before the change is made.
+     - ``make mo-start-check`` in run 27, and ``make mo-start-check-bad``,
+       which fails on a copy with one Activ shape moved
+
+The review found the bit's logic sound: the set term, the clear in the same
+cycle, a read in the event's cycle, both resets and equivalence against the
+patched synthesis. Using a spare only removes loads from its tie nets.
+
+Two points came up while the change was made. Held Metal2 wiring of other
+nets covers the Metal1 output pins of cluster 37's flip-flop, second NOR
+and first inverter, and the router could not reach them without a short, so
+those roles moved to cluster 36 and to the second inverter. The flip-flop
+of cluster 36 lies about 85 um west of the leaf's other sinks, so its clock
+branch is the longest of the leaf. ``core_rst_n`` clearing the bit cannot be
+seen at the ports, since no lane is active after a reset and the bit sets
+again in the first cycle; equivalence against the patched synthesis covers
+the reset.

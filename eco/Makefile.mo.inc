@@ -10,7 +10,8 @@
 MO_WORK    := $(ECO_ROOT)/build/mo
 MO_PATCHES := $(ECO_ROOT)/eco/no_lane
 MO_CONFIG  := signoff/dbr_mo.toml
-MO_MAKE     = $(MAKE) --no-print-directory ECO_WORK=$(MO_WORK) ECO_PATCHES=$(MO_PATCHES) ECO_LEVEL=dbr_mo
+MO_MAKE     = $(MAKE) --no-print-directory ECO_WORK=$(MO_WORK) ECO_PATCHES=$(MO_PATCHES) ECO_LEVEL=dbr_mo \
+              ECO_OWN_TARGETS=mo
 
 .PHONY: mo-src mo-cases-check mo-synth mo-bench
 

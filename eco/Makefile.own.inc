@@ -149,11 +149,15 @@ ECO_OWN_VIEWS_MAKE = $(MAKE) --no-print-directory -f $(ECO_OWN_ROOT)/flow/Makefi
 # The models to be committed name the ECO's targets in their first line
 eco_own_committed = $(addprefix $(ECO_OWN_VIEWS)/,dbr.lef dbr_slow.lib dbr_fast.lib dbr_shift_slow.lib dbr_shift_fast.lib)
 
+# The level's own target names go into that line (ECO_OWN_TARGETS: eco, or mo
+# for the metal-only release)
+ECO_OWN_TARGETS ?= eco
+
 eco-views-models:
 	$(ECO_OWN_VIEWS_MAKE) views-models
-	sed -i '1s/written by make views, committed by make views-commit/written by make eco-views-models, committed by make eco-views-commit/' \
+	sed -i '1s/written by make views, committed by make views-commit/written by make $(ECO_OWN_TARGETS)-views-models, committed by make $(ECO_OWN_TARGETS)-views-commit/' \
 	    $(eco_own_committed)
-	@! grep -L "written by make eco-views-models" $(eco_own_committed) | grep . \
+	@! grep -L "written by make $(ECO_OWN_TARGETS)-views-models" $(eco_own_committed) | grep . \
 	    || { echo "$@: models above without the ECO's first line"; exit 1; }
 
 eco-views: eco-views-models

@@ -84,3 +84,26 @@ start  = "build/flow/results/ihp-sg13g2/dbr/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.4 adds STATUS bit 21 in metal only, on spare cells of release 1.3: the spare flip-flop that holds the flag joins a leaf net of STATUS's clock gate as a new sink, and only Metal1 to Metal4 and Via1 to Via3 are rerouted"
+
+# ---------------------------------------------------------------------------
+# Committed hand-off views of release 1.4, written by make mo-views-models
+# ---------------------------------------------------------------------------
+[[rebuilt]]
+committed = "eco/views/dbr.lef"
+built     = "build/mo/views/dbr.lef"
+
+[[rebuilt]]
+committed = "eco/views/dbr_slow.lib"
+built     = "build/mo/views/dbr_slow.lib"
+
+[[rebuilt]]
+committed = "eco/views/dbr_fast.lib"
+built     = "build/mo/views/dbr_fast.lib"
+
+[[rebuilt]]
+committed = "eco/views/dbr_shift_slow.lib"
+built     = "build/mo/views/dbr_shift_slow.lib"
+
+[[rebuilt]]
+committed = "eco/views/dbr_shift_fast.lib"
+built     = "build/mo/views/dbr_shift_fast.lib"
