@@ -979,6 +979,65 @@ database and compares all 720 spare cells with the start: master, place,
 orientation, placement status, ``dont_touch``, the net on every pin and the
 pins on every spare net.
 
+14.5 Metal-only change
+----------------------
+
+Release 1.4 adds ``STATUS`` bit 21 (section 7.1) on release 1.3's routed
+database by rewiring spare cells, with every base layer and every mask from
+Via4 up kept. No tool maps a change onto spares, so ``eco/no_lane_map.tcl``
+names each spare cell and each net that it joins or leaves, checks every
+joined net's load count against the kit's eight, and writes the list of
+used spares and of touched nets. The table gives the mapping.
+
+.. list-table:: Spare cells of ``NO_LANE``
+   :header-rows: 1
+
+   * - cell
+     - function
+     - inputs
+   * - ``spare_c37_nor2_a``, ``spare_c36_nor2_a``
+     - lanes 0 and 1, lanes 2 and 3 inactive
+     - the ``lane_active`` nets at the register file
+   * - ``spare_c37_nand2_a``
+     - NOT set
+     - the two NOR outputs
+   * - ``spare_c36_mux2``
+     - clear = write select ? ``access_wdata[21]`` : 0
+     - ``_41275_`` (NOT write select), ``access_wdata[21]``, tie low
+   * - ``spare_c36_o21ai``
+     - flag data = set OR (flag AND NOT clear)
+     - ``Q_N``, clear, NOT set
+   * - ``spare_c36_dff``
+     - the flag, on leaf ``clktree_net_762`` of ``STATUS``'s gate
+     - reset and scan enable of ``status[2]``, scan input from ``status[2]``
+   * - ``spare_c37_a21oi``, ``spare_c37_inv_b``
+     - event = set OR clear
+     - the two NOR outputs, clear
+   * - ``spare_c37_mux2``
+     - gate enable = old enable OR event (select and A1 on event)
+     - ``_01856_``, event
+   * - ``spare_c37_nand2_b``, ``spare_c35_mux2``
+     - bit 21's count and swap-time read term masked by NAND(``STATUS``
+       select, flag)
+     - ``_41273_``, flag, ``_41464_``, tie low
+
+The flag's output feeds the scan input of ``status[1]``, so it sits between
+two flip-flops of the same leaf and needs no lockup latch. The read term is
+the gate input that holds bit 21's other read sources, masked where bit 20
+adds the saturation flag, so no gate of the read path is replaced.
+
+``eco/mo_route.tcl`` routes the touched nets with every other net held. A
+scratch session read from DEF turns every other net into special wiring,
+each piece of a touched net's old wiring goes onto a special net of its own
+with the pins that it reaches, and the router connects only the new
+branches, on Metal1 to Metal4. The stubs of old wiring to pins that left a
+net are cut first. The new wiring is spliced into the database, which is
+then checked for opens, router markers and antenna violations in a fresh
+session, and every untouched net's wiring is compared with the start. The
+finishing stage, GDS and fill then run as for the release. Fill depends only
+on each layer's own shapes, so ``flow/fill.py`` gives release 1.3's fill on
+every unchanged layer.
+
 15 Timing Budgets
 =================
 

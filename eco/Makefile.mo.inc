@@ -186,4 +186,5 @@ mo-spare-picture:
 
 mo-spare-map:
 	$(MO_MAKE) eco-spare-map
-	cp $(MO_WORK)/spare_map.tsv $(ECO_ROOT)/runs/mo_spare_map.tsv
+	sed '1s/spare_map.tsv : written by make eco-spare-map/mo_spare_map.tsv : written by make mo-spare-map/' $(MO_WORK)/spare_map.tsv \
+	    > $(ECO_ROOT)/runs/mo_spare_map.tsv

@@ -99,6 +99,7 @@ step lef          make compare-lef
 failed_before=$failed
 step mo-start      make mo-start-check
 if [ "$failed" -eq "$failed_before" ]; then
+    step mo-synth      make mo-synth
     step mo-layout     make mo-layout
     step mo-frozen     make mo-frozen-check
     step mo-masks      make mo-masks
