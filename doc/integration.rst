@@ -22,7 +22,12 @@ changes (section 12). It is signed off on run 25, ``make signoff`` on a
 fresh clone of commit 736394c into an empty build folder, which built the
 layout, ran the sign-off and the project's own checks and built the
 hand-off views of these notes, equal to those committed in ``views/``. The
-kit's density rule TM2.c is the chip's part (section 2). Release 1.2 (section
+kit's density rule TM2.c is the chip's part (section 2). Release 1.4
+(section 14) adds ``STATUS`` bit 21 to that layout in metal only, from its
+spare cells. It is signed off on run 27, ``make signoff`` on a fresh clone
+of commit 893e0ae, which built release 1.3 again, checked it against
+release 1.3's committed layer fingerprints, made the change and signed off
+both layouts. Release 1.2 (section
 11, run 20, commit 259a860), release 1.1.1 (run 18, commit 59fbccf) and
 release 1.0 (run 10, commit 096a05a) stay signed off and are rebuilt from
 their commits. Every figure below names the run that made it.
@@ -33,7 +38,9 @@ their commits. Every figure below names the run that made it.
 ``make views`` writes the views below under ``build/views/`` from the routed
 database. The abstract and the four timing models are also kept in ``views/``
 (``make views-commit`` copies them there), and sign-off confirms that a build
-gives them again. The rest is built, never committed.
+gives them again. The rest is built, never committed. Release 1.4's views
+are written by ``make mo-views`` under ``build/mo/views/``, and its abstract
+and models are kept in ``eco/views/``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -547,7 +554,8 @@ latches.
      - ``scan_in[9]``, ``scan_out[9]``
 
 The 7,192 functional flip-flops are all on a chain. The 40 spare
-flip-flops (section 12) are on none. The lengths and the latch count are
+flip-flops (section 12) are on none. Release 1.4 stitches one of them,
+``spare_c36_dff``, into chain 2, which is then 791 long (section 14). The lengths and the latch count are
 those of the flow's log (FLW 923 and FLW 926), and ``make check-scan``
 shifts every chain exactly its length on the final netlist.
 
@@ -907,7 +915,65 @@ Total capacitance rose by 8.4%, most on the clock tree's heavy nets, and
 the clock reached lane 1's registers 0.04 to 0.08 ns later. The chip can
 take these as the margin that the block's own fill may use.
 
-14 What the Chip Provides
+14 Release 1.4
+==============
+
+Release 1.4 adds ``STATUS`` bit 21, ``NO_LANE``, which is set in every core
+cycle in which no lane is active (interface, sections 3 and 4). A beam
+recorded while every antenna is stowed is thereby flagged. The bit is
+sticky and cleared by a write of 1 while a lane is active, and it reads 1
+from the first cycles after ``core_rst_n``. No port, pin, clock, latency,
+throughput or other register bit changed, so the LEF equals release 1.3's
+(``make mo-compare-lef``) and the port budgets of section 6 hold as before.
+
+The change is made in metal only on release 1.3's layout, from eleven of
+its spare cells (specification, section 14.5). No cell was added, removed,
+moved or resized, and the base layers, Via4, Metal5, TopMetal1 and the grid
+are release 1.3's. The chip keeps release 1.3's masks of every layer but
+the seven in the table, which are to be made again. Their fill was redone
+by the release's fill script, and the fill of every other layer, Activ and
+GatPoly included, is release 1.3's exactly.
+
+.. list-table:: Masks of release 1.4 (``make mo-masks``, run 27)
+   :header-rows: 1
+
+   * - mask
+     - GDS layer
+     - state
+   * - Metal1, Metal2, Metal3, Metal4
+     - 8, 10, 30, 50
+     - changed
+   * - Via1, Via2, Via3
+     - 19, 29, 49
+     - changed
+   * - every other layer, Activ to TopMetal2
+     - 
+     - as release 1.3
+
+Release 1.3's GDS is not kept in the repository. The per-layer fingerprints
+of run 25's GDS are committed in ``eco/release_1_3_layers.tsv``, and ``make
+signoff`` compares the rebuilt start with them on every layer before it
+makes the change.
+
+The used spares are ``spare_c35_mux2``, ``spare_c36_dff``,
+``spare_c36_mux2``, ``spare_c36_nor2_a``, ``spare_c36_o21ai``,
+``spare_c37_a21oi``, ``spare_c37_inv_b``, ``spare_c37_mux2``,
+``spare_c37_nand2_a``, ``spare_c37_nand2_b`` and ``spare_c37_nor2_a``
+(``runs/mo_spare_map.tsv``, column ``used``). The other 709 spare cells
+stay on their tie nets, and every cluster keeps its diode and ``buf_4``. The
+flag flip-flop ``spare_c36_dff`` is on scan chain 2 between ``status[2]``
+and ``status[1]``, which is now 791 long. The other chains keep the lengths
+of section 8.1, and the shift models follow.
+
+The views of release 1.4 are committed in ``eco/views/``. Against release
+1.3's, the arcs of the Liberty models moved by at most 0.0015 ns at slow and
+0.0005 ns at fast (``scan_out[6]``), and no pin capacitance changed. Setup
+(+0.454 ns), hold (+0.052 ns), power (59.16 mW), IR drop and the clock
+latency (1.676 to 2.114 ns) are release 1.3's. The idle power rose from
+5.48 to 5.66 mW, because the ``STATUS`` gate now opens in every cycle in
+which no lane is active (run record of runs 26 and 27).
+
+15 What the Chip Provides
 =========================
 
 The chip must provide the following.
@@ -925,7 +991,7 @@ The chip must provide the following.
 * The scan test patterns, and a BIST controller with its march algorithm
   and comparison.
 
-15 What Was Not Measured
+16 What Was Not Measured
 ========================
 
 The items below were not read or not measured for these notes.

@@ -17,24 +17,34 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.3 is **signed off**: SIGNOFF PASS for `signoff/dbr.toml` (31
-passed), the density run listing TM2.c alone, 19 of 19 own steps passing,
-and `signoff run --release` passing on the same build. It is a new layout
-of the same block:
-release 1.2's `STATUS` bit 20 is now in the source, 40 spare-cell clusters
-(720 cells) are placed with the logic for metal-only changes, and the clock
-latency meets its 2.2 ns target with 0.086 ns to spare. Run 25 was
-`make signoff` on a fresh clone of commit 736394c into an empty build
+Release 1.4 is **signed off**: SIGNOFF PASS for `signoff/dbr_mo.toml`
+(level `dbr_mo`, 31 passed) and for `signoff/dbr.toml` (release 1.3
+rebuilt, 30 passed), both density runs listing TM2.c alone, all 42 steps
+of `make signoff` passing on both layouts, and `signoff run --release`
+passing for both on the same build (31 and 32 passed, lock and record
+included). It adds
+`STATUS` bit 21, `NO_LANE`, to release 1.3's routed layout in metal only:
+eleven of the 720 spare cells are rewired, no cell is added, removed, moved
+or resized, and only Metal1 to Metal4 and Via1 to Via3 change. Run 27 was
+`make signoff` on a fresh clone of commit 893e0ae into an empty build
 folder, with no pull or checkout during the run
-([runs/25_release_1_3.rst](runs/25_release_1_3.rst)). Commits after
-736394c hold documents only.
+([runs/27_release_1_4.rst](runs/27_release_1_4.rst)). Commits after
+893e0ae hold documents only.
 
-The earlier releases are rebuilt from their commits. Releases 1.2, 1.1.1
-and 1.0 stay signed off, and release 1.1 never was (TM2.c in its block
+Release 1.3 is the layout underneath: a new layout of the block with
+release 1.2's `STATUS` bit 20 in the source and 40 spare-cell clusters,
+signed off on run 25 (commit 736394c,
+[runs/25_release_1_3.rst](runs/25_release_1_3.rst)). Run 27 rebuilt it from
+the same flow and found it equal, layer by layer, to the fingerprints of run
+25's GDS.
+
+The earlier releases are rebuilt from their commits. Releases 1.3, 1.2,
+1.1.1 and 1.0 stay signed off, and release 1.1 never was (TM2.c in its block
 configuration).
 
 | release | contents | run | commit |
 | --- | --- | --- | --- |
+| 1.4 | `STATUS` bit 21 in metal only, on release 1.3's spare cells | 27 | 893e0ae |
 | 1.3 | saturation status in the source, 40 spare clusters, new layout | 25 | 736394c |
 | 1.2 | `STATUS` bit 20 as an all-layer ECO on 1.1.1 | 20 | 259a860 |
 | 1.1.1 | release 1.1's layout signed off as a block, density deck apart | 18 | 59fbccf |
@@ -44,7 +54,8 @@ configuration).
 The block configuration `signoff/dbr.toml` runs the kit's main and extra DRC
 rules on the filled GDS without the density deck, whose global rules are a
 finished chip's. `make signoff` runs the density deck from
-`signoff/dbr_density.toml`, where TM2.c (no TopMetal2 against a 25% global
+`signoff/dbr_density.toml` and, for release 1.4, from
+`signoff/dbr_mo_density.toml`, where TM2.c (no TopMetal2 against a 25% global
 minimum) stays listed in [signoff/pending](signoff/pending), because
 TopMetal2 belongs to the chip. The outline is 1,882.50 x 1,254.96 um
 (2,362,462 um2), with a core of 1,861.92 x 1,232.28 um in four lane bands
@@ -54,40 +65,101 @@ of 81 rows, and the LEF equals release 1.2's in size, pins and pin shapes
 ## Targets and results
 
 The table gives each target of the requirements and of release 1.1 against
-the measured figure of release 1.3 (run 25) and of release 1.2 (run 20).
+the measured figure of release 1.4 (run 27) and of release 1.3 (run 25).
+Release 1.2's figures are in its run record.
 
-| target | required | release 1.3, run 25 | release 1.2, run 20 | state |
+| target | required | release 1.4, run 27 | release 1.3, run 25 | state |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.454 ns (lane 1 phase evaluator) | +0.410 ns | met |
-| hold, every mode and corner | slack >= 0 | +0.052 ns at fast, +0.190 ns at slow (lane 1 sample input) | +0.044 ns fast | met |
-| scan shift, 25 MHz | slack >= 0 | setup +6.477 ns at slow, hold +0.052 ns at fast; 200 lockup latches | as 1.1.1 | met |
-| uncertainty, OCV, port budgets | 260/50 ps, 5%, as specified | sdc and constrained checks pass; port-register skew 0.173 ns of 0.5 (slow) | met | met |
-| slew, capacitance, fanout (spare tie nets included) | Liberty and SDC limits | electrical check passes; worst SRAM input 0.562 ns of 0.595 (lane 1, odd bank, `A_BIST_MEN`) | 0.461 ns | met |
-| clock-pin slew (sign-off, typical) | 150 ps | 93.5 ps | 95.7 ps | met |
-| clock latency, pin to every register, slow | 2.2 ns, and 0.05 ns to spare | 1.676 to 2.114 ns, 0.086 ns to spare | 1.629 to 2.194 ns | met |
-| SRAM clock lead over the lane's registers, slow | 0.4 to 0.6 ns | 0.450 to 0.581 ns on sign-off's parasitics | 0.425 to 0.531 ns | met |
-| clock tree power, workload, typical | 17.0 mW | 13.91 mW | 13.80 mW | met |
-| standard-cell power at idle, typical | 6.5 mW | 5.48 mW | 5.49 mW | met |
-| outline | 1.5:1, long side west-east | 1.500 (1,882.50 x 1,254.96 um) | same | met |
-| utilization, placed with scan | 53.5 to 54.5% | 54.10% with the spare cells, 53.69% without (9,580 um2 of spares) | 53.8% | met |
-| pin edges, layers and shapes | as specified, equal to release 1.2 | check_floorplan, check-views and `make compare-lef` (268 pins, 340 shapes equal) pass | met | met |
-| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | no signal wire above Metal5; nothing on TopMetal2 or TopVia2 in the GDS | met | met |
-| density, `signoff/dbr_density.toml` | the kit's density rules | every global and window rule passes but TM2.c (TopMetal2 0.00% of 25%) | same | TM2.c listed, the chip's part |
-| static IR drop | 3% per rail | 0.062% VDD, 0.065% VSS | 0.054%, 0.063% | met |
-| power, all lanes disabled | <= 15% of full load | 10.0% | 10.0% | met |
-| power, two of four lanes | <= 60% of full load | 54.9% | 55.0% | met |
-| flip-flops behind a clock gate | >= 90% | 95.8% (6,893 of 7,192, spares left out) | 95.8% | met |
-| scan chains | full scan | 10 chains shift exactly (789 or 790, and 84); the 40 spare flip-flops on none | chains 2 and 6 792 and 791 | met |
-| spare cells | 40 clusters of 18 cells, inputs tied, at most 8 loads a tie net, outputs open | `make check-spares`: 40 clusters, 720 cells, 160 tie nets of at most 8 loads, places equal to the map | none | met |
-| shift-mode timing models | slow and fast, read by check-views | built and committed; check-views passes (worst hold +0.360 ns slow, +0.079 ns fast) | met | met |
+| core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.454 ns, same path | +0.454 ns (lane 1 phase evaluator) | met |
+| hold, every mode and corner | slack >= 0 | +0.052 ns at fast, +0.190 ns at slow | +0.052 ns at fast, +0.190 ns at slow (lane 1 sample input) | met |
+| scan shift, 25 MHz | slack >= 0 | as release 1.3 in sign-off's shift mode; the flag joins chain 2 between two flip-flops of one leaf, no lockup latch added | setup +6.477 ns at slow, hold +0.052 ns at fast; 200 lockup latches | met |
+| uncertainty, OCV, port budgets | 260/50 ps, 5%, as specified | sdc and constrained checks pass; LEF and port timing as release 1.3 | sdc and constrained checks pass; port-register skew 0.173 ns of 0.5 (slow) | met |
+| slew, capacitance, fanout (spare tie nets included) | Liberty and SDC limits | electrical check passes; every joined net at 8 loads or fewer; SRAM inputs as release 1.3 | electrical check passes; worst SRAM input 0.562 ns of 0.595 (lane 1, odd bank, `A_BIST_MEN`) | met |
+| clock-pin slew (sign-off, typical) | 150 ps | 93.5 ps | 93.5 ps | met |
+| clock latency, pin to every register, slow | 2.2 ns, and 0.05 ns to spare | 1.676 to 2.114 ns, 0.086 ns to spare; the new flip-flop 1.74 to 1.79 ns | 1.676 to 2.114 ns, 0.086 ns to spare | met |
+| SRAM clock lead over the lane's registers, slow | 0.4 to 0.6 ns | 0.450 to 0.581 ns | 0.450 to 0.581 ns on sign-off's parasitics | met |
+| clock tree power, workload, typical | 17.0 mW | 13.91 mW | 13.91 mW | met |
+| standard-cell power at idle, typical | 6.5 mW | 5.66 mW (the STATUS gate opens while no lane is active) | 5.48 mW | met |
+| outline | 1.5:1, long side west-east | unchanged | 1.500 (1,882.50 x 1,254.96 um) | met |
+| utilization, placed with scan | 53.5 to 54.5% | unchanged (no cell added, moved or resized) | 54.10% with the spare cells, 53.69% without (9,580 um2 of spares) | met |
+| pin edges, layers and shapes | as specified, equal to release 1.2 | `make mo-compare-lef`: equal to release 1.3 (268 pins, 340 shapes) | check_floorplan, check-views and `make compare-lef` (268 pins, 340 shapes equal) pass | met |
+| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | new wiring on Metal1 to Metal4 only; nothing on TopMetal2 or TopVia2 | no signal wire above Metal5; nothing on TopMetal2 or TopVia2 in the GDS | met |
+| density, `signoff/dbr_density.toml` | the kit's density rules | `signoff/dbr_mo_density.toml`: TM2.c only, as release 1.3 | every global and window rule passes but TM2.c (TopMetal2 0.00% of 25%) | TM2.c listed, the chip's part |
+| static IR drop | 3% per rail | 0.062% VDD, 0.065% VSS | 0.062% VDD, 0.065% VSS | met |
+| power, all lanes disabled | <= 15% of full load | 10.3% | 10.0% | met |
+| power, two of four lanes | <= 60% of full load | 54.9% | 54.9% | met |
+| flip-flops behind a clock gate | >= 90% | 95.8% (6,894 of 7,193, the used spare flip-flop counted) | 95.8% (6,893 of 7,192, spares left out) | met |
+| scan chains | full scan | 10 chains shift exactly; chain 2 791 with the flag, the others as release 1.3 | 10 chains shift exactly (789 or 790, and 84); the 40 spare flip-flops on none | met |
+| spare cells | 40 clusters of 18 cells, inputs tied, at most 8 loads a tie net, outputs open | 11 used (`runs/mo_spare_map.tsv`), 709 on their tie nets; `make mo-check-spares` passes | `make check-spares`: 40 clusters, 720 cells, 160 tie nets of at most 8 loads, places equal to the map | met |
+| shift-mode timing models | slow and fast, read by check-views | rebuilt and committed in `eco/views/`; check-views passes | built and committed; check-views passes (worst hold +0.360 ns slow, +0.079 ns fast) | met |
 | latency | <= 32 cycles | 23 | 23 | met |
 | throughput | 2 cycles per output | 2.0 | 2.0 | met |
-| size | estimate about 32,000 cells, plan about 45,000 (specification, section 16) | 44,706 logic cells after synthesis, buffers and ties aside | 45,043 (1.1.1) | 40% over the estimate, within the plan |
-| DRC and LVS, `signoff/dbr.toml` | kit decks, no waiver | DRC: no marker; LVS clean | met | met |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.9% lines, 99.7% branches; 29 and 19 | same | met |
+| size | estimate about 32,000 cells, plan about 45,000 (specification, section 16) | no cell added; the patched synthesis, which equivalence compares with the layout, gives 44,767 logic cells | 44,706 logic cells after synthesis, buffers and ties aside | 40% over the estimate, within the plan |
+| DRC and LVS, `signoff/dbr.toml` | kit decks, no waiver | `signoff/dbr_mo.toml`: DRC no marker, LVS clean | DRC: no marker; LVS clean | met |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.9% lines, 99.7% branches; 29 and 19 (patched sources) | 99.9% lines, 99.7% branches; 29 and 19 | met |
 
 The power figures are those of `make views` and `make check-power` on the
 final netlist with its extracted parasitics at the typical corner.
+
+## Release 1.4
+
+Release 1.4 adds `STATUS` bit 21, `NO_LANE`: sticky, write 1 to clear,
+reset 0, set in every core cycle in which `LANE_ACTIVE` reads 0, so a beam
+formed with every antenna stowed is flagged (interface, sections 3 and 4).
+The event wins over a clearing write in the same cycle, so the bit reads 1
+after a core reset until a lane is active and a 1 is written. It is a
+metal-only change on release 1.3's routed layout
+([runs/27_release_1_4.rst](runs/27_release_1_4.rst)).
+
+- Source. The patch series `eco/no_lane/0001` to `0006` (RTL, model and
+  generator, vectors, testbench) is applied by `make mo-src` to a copy in
+  `build/mo/src`, never to the checkout, whose `rtl/`, `tb/`,
+  `tests/cases/` and `constraints/` stay as released. The NO_LANE cases run
+  inside `+test=saturation` at exact core cycles, so the bench keeps its
+  twelve runs. 0005 and 0006 add tests for mutants that the bench let
+  through (seed 13: 25, 27 and 90; seed 2: 5, 12 and 111).
+- Start. `make signoff` rebuilds release 1.3 and `make mo-start-check`
+  compares its GDS layer by layer with the fingerprints of run 25's GDS
+  (`eco/release_1_3_layers.tsv`, written by `make mo-fingerprints`) before
+  the change is made.
+- Mapping. The patched RTL is synthesized by the release's script in
+  `build/mo/synth`, which is `files.synth` of `dbr_mo`.
+  `eco/no_lane_map.tcl` rewires eleven spare cells of clusters 35, 36 and
+  37 (specification, section 14.5): the flag flip-flop on a leaf of
+  `STATUS`'s own clock gate between `status[2]` and `status[1]` in scan
+  chain 2, set and clear ORed into that gate's enable, and the flag masked
+  into the read of `access_rdata[21]`. It checks every joined net's load
+  count (at most eight; no `buf_4` was needed) and writes the used spares and
+  the 33 touched nets with their layers in the start.
+- Routing. `eco/mo_route.tcl` routes only the new branches of the touched
+  nets on Metal1 to Metal4. Every other net is held as special wiring in a
+  scratch session read from DEF, each piece of a touched net's old wiring is
+  kept, and the stubs to pins that left a net are cut. The result has no
+  router marker, open or antenna fault, and every other net's wiring equals
+  the start. Held Metal2 of other nets covered three output pins of cluster
+  37, so those roles moved to cluster 36.
+- Layout and masks. The finishing stage, GDS and `flow/fill.py` run as for
+  the release. `make mo-masks` compares the filled GDS with release 1.3's:
+  Metal1 to Metal4 and Via1 to Via3 changed, every other layer and its fill
+  (Activ and GatPoly included) is release 1.3's.
+- Sign-off. `signoff/dbr_mo.toml` (level `dbr_mo`) includes the locked
+  limits and power settings and the patched copy's design description. Its
+  `[frozen]` table keeps ports, pins, pin order, outline, placement, base
+  layers and clock tree against release 1.3's database, names the flag as
+  the clock tree's new sink, and holds Via4 to TopMetal2.
+  `signoff/dbr_mo_frozen.toml`, written by `make mo-frozen` from the
+  mapping's lists, sets cells added, removed, moved and resized to 0 and
+  nets rerouted to the 33 touched nets. `signoff/dbr_mo_density.toml` runs
+  the density deck.
+- Own checks. The scan shift, chain rule, gate share, power ratios, spare
+  check and spare map read the used-spare list (`SPARES_USED`) and count
+  listed spares as logic; `make check-spares-used-bad` fails on a used spare
+  left off the list.
+- Views. The LEF equals release 1.3's, and the Liberty models of both modes
+  and corners, rebuilt on the changed layout, are committed in `eco/views/`
+  (arcs within 0.0015 ns of release 1.3's). `runs/mo_spare_map.tsv` marks
+  the used spares, and `runs/mo_spare_layout.png` and
+  `runs/mo_spare_area.png` show them.
 
 ## Release 1.3
 
@@ -268,16 +340,22 @@ integration are in [doc/integration.rst](doc/integration.rst).
   of `design.json` passes `+cases=tests/cases`, so sign-off names the runs
   `test=workload,cases=cases` and so on. A bench run without it fails on a
   fresh checkout.
-- No mutant of either draw falls in the saturation logic, so mutation tests
-  none of it. Nine hand-planted faults of sign-off's kinds each failed the
-  bench once and are not kept as a check. A second draw (`--seed 13`)
-  catches 22 of 30, below the 26 that sign-off's own draw passes with 29.
-  Of its survivors, 25 (lane 2's `DELAY_D1_LO` write decode), 27 (a swap
-  armed less than two samples ahead is accepted), 28 (a first output marked
-  on a disabled lane) and 90 (`core_up` never reset) look like gaps of the
-  bench, and 10 and 108 are undecided. They were read from the RTL, not
-  simulated. The bench is locked and holds the twelve runs that sign-off
-  allows, so no test was added.
+- No mutant of release 1.3's draws falls in the saturation logic, so
+  mutation tests none of it; nine hand-planted faults each failed the bench
+  once and are not kept as a check. On release 1.4's patched sources the
+  default draw catches 29 of 30 and 19 of 20, with mutant 6 in the new
+  logic caught. A draw with `--seed 13` catches 24 of 30, under the bar of
+  26: of its survivors 28 and 10 were shown equivalent at the ports, and 4,
+  5, 22, 23 and 108 only read so from the RTL. A draw with `--seed 2`
+  passes (26 of 30, 16 of 20); its survivors 22 (lane 2 `borrow` while the
+  delay is clamped) and 101 (an even-bank read after a reload and a zero
+  step) look like real gaps that need new model cases in every lane, 18
+  waits for an interface rule on the first access after a configuration
+  reset, and 109 changes the outputs only while `beam_valid` is low.
+- `core_rst_n` clearing `NO_LANE` cannot be seen at the ports, because no
+  lane is active after a reset and the bit sets again at once. A fault that
+  resets it to 1 passes the bench; equivalence with the patched synthesis
+  covers the reset.
 - Mutants 26 and 104 of sign-off's draw (read window, `odd_decided`
   inverted and `fetch_decided` never reset) survive; they are equivalent to
   the design at the ports ([runs/10_release.rst](runs/10_release.rst)).
@@ -291,9 +369,15 @@ integration are in [doc/integration.rst](doc/integration.rst).
   grounded wiring on Metal1 to TopMetal1, which bounds floating fill from
   above. Activ and GatPoly fill were not extracted. The fill stays out of
   the parasitics of sign-off and of the views.
-- A spare flip-flop used by a metal-only change is on no scan chain unless
-  the change stitches it into one. The metal-only change itself, and its
-  `[frozen]` check of the base layers, are not tried in this release.
+- Release 1.4's new paths were timed with OpenSTA on sign-off's parasitics
+  without the 5% derate (setup +3.3 ns or more, hold +0.19 ns or more);
+  sign-off's worst paths, with it, are release 1.3's. Its fill was not
+  extracted, and the fill effect was measured only on release 1.3.
+- The routing step's antenna repair by a spare diode and its cut of a stub
+  in the middle of old wiring were written but never needed, so they are
+  untried on a real case. Nets with a non-default rule stop it.
+- The flag flip-flop of cluster 36 lies about 85 um west of its leaf's
+  other sinks; its clock arrives within 0.05 ns of theirs.
 - `make eco-trial`'s patch changes no function by reading only. The trial
   layout was not signed off or simulated, and the trial with the spare skip
   turned off was run only on release 1.1.1's database with spares added
@@ -342,15 +426,17 @@ generator's output, runs each own check on a bad input that it must reject,
 runs the scan-shift check on its own small netlists with lockup latches,
 reads the density configuration with `signoff validate`, runs
 `signoff run --only lock,design,bench,mutants,coverage` for `dbr` (with
-`+test=saturation`), takes the flow through placement, runs
+`+test=saturation`) and for `dbr_mo` on release 1.4's patched copy, takes
+the flow through placement, runs
 `signoff run --early` on the placed database, holds it to the floorplan,
 scan and lockup rules, and runs the all-layer ECO's patched copy,
-synthesis and cone finder on the trial patch. CI passed 11 of 11 steps in 9 minutes on a fresh
-clone of 959c96b with an empty HOME. `make signoff` rebuilds the layout to
+synthesis and cone finder on the trial patch. CI passed 12 of 12 steps in
+12 minutes on a fresh clone of f8414a9 with an empty HOME. `make signoff` rebuilds the layout to
 GDS, runs the whole sign-off beside the density run, the power ratios and
 the trial ECO (`make eco-trial`, with `eco-trial-bad`), then the other own
-checks, the hand-off views, the clock targets and the LEF comparison. In
-run 25 this took 68 minutes from an empty build folder. The flow runs on a
+checks, the hand-off views, the clock targets and the LEF comparison, and
+then release 1.4 on the rebuilt layout. In run 27 this took 105 minutes from
+an empty build folder. The flow runs on a
 fixed 7 threads, so that a run repeats.
 
 | target | what it does |
@@ -385,7 +471,17 @@ fixed 7 threads, so that a run repeats.
 | `make eco-check-scan`, `eco-check-reset`, `eco-check-power`, `eco-check-gates`, `eco-check-floorplan`, `eco-check-topmetal`, `eco-clock-tree`, `eco-check-clock` | the own checks on the ECO layout, under `build/eco/` |
 | `make eco-views`, `eco-views-commit`, `eco-check-views` | the ECO's hand-off views in `build/eco/views`, its LEF and Liberty copied to `eco/views/`, and their checks |
 | `make eco-picture` | `layout.png` and `area.png` in `build/eco/picture`, the ECO's new cells circled |
-| `make signoff` | everything above from a clean checkout but an ECO of a patch series and its own checks, with the density run of `signoff/dbr_density.toml` |
+| `make mo-src`, `mo-cases-check`, `mo-synth`, `mo-bench` | release 1.4's patch series `eco/no_lane` on a copy in `build/mo/src`; its vectors against its generator; its RTL synthesized by the release's script in `build/mo/synth`; testbench, mutants and coverage of `dbr_mo` |
+| `make mo-fingerprints`, `mo-start-check`, `mo-start-check-bad` | per-layer fingerprints of a GDS into `eco/release_1_3_layers.tsv`; the rebuilt start's GDS against them; the same on a copy with one shape moved, which must fail |
+| `make mo-map`, `mo-route`, `mo-layout` | the spare cells rewired by `eco/no_lane_map.tcl` in a copy of the release database; the touched nets routed with every other net held (`eco/mo_route.tcl`); extraction, finishing, GDS and fill in `build/mo/flow` |
+| `make mo-masks`, `mo-masks-bad` | the masks that changed against the start's GDS, in `build/mo/masks.txt`, failing on any outside Metal1 to Metal4 and Via1 to Via3; the same on a copy with two shapes moved |
+| `make mo-frozen`, `mo-frozen-check` | writes `signoff/dbr_mo_frozen.toml` from the mapping's lists; fails when the committed file differs |
+| `make mo-check-scan`, `-reset`, `-power`, `-gates`, `-floorplan`, `-spares`, `-topmetal`, `-clock`, `mo-clock-tree` | the own checks on the changed layout, with the used-spare list |
+| `make mo-views-models`, `mo-views`, `mo-views-commit`, `mo-check-views`, `mo-compare-lef` | release 1.4's views in `build/mo/views`, its LEF and models copied to `eco/views/`, their checks, and its LEF against release 1.3's |
+| `make mo-spare-map`, `mo-spare-picture` | `runs/mo_spare_map.tsv` with the used column; `runs/mo_spare_layout.png` and `runs/mo_spare_area.png` |
+| `make check-spares-used-bad`, `check-spares-used-chain` | the spare check on a copy with a used spare off the list, which must fail; the scan, chain, gate and spare checks on a copy with a spare flip-flop stitched into a chain, with and without the list |
+| `make mo-route-trial`, `mo-route-trial-bad` | the routing step on a trial rewiring of cluster 37; the same with a touched net left off the list, which must fail |
+| `make signoff` | everything above from a clean checkout but an ECO of a patch series and its own checks, with the density run of `signoff/dbr_density.toml`, and then release 1.4 on the rebuilt layout with its sign-off, density run, own checks and views |
 
 ## Required tools
 
