@@ -431,7 +431,8 @@ the flow through placement, runs
 `signoff run --early` on the placed database, holds it to the floorplan,
 scan and lockup rules, and runs the all-layer ECO's patched copy,
 synthesis and cone finder on the trial patch. CI passed 12 of 12 steps in
-12 minutes on a fresh clone of f8414a9 with an empty HOME. `make signoff` rebuilds the layout to
+11 minutes on a fresh clone of fc6c2d1 (the release 1.4 documents commit)
+with an empty HOME. `make signoff` rebuilds the layout to
 GDS, runs the whole sign-off beside the density run, the power ratios and
 the trial ECO (`make eco-trial`, with `eco-trial-bad`), then the other own
 checks, the hand-off views, the clock targets and the LEF comparison, and
