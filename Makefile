@@ -64,6 +64,7 @@ include scripts/Makefile.own.inc
 # ---------------------------------------------------------------------------
 include eco/Makefile.inc
 include eco/Makefile.mo.inc
+include eco/Makefile.mo2.inc
 include eco/Makefile.gds.inc
 
 # Constraints and taps on the placed design

@@ -163,10 +163,13 @@ eco-views-models:
 eco-views: eco-views-models
 	$(ECO_OWN_VIEWS_MAKE) views
 
-# The LEF and the functional and shift Liberty models are kept in eco/views
+# The LEF and the functional and shift Liberty models are kept in eco/views,
+# or in the level's own folder
+ECO_OWN_VIEWS_COMMIT ?= $(ECO_OWN_ROOT)/eco/views
+
 eco-views-commit: eco-views-models
-	mkdir -p $(ECO_OWN_ROOT)/eco/views
-	cp $(eco_own_committed) $(ECO_OWN_ROOT)/eco/views/
+	mkdir -p $(ECO_OWN_VIEWS_COMMIT)
+	cp $(eco_own_committed) $(ECO_OWN_VIEWS_COMMIT)/
 
 eco-check-views:
 	$(MAKE) --no-print-directory -C $(ECO_OWN_ROOT) check-views CHECK_VIEWS_DIR=$(ECO_OWN_VIEWS)
