@@ -44,6 +44,9 @@ step bench          signoff run signoff/dbr.toml --only lock,design,bench,mutant
 
 # Release 1.4's patched copy: testbench, mutants and coverage
 step mo-bench       make mo-bench
+# Release 1.5's patched copy, and the bench on the copy without its RTL change
+step mo2-bench      make mo2-bench
+step mo2-unfixed    make mo2-bench-unfixed
 
 # Flow through global placement
 step place          make place

@@ -130,6 +130,41 @@ else
     echo "sign-off: release 1.4 not started, since the rebuilt start differs from release 1.3"
 fi
 
+# ---------------------------------------------------------------------------
+# Release 1.5: the metal-only change on release 1.4's layout
+# ---------------------------------------------------------------------------
+# The rebuilt release 1.4 must match its committed layer fingerprints. The
+# bench must fail on the copy without the RTL change.
+failed_before=$failed
+step mo2-start     make mo2-start-check
+if [ "$failed" -eq "$failed_before" ]; then
+    step mo2-synth     make mo2-synth
+    step mo2-layout    make mo2-layout
+    step mo2-frozen    make mo2-frozen-check
+    step mo2-masks     make mo2-masks
+    step mo2-models    make mo2-views-models
+
+    start mo2-signoff  signoff run signoff/dbr_mo2.toml -j "$jobs" --out build/signoff/dbr_mo2
+    start mo2-density  signoff run signoff/dbr_mo2_density.toml --only drc -j 4 --out build/signoff/dbr_mo2_density
+    start mo2-power    make mo2-check-power
+    step mo2-reset     make mo2-check-reset
+    step mo2-scan      make mo2-check-scan
+    step mo2-gates     make mo2-check-gates
+    step mo2-floorplan make mo2-check-floorplan
+    step mo2-spares    make mo2-check-spares
+    step mo2-topmetal  make mo2-check-topmetal
+    collect
+
+    step mo2-clocktree make mo2-clock-tree
+    step mo2-views     make mo2-views
+    step mo2-check-views make mo2-check-views
+    step mo2-clock     make mo2-check-clock
+    step mo2-lef       make mo2-compare-lef
+    step mo2-unfixed   make mo2-bench-unfixed
+else
+    echo "sign-off: release 1.5 not started, since the rebuilt start differs from release 1.4"
+fi
+
 echo "sign-off: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"

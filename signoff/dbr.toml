@@ -64,7 +64,7 @@ reason = "request words held on cfg_clk while the request is up; the core takes 
 [[crossing]]
 scheme = "qualified"
 from   = ["access_rdata[*]_reg"]
-reason = "read word held by the core until the acknowledge falls; the configuration side takes it on the synchronized acknowledge"
+reason = "read word loaded when the core performs a read and held until the acknowledge falls, since the core starts the next access only after that; the configuration side takes it on the synchronized acknowledge. A core reset clears the word, so a read that the reset overtakes returns 0 (release 1.5, signoff/dbr_mo2.toml, removes that reset)"
 
 # ---------------------------------------------------------------------------
 # Power
