@@ -188,9 +188,10 @@ A transfer has four phases.
    ``cfg_ack`` is low.
 
 ``cfg_ack`` rises 4 to 10 ``cfg_clk`` cycles after ``cfg_req`` while neither
-domain is in reset, and falls 1 to 2 cycles after ``cfg_req`` falls. Reads of
-unmapped addresses return 0 and writes to them are ignored. ``cfg_rdata``
-holds the data of the last read until the next read completes.
+domain is in reset, also for a request raised in the first ``cfg_clk`` cycle
+after both resets have ended, and falls 1 to 2 cycles after ``cfg_req``
+falls. Reads of unmapped addresses return 0 and writes to them are ignored.
+``cfg_rdata`` holds the data of the last read until the next read completes.
 
 3 Registers
 ===========
@@ -230,13 +231,15 @@ write. Lane k's registers lie at 0x20 + 0x10 k.
      - ``SWAP_CTRL``
      - W, R
      - 0
-     - write: bit 0 arm, bit 1 epoch arm, bit 2 disarm; read: bit 0 armed,
-       bit 1 waiting for an epoch
+     - write: bit 0 arm, bit 1 epoch arm, bit 2 disarm; read: bit 0 an
+       ordinary arm waiting for its time, bit 1 an epoch arm waiting for an
+       epoch
    * - 0x05
      - ``COUNT_LO``
      - R
      - 0
-     - count of the latest strobe [31:0]; the read latches [47:32]
+     - count [31:0] of the latest strobe whose sampling cycle is two or more
+       core cycles before the read's cycle; the read latches [47:32]
    * - 0x06
      - ``COUNT_HI``
      - R
@@ -249,7 +252,8 @@ write. Lane k's registers lie at 0x20 + 0x10 k.
      - active enables of lanes 0 to 3 in bits [3:0]
 
 In a ``SWAP_CTRL`` write with several bits set, disarm wins over epoch arm,
-and epoch arm wins over arm.
+and epoch arm wins over arm. The two read bits are never both set, so bit 0
+reads 0 while an epoch arm waits.
 
 .. list-table:: Lane registers (offset from 0x20 + 0x10 k), all shadow
    :header-rows: 1
@@ -297,42 +301,63 @@ and epoch arm wins over arm.
 
 Reads of the lane registers return the shadow values, not the active ones.
 
+The ``STATUS`` bits are given in the table below with the core cycle in which
+each event is taken, counted as in the schedule of the specification, section
+9, where cycle 0 is the cycle in which the sample concerned is at the ports.
+The bit reads 1 from the next cycle.
+
 .. list-table:: STATUS bits (sticky, write 1 to clear)
    :header-rows: 1
 
    * - bits
      - name
      - set when
+     - event taken in cycle
    * - [3:0]
      - ``MISSING``
      - live lane k had ``ant_valid`` low at a strobe
+     - 5
    * - [7:4]
      - ``PHASE_ERR``
      - live lane k had ``ant_valid`` high in an off cycle
+     - 4 after the off cycle
    * - [11:8]
      - ``CLAMP``
      - live lane k's delay was above 1,020 samples
+     - 6
    * - [15:12]
      - ``RELOAD``
      - live lane k reloaded its window
+     - 7
    * - 16
      - ``SWAPPED``
      - a swap took place
+     - 2 of the swap's sample
    * - 17
      - ``LATE_ARM``
      - an ordinary arm was refused
+     - 4 or 5 after the arm write's cycle, which is cycle 2 of the strobe
+       that checks the arm (section 4)
    * - 18
      - ``EPOCH_CANCEL``
      - an epoch cancelled an ordinary armed swap
+     - 2 of the epoch strobe's sample
    * - 19
      - ``EPOCH_SEEN``
      - an epoch strobe took place
+     - 2 of the epoch strobe's sample
    * - 20
      - ``SATURATED``
      - a combined output sample had its I or Q saturated (from release 1.2)
+     - 23, the output's ``beam_valid`` cycle
    * - 21
      - ``NO_LANE``
      - a core cycle passed in which ``LANE_ACTIVE`` read 0 (from release 1.4)
+     - every cycle in which ``LANE_ACTIVE`` reads 0
+
+Across the stretched gap of a phase acquisition (specification, section 2.2)
+``CLAMP``, ``RELOAD``, ``LATE_ARM`` and ``SATURATED`` can be taken one cycle
+later, as the outputs are.
 
 From release 1.2, ``SATURATED`` is set by an output sample whose I or Q the
 combiner limited to 0x7FFF or 0x8000. A sum that rounds exactly to 32,767 or
@@ -443,5 +468,12 @@ A request held over a core reset reaches the core only after the
 configuration side has seen the core out of reset, at least two ``cfg_clk``
 cycles after the core's reset synchronizer releases.
 While ``core_rst_n`` is asserted the sample inputs and the BIST inputs are
-ignored and every core register holds its reset value. While ``cfg_rst_n``
-is asserted the core keeps running and its registers keep their values.
+ignored and every core register holds its reset value. After ``core_rst_n``
+ends, the BIST port ignores a request presented in the cycle that begins at
+edge 0 (specification, section 2.1) and takes one from the next cycle on. A
+BIST request presented in the cycle in which ``core_rst_n`` asserts, or in the
+two cycles before it, is lost, because it is still in the port and pin
+registers that the reset clears. While ``cfg_rst_n`` is asserted the core
+keeps running and its registers keep their values. ``cfg_req`` must be low
+while ``cfg_rst_n`` is asserted, because a request still high when the reset
+ends is taken as a new one and a write can then be performed twice.

@@ -96,8 +96,12 @@ where ``ant_valid`` is low, so the outputs before the disable are complete.
 
 Enabled downconverters must present their samples in one common phase. The
 strobe phase is acquired once, when a swap (section 8) turns the set of
-enabled lanes from empty to non-empty. From that swap on, the first cycle in
-which ``ant_valid`` of an enabled lane is high decides the phase.
+enabled lanes from empty to non-empty. Valids are counted from the fourth
+core cycle after the sampling cycle of that swap's sample, which is the first
+cycle in which ``LANE_ACTIVE`` shows the swap, and the first cycle from then on
+in which ``ant_valid`` of an enabled lane is high decides the phase. A lane
+that a later swap enables while acquisition waits is counted from the same
+cycle of its own swap.
 
 * If that cycle is a sampling cycle, nothing changes.
 * If it is an off cycle, one of the next three strobes is delayed by one
@@ -117,10 +121,10 @@ The 48-bit sample counter gives every strobe a count. The first strobe after
 core reset has count 0, and each later strobe has the previous count plus one,
 modulo 2^48.
 
-The ``epoch`` input zeroes the counter. A strobe whose sampling cycle has
-``epoch`` high, or whose sampling cycle follows an off cycle with ``epoch``
-high, has count 0. The next strobe has count 1. The epoch does not touch the
-delay buffers, so their history stays continuous across an epoch.
+The ``epoch`` input zeroes the counter. A strobe whose sampling cycle, or any
+off cycle since the previous sampling cycle, has ``epoch`` high has count 0.
+The next strobe has count 1. The epoch does not touch the delay buffers, so
+their history stays continuous across an epoch.
 
 3 Delay Buffers
 ===============
@@ -232,7 +236,9 @@ x[p+1], computed from the taps x[p-1], x[p], x[p+1] and x[p+2]. With
 Dc(n) = 0 the newest tap is x[n+2], so output n is computed two strobes after
 sample n arrives. With Dc(n) = 1,020, the oldest tap x[n-1021] is still in the
 buffer at the read in cycle 7, which holds x[n-1021] to x[n+2]. This is the
-upper delay bound.
+upper delay bound. The two banks of a lane hold the 1,024 samples of the
+requirements, and the four taps leave a delay range of 0 to 1,020 samples
+(17.74 us at 57.5 MS/s).
 
 5.2 Window and reload
 ---------------------
@@ -293,7 +299,9 @@ integer from 0 to 1023::
     y  = x0 x 2048 + a x m                  exact
     F  = floor(y / 128)                     13 bit signed, 4 fraction bits
 
-F is the interpolated sample times 16. With m = 0, F = 16 x0.
+Because a is truncated before a x m and F is floored, F / 16 lies below the
+alpha = 1/2 interpolation at mu = m / 1024 by less than m / 2048 + 1/16
+sample, which is 0.562 sample at m = 1,023. With m = 0, F = 16 x0.
 
 6.2 Sine table and rotator
 --------------------------
@@ -393,8 +401,9 @@ its GI and GQ are zero.
 * E(n) = 1.
 * The lane is live at output n (section 7.3).
 * The window's taps are valid for output n (section 5.2).
-* BIST was not enabled in the read-staging cycle (cycle 6, section 3.2) of
-  this output or of any of the 1,024 outputs before it (section 11).
+* ``bist_en`` was low at the port in every cycle from the read-staging cycle
+  (cycle 6, section 3.2) of output n - 1,024 up to, but not including, that of
+  output n, which is 2,048 cycles at the regular cadence (section 11).
 
 7.3 Warm-up and live lanes
 --------------------------
@@ -433,17 +442,19 @@ A swap is armed by a write to ``SWAP_CTRL`` (interface document, section 3).
 The swap time T is taken from ``SWAP_TIME`` at the arm write, so later writes
 to ``SWAP_TIME`` do not move an armed swap.
 
-* **Ordinary arm.** Accepted only if T lies ahead of the counter. With C the
-  count of the latest strobe when the core performs the write, the arm is
-  accepted if (T - C) mod 2^48 is at least 2 and below 2^47. A refused arm
-  leaves the previous arm state unchanged and sets ``LATE_ARM``.
+* **Ordinary arm.** Accepted only if T lies ahead of the counter. The write
+  takes effect at the first strobe whose sampling cycle is two or more core
+  cycles after the write's cycle, after that strobe's epoch and swap, and C is
+  that strobe's count. The arm is accepted if (T - C) mod 2^48 is at least 2
+  and below 2^47. A refused arm leaves the previous arm state unchanged and
+  sets ``LATE_ARM``.
 * **Epoch arm.** Waits for the next epoch, with no check against the counter.
   At the epoch strobe it becomes an ordinary armed swap for time T, compared
   from that strobe (count 0) onward.
 * **Disarm.** Cancels any armed swap.
 
-An epoch strobe cancels an ordinary armed swap, even one for T = 0, and sets
-``EPOCH_CANCEL``.
+An accepted arm or an epoch arm replaces any armed swap. An epoch strobe
+cancels an ordinary armed swap, even one for T = 0, and sets ``EPOCH_CANCEL``.
 
 8.3 Swap
 --------
@@ -548,9 +559,11 @@ registered ``bist_en`` is high, every bank takes its BIST pins, and the bank
 named by ``bist_bank`` (lane ``bist_bank[2:1]``, even bank when
 ``bist_bank[0]`` is 0) is accessed when ``bist_wen`` or ``bist_ren`` is high:
 a write of ``bist_din`` under the bit mask ``bist_bm``, a read, or both, in
-which case the written word is read. The read word appears on ``bist_dout``
-in the sixth cycle after the request was presented (a request in cycle c is
-seen in cycle c + 6), and ``bist_dout`` holds it until the next read.
+which case the read returns the stored word after the masked write
+(``bist_din`` where ``bist_bm`` is 1, the old bits elsewhere). The read word
+appears on ``bist_dout`` in the sixth cycle after the request was presented (a
+request in cycle c is seen in cycle c + 6), and ``bist_dout`` holds it until
+the next read.
 
 The bank's clock gate and the lane's clock gate open for BIST, so BIST works
 with every lane disabled, which is the state after reset. While BIST is

@@ -94,6 +94,7 @@ Release 1.2's figures are in its run record.
 | shift-mode timing models | slow and fast, read by check-views | rebuilt and committed in `eco/views/`; check-views passes | built and committed; check-views passes (worst hold +0.360 ns slow, +0.079 ns fast) | met |
 | latency | <= 32 cycles | 23 | 23 | met |
 | throughput | 2 cycles per output | 2.0 | 2.0 | met |
+| delay | 1,024 samples (17.8 us) in two 512x16 banks a lane | unchanged | banks of 1,024 samples; the four taps leave 0 to 1,020 samples (17.74 us) of delay (specification, section 5.1) | buffer met; delay to 1,020 samples |
 | size | estimate about 32,000 cells, plan about 45,000 (specification, section 16) | no cell added; the patched synthesis, which equivalence compares with the layout, gives 44,767 logic cells | 44,706 logic cells after synthesis, buffers and ties aside | 40% over the estimate, within the plan |
 | DRC and LVS, `signoff/dbr.toml` | kit decks, no waiver | `signoff/dbr_mo.toml`: DRC no marker, LVS clean | DRC: no marker; LVS clean | met |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.9% lines, 99.7% branches; 29 and 19 (patched sources) | 99.9% lines, 99.7% branches; 29 and 19 | met |
