@@ -696,7 +696,8 @@ Requests may follow each other in every cycle.
 
 A request in cycle c returns its read word on ``bist_dout`` in cycle c + 6,
 and ``bist_dout`` holds it until the next read returns. A request with both
-``bist_wen`` and ``bist_ren`` returns the word as written. The BIST ports are
+``bist_wen`` and ``bist_ren`` returns the stored word after the masked write
+(``bist_din`` where ``bist_bm`` is 1, the old bits elsewhere). The BIST ports are
 timed in the functional mode at 115 MHz with the budgets of section 6.1, so
 BIST may run at any core clock up to 115 MHz.
 
