@@ -374,3 +374,71 @@ branch is the longest of the leaf. ``core_rst_n`` clearing the bit cannot be
 seen at the ports, since no lane is active after a reset and the bit sets
 again in the first cycle; equivalence against the patched synthesis covers
 the reset.
+
+6 Metal-Only Change: Read Word Across a Core Reset
+==================================================
+
+A read that the core had performed could be acknowledged across a
+``core_rst_n`` assertion with ``cfg_rdata`` = 0, because the core reset
+cleared the read word under an acknowledge that the synchronizer still
+carried. Release 1.5 takes the reset off the read word on release 1.4's
+routed database. The cases below were worked through before the mapping
+script was written. The last column names run 29, the trial layout from
+which the release's views and record were taken, and run 30, the release
+run (run record of runs 28 to 30).
+
+.. list-table:: Release 1.5 findings
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - ``ID`` read with ``core_rst_n`` asserted 120 to 270 ns after
+       ``cfg_req``: ``cfg_ack`` rises 5 to 80 ns into the reset with
+       ``cfg_rdata`` = 0. In silicon the clear is not timed against the
+       ``cfg_clk`` edge that takes the word, so a mix of old and cleared
+       bits or a metastable port is also possible.
+     - ``access_rdata`` has no reset. Its 32 flip-flops keep their cells,
+       and their ``RESET_B`` pins move to spare cells whose inputs are tied
+       low and whose outputs are therefore 1.
+     - The reads across a core reset in ``+test=resets``, which fail on the
+       copy without the RTL change (``make mo2-bench-unfixed``), in
+       ``bench`` and ``gatesim`` of ``dbr_mo2``, and ``equiv`` against the
+       patched synthesis
+   * - R2
+     - medium
+     - Without a reset the read word is unknown from power-up until the
+       first read, and an unknown that reached ``cfg_rdata`` would break
+       the four-state reset simulation.
+     - ``cfg_rdata`` takes the word only on a read's acknowledge, and the
+       core loads the word before it raises that acknowledge, so no unknown
+       passes the port.
+     - ``make mo2-check-reset`` on the patched RTL and synthesis
+   * - R3
+     - medium
+     - A read performed again after the reset could load the word while
+       the configuration side still takes the word of the acknowledge from
+       before the reset.
+     - None needed. An acknowledge from before the reset reaches
+       ``cfg_ack`` within three ``cfg_clk`` cycles (120 ns) of the
+       assertion, while the core stays in reset for at least 160 ns and
+       needs its request synchronizer after that, so the request is gone
+       before the core can perform it again.
+     - The sweep of ``+test=resets`` at the minimum reset length of 160 ns
+   * - R4
+     - low
+     - A spare cell driving a constant 1 must stay within the kit's eight
+       loads and must not leave a reset net without loads.
+     - The mapping script gives each spare at most eight reset pins and
+       stops if a reset net would lose every load.
+     - Sign-off's ``electrical`` check of ``dbr_mo2``, and the mapping
+       script's log
+
+The request words that cross the other way (``hold_write``, ``hold_addr``
+and ``hold_wdata``) already have no reset, and no other word crosses on the
+handshake, so the read word is the only place of this fault.

@@ -449,8 +449,9 @@ minimum length (specification, section 10.2).
      - ``cfg_ack`` stays low; the access is performed whole or not at all
    * - performed, ``cfg_ack`` still low
      - either ``cfg_ack`` rises for the access performed before the reset
-       (whose effect the reset then clears), or the request is performed
-       again after the reset; both end with one acknowledge
+       (whose effect the reset then clears, while a read returns the word
+       that it read, from release 1.5), or the request is performed again
+       after the reset; both end with one acknowledge
      - ``cfg_ack`` stays low; the access was performed whole
    * - ``cfg_ack`` high, ``cfg_req`` high
      - the transfer is complete; ``cfg_ack`` falls after ``cfg_req`` falls
@@ -468,7 +469,8 @@ A request held over a core reset reaches the core only after the
 configuration side has seen the core out of reset, at least two ``cfg_clk``
 cycles after the core's reset synchronizer releases.
 While ``core_rst_n`` is asserted the sample inputs and the BIST inputs are
-ignored and every core register holds its reset value. After ``core_rst_n``
+ignored and every core register but the port's read word holds its reset
+value. After ``core_rst_n``
 ends, the BIST port ignores a request presented in the cycle that begins at
 edge 0 (specification, section 2.1) and takes one from the next cycle on. A
 BIST request presented in the cycle in which ``core_rst_n`` asserts, or in the

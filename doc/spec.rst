@@ -522,8 +522,11 @@ and the outcome of every collision are in the interface document. A transfer
 is carried to the core by a two-flop synchronized request and returned by a
 two-flop synchronized acknowledge. The address, direction and write data are
 held in ``cfg_clk`` registers without reset while the request is up, so a
-write that the core performs is always whole. A transfer takes about 14
-samples.
+write that the core performs is always whole. From release 1.5 the core's
+read word has no reset either. It is loaded only when the core performs a
+read, so it holds from the core's acknowledge until the configuration side
+takes it, also when a core reset overtakes the read. A transfer takes about
+14 samples.
 
 10.2 Resets
 -----------
@@ -533,12 +536,13 @@ two-flop reset synchronizer on their own clock. Each must stay asserted for
 at least 160 ns (four ``cfg_clk`` periods) while both clocks run, which covers
 both synchronizers and the handshake that it clears.
 
-* ``core_rst_n`` clears every core register. While it is asserted the sample
-  inputs are ignored, ``beam_valid`` is low, ``beam_i``, ``beam_q`` and
-  ``bist_dout`` are zero, and the control port acknowledges no request that
-  the core has not performed before the reset. An acknowledge for an access
-  performed just before the reset can still rise within three ``cfg_clk``
-  cycles of the reset's assertion.
+* ``core_rst_n`` clears every core register but the read word (section
+  10.1). While it is asserted the sample inputs are ignored, ``beam_valid``
+  is low, ``beam_i``, ``beam_q`` and ``bist_dout`` are zero, and the control
+  port acknowledges no request that the core has not performed before the
+  reset. An acknowledge for an access performed just before the reset can
+  still rise within three ``cfg_clk`` cycles of the reset's assertion, and
+  for a read it returns the word that the read took.
   The configuration side sees the core reset through a two-flop synchronizer
   and holds a pending request until the core is out of reset.
 * ``cfg_rst_n`` clears the ``cfg_clk`` half of the port. ``cfg_ack`` and

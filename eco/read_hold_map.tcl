@@ -19,6 +19,10 @@ set high_roles {inv_a inv_b nand2_a nand2_b nor2_a nor2_b a21oi o21ai}
 set load_limit 8
 set word_bits  32
 
+# Held Metal2 of other nets covers these output pins, which the router could
+# not reach in release 1.4 (specification, section 14.5)
+set blocked {spare_c37_dff spare_c37_nor2_b spare_c37_inv_a}
+
 # ------------------------------------------------------------------------------
 # Helpers
 # ------------------------------------------------------------------------------
@@ -83,6 +87,9 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $flops] != $word_bits} { fail "[dict size $flops] access_rdata flip-flops, expected $word_bits" }
 
+# A reset net whose every load is a read word flip-flop keeps its pins, and
+# the buffer that drives it takes the constant instead, so that no buffer is
+# left without loads. Every other reset pin of the word moves on its own.
 set reset_nets {}
 foreach bit [lsort -integer [dict keys $flops]] {
   set inst [dict get $flops $bit]
@@ -90,16 +97,28 @@ foreach bit [lsort -integer [dict keys $flops]] {
   if {$reset == "NULL"} { fail "[$inst getName] has no RESET_B pin" }
   set net [$reset getNet]
   if {$net == "NULL"} { fail "[$inst getName]/RESET_B is open" }
-  dict set reset_nets [$net getName] 1
+  dict lappend reset_nets [$net getName] $reset
 }
+
+set sinks {}
 foreach name [lsort [dict keys $reset_nets]] {
   set net [$block findNet $name]
-  set mine 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {access_rdata} [[$iterm getInst] getName]]} { incr mine }
+  set mine [llength [dict get $reset_nets $name]]
+  set driver [driver_of $net]
+  puts "read_hold_map: start reset net $name loads [load_count $net] read word $mine driver $driver"
+  if {$mine < [load_count $net]} {
+    foreach iterm [dict get $reset_nets $name] { lappend sinks $iterm }
+    continue
   }
-  puts "read_hold_map: start reset net $name loads [load_count $net] read word [expr {$mine}] driver [driver_of $net]"
-  if {$mine == [load_count $net]} { fail "reset net $name would lose every load" }
+  set buffer [$block findInst [lindex [split $driver /] 0]]
+  if {$buffer == "NULL" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    fail "reset net $name would lose every load, and its driver $driver is no buffer"
+  }
+  set input [$buffer findITerm A]
+  set upstream [$input getNet]
+  if {[load_count $upstream] < 2} { fail "buffer input net [$upstream getName] would lose every load" }
+  puts "read_hold_map: reset net $name keeps its pins, buffer [$buffer getName] takes the constant"
+  lappend sinks $input
 }
 
 # ------------------------------------------------------------------------------
@@ -120,9 +139,10 @@ set clusters {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(c\d+)_(\w+)$} [$inst getName] -> cluster role]} continue
   if {[lsearch -exact $high_roles $role] < 0 || [dict exists $used [$inst getName]]} continue
+  if {[$inst getName] in $blocked} continue
   set free 1
   foreach iterm [$inst getITerms] {
-    if {[$iterm isSupply]} continue
+    if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
     if {[$iterm isOutputSignal]} {
       if {$net != "NULL"} { set free 0 }
@@ -163,48 +183,48 @@ foreach cluster [dict keys $clusters] {
 }
 
 # ------------------------------------------------------------------------------
-# Flip-flops to clusters
+# Pins to clusters
 # ------------------------------------------------------------------------------
-# Flip-flops nearest to any cluster choose first, and take the nearest
-# cluster with room left
+# Pins nearest to any cluster choose first, and take the nearest cluster
+# with room left
 set order {}
-foreach bit [dict keys $flops] {
-  set point [centre [dict get $flops $bit]]
+for {set sink 0} {$sink < [llength $sinks]} {incr sink} {
+  set point [centre [[lindex $sinks $sink] getInst]]
   set ranked {}
   foreach cluster [dict keys $places] {
     lappend ranked [list [distance $point [dict get $places $cluster]] $cluster]
   }
   set ranked [lsort -integer -index 0 $ranked]
-  dict set rankings $bit $ranked
-  lappend order [list [lindex $ranked 0 0] $bit]
+  dict set rankings $sink $ranked
+  lappend order [list [lindex $ranked 0 0] $sink]
 }
 set taken {}
 foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $order]] {
-  set bit [lindex $entry 1]
+  set sink [lindex $entry 1]
   set placed 0
-  foreach choice [dict get $rankings $bit] {
+  foreach choice [dict get $rankings $sink] {
     set cluster [lindex $choice 1]
     set room [expr {$load_limit * [llength [dict get $clusters $cluster]]}]
     if {![dict exists $taken $cluster] || [llength [dict get $taken $cluster]] < $room} {
-      dict lappend taken $cluster $bit
+      dict lappend taken $cluster $sink
       set placed 1
       break
     }
   }
-  if {!$placed} { fail "no spare cell left for access_rdata\[$bit\]" }
+  if {!$placed} { fail "no spare cell left for [[[lindex $sinks $sink] getInst] getName]" }
 }
 
 # ------------------------------------------------------------------------------
-# Reset pins onto the spare outputs
+# Pins onto the spare outputs
 # ------------------------------------------------------------------------------
-# Each cluster's flip-flops, in rows from south to north, are split evenly
-# over as few of its spares as the load limit allows
+# Each cluster's pins, in rows from south to north, are split evenly over as
+# few of its spares as the load limit allows
 set new_used {}
 foreach cluster [lsort [dict keys $taken]] {
   set bits {}
-  foreach bit [dict get $taken $cluster] {
-    set point [centre [dict get $flops $bit]]
-    lappend bits [list [lindex $point 1] [lindex $point 0] $bit]
+  foreach sink [dict get $taken $cluster] {
+    set point [centre [[lindex $sinks $sink] getInst]]
+    lappend bits [list [lindex $point 1] [lindex $point 0] $sink]
   }
   set bits [lsort -integer -index 1 [lsort -integer -index 0 $bits]]
   set count [llength $bits]
@@ -221,7 +241,10 @@ foreach cluster [lsort [dict keys $taken]] {
     join_pin $out_term $net
     dict set new_used [$spare getName] 1
     foreach entry [lrange $bits [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
-      join_pin [[dict get $flops [lindex $entry 2]] findITerm RESET_B] $net
+      set sink [lindex $sinks [lindex $entry 2]]
+      set far [distance [centre [$sink getInst]] [centre $spare]]
+      join_pin $sink $net
+      puts "read_hold_map: [[$sink getInst] getName] [format %.1f [ord::dbu_to_microns $far]] um from [$spare getName]"
     }
   }
 }
