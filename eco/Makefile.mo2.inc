@@ -32,14 +32,17 @@ mo2-bench: mo2-src
 	$(SIGNOFF) run $(MO2_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-mo2-bench
 
 # The same copy without the RTL change, which still clears the read word on
-# a core reset: the bench must fail on the reads across a core reset
+# a core reset: the bench must fail on the reads across a core reset. Only
+# the runs' logs are searched, because the bench's build log and objects
+# hold the message's source text whatever the runs did.
 MO2_UNFIXED_WORK    := $(ECO_ROOT)/build/mo2-unfixed
 MO2_UNFIXED_PATCHES  = $(ECO_ROOT)/eco/no_lane \
                        $(filter-out %/0001-rtl-read-word-hold.patch,$(sort $(wildcard $(ECO_ROOT)/eco/read_hold/*.patch)))
 MO2_UNFIXED_SAYS    := read across core reset
 mo2_unfixed_bench    = $(SIGNOFF) run $(MO2_CONFIG) -D copy=mo2-unfixed --only lock,design,bench \
                        --out build/signoff-mo2-unfixed; status=$$?; \
-                       grep -rh "$(MO2_UNFIXED_SAYS)" build/signoff-mo2-unfixed | sort -u | head -5; exit $$status
+                       grep -h "^ERROR .*$(MO2_UNFIXED_SAYS)" build/signoff-mo2-unfixed/bench/run.*.log | head -5; \
+                       exit $$status
 
 mo2-bench-unfixed:
 	$(MAKE) --no-print-directory ECO_WORK=$(MO2_UNFIXED_WORK) ECO_PATCHES="$(MO2_UNFIXED_PATCHES)" eco-src
