@@ -1055,6 +1055,46 @@ finishing stage, GDS and fill then run as for the release. Fill depends only
 on each layer's own shapes, so ``flow/fill.py`` gives release 1.3's fill on
 every unchanged layer.
 
+14.6 Second metal-only change
+-----------------------------
+
+Release 1.5 takes the core reset off the read word (section 10.1) on release
+1.4's routed database, with every base layer and every mask from Via4 up
+kept, in the way of section 14.5. ``eco/read_hold_map.tcl`` finds the 32
+flip-flops of ``access_rdata`` and their reset nets. A reset net with other
+loads gives up the word's pins. A net whose every load is a flip-flop of the
+word keeps its pins, and the buffer that drives it takes the constant
+instead, so that no buffer is left without loads. Each moved pin goes to the
+output of an unused spare cell whose inputs are tied low and which therefore
+gives a constant 1, at most eight pins to a spare, from the nearest cluster
+with room. The three output pins that held Metal2 covers (section 14.5) are
+left out. The table gives the mapping.
+
+.. list-table:: Spare cells of the read word's reset pins
+   :header-rows: 1
+
+   * - cell
+     - ``RESET_B`` of ``access_rdata`` bits
+     - reset nets left
+   * - ``spare_c36_inv_a``
+     - 1, 4
+     - ``net11620``, ``net11622``
+   * - ``spare_c37_o21ai``
+     - 6, 10, 24, 26, 27, 29, 30, 31
+     - ``net11622``, ``net11625``, ``net11634``
+   * - ``spare_c39_inv_a``
+     - 0, 2, 3, 5, 7, and through buffer ``fanout11638`` (net ``net11637``)
+       8, 9, 11 to 15 and 17
+     - ``net11635``, ``net11636``, ``net11639``
+   * - ``spare_c39_inv_b``
+     - 20, 21, 23, 25, 28, and through buffer ``fanout11639`` (net
+       ``net11638``) 16, 18, 19 and 22
+     - ``net11634``, ``net11635``, ``net11639``, ``net11641``
+
+The word's flip-flops lie in the north of the register file, 80 to 290 um
+from their spares. ``eco/mo_route.tcl`` routes the 12 touched nets as in
+section 14.5.
+
 15 Timing Budgets
 =================
 

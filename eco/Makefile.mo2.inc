@@ -77,13 +77,18 @@ mo2-map: mo-layout
 	    && grep "^read_hold_map: [0-9]" $(MO2_LOGS)/read_hold_map.log \
 	    || { grep "FAIL\|ERROR\|Error" $(MO2_LOGS)/read_hold_map.log; exit 1; })
 
-# The touched nets routed with every other wire held
+# The touched nets routed with every other wire held. A reset net's own
+# Metal2 passing over a moved reset pin is cut as well, with the distance of
+# the Metal2 spacing and a via's enclosure.
+MO2_CLEAR_UM := 0.3
+
 mo2-route: mo2-map
-	@$(call mo2_stage,route,$(MO2_RESULTS)/read_hold_mapped.odb $(MO2_RESULTS)/touched_nets.txt \
+	@$(call mo2_stage,route,$(MO2_RESULTS)/read_hold_mapped.odb $(MO2_RESULTS)/touched_nets.txt <(echo $(MO2_CLEAR_UM)) \
 	    $(addprefix $(ECO_ROOT)/eco/,mo_route.tcl mo_scratch.tcl mo_wire.tcl) $(MO_RESULTS)/6_final.sdc,\
 	    cp $(MO_RESULTS)/6_final.sdc $(MO2_RESULTS)/5_route.sdc \
 	    && $(MO2_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/eco/mo_route.tcl RUN_LOG_NAME_STEM=5_mo_route \
 	        MO_ROUTE_INPUT=$(MO2_RESULTS)/read_hold_mapped.odb MO_ROUTE_NETS=$(MO2_RESULTS)/touched_nets.txt \
+	        MO_ROUTE_CLEAR_UM=$(MO2_CLEAR_UM) \
 	        MO_ROUTE_OUTPUT=$(MO2_RESULTS)/5_route.odb > $(MO2_WORK)/route.log 2>&1 \
 	    && grep -h "mo_route:" $(MO2_LOGS)/5_mo_route.log | grep -v "FLW-094[57]" \
 	    && ! grep -q "ERROR\|Error:" $(MO2_WORK)/route.log && grep -q "the whole routing took" $(MO2_WORK)/route.log \
@@ -173,3 +178,20 @@ mo2-spare-map:
 	$(MO2_MAKE) eco-spare-map
 	sed '1s/spare_map.tsv : written by make eco-spare-map/mo2_spare_map.tsv : written by make mo2-spare-map/' \
 	    $(MO2_WORK)/spare_map.tsv > $(ECO_ROOT)/runs/mo2_spare_map.tsv
+
+# runs/mo2_spare_layout.png marks every cluster and the used spares in green;
+# runs/mo2_spare_area.png shows the used spares with the touched nets
+MO2_PICTURE = $(MO2_WORK)/picture/spares
+
+.PHONY: mo2-spare-picture
+mo2-spare-picture:
+	mkdir -p $(dir $(MO2_PICTURE))
+	PICTURE_ODB=$(MO2_RESULTS)/6_final.odb PICTURE_OUT=$(MO2_PICTURE) SPARES_USED=$(MO2_RESULTS)/used_spares.txt \
+	    PICTURE_NETS=$(MO2_RESULTS)/touched_nets.txt \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(ECO_ROOT)/scripts/spare_picture.tcl < /dev/null \
+	    > $(MO2_PICTURE).log 2>&1 || { tail -5 $(MO2_PICTURE).log; exit 1; }
+	[ -s $(MO2_PICTURE).png ] && [ -s $(MO2_PICTURE)_used.png ] || { echo "mo2-spare-picture: no picture"; exit 1; }
+	convert $(MO2_PICTURE).png -draw "$$(cat $(MO2_PICTURE).mvg)" -resize 720x -colors 256 -strip \
+	    $(ECO_ROOT)/runs/mo2_spare_layout.png
+	convert $(MO2_PICTURE)_used.png -draw "$$(cat $(MO2_PICTURE)_used.mvg)" -resize 720x -colors 256 -strip \
+	    $(ECO_ROOT)/runs/mo2_spare_area.png

@@ -165,9 +165,10 @@ proc path_ends {path} {
 }
 
 # Paths that led to pins no longer on the net: those on the pins and the via
-# stacks above them, then whatever was left hanging from them, round by
-# round. Clearing the stack lets another net reach the pin.
-proc moved_pin_paths {paths pins lost} {
+# stacks above them, and any in the covering boxes, then whatever was left
+# hanging from them, round by round. Clearing the stack lets another net
+# reach the pin.
+proc moved_pin_paths {paths pins lost {covering {}}} {
     set pin_count [llength $pins]
     set items [lmap pin $pins {lindex $pin 1}]
     lappend items {*}[lmap path $paths {lindex $path 1}]
@@ -181,7 +182,8 @@ proc moved_pin_paths {paths pins lost} {
     set removed [dict create]
     for {set item $pin_count} {$item < [llength $items]} {incr item} {
         set path [lindex $paths [expr {$item - $pin_count}]]
-        if {[any_touch [lindex $path 1] $lost_boxes] || [over_pin $path $lost_boxes]} {
+        if {[any_touch [lindex $path 1] $lost_boxes] || [over_pin $path $lost_boxes]
+            || [any_touch [lindex $path 1] $covering]} {
             dict set removed $item 1
         }
     }
@@ -271,6 +273,32 @@ proc too_close {cut others} {
 set plan [dict create]
 set removed_paths [dict create]
 
+# With MO_ROUTE_CLEAR_UM set, the net's own Metal2 within that distance of a
+# Metal1 pin that left it is cut as well. Passing over the pin, it would
+# short or crowd the new net's via onto the pin; the pieces left are joined
+# again as branches.
+set clear_margin {}
+if {[info exists ::env(MO_ROUTE_CLEAR_UM)]} {
+    set clear_margin [expr {round($::env(MO_ROUTE_CLEAR_UM) * [$block getDbUnitsPerMicron])}]
+    utl::info FLW 990 "mo_route: own Metal2 within $::env(MO_ROUTE_CLEAR_UM) um of a moved pin is cut"
+}
+
+proc clear_boxes {lost} {
+    global clear_margin
+    set boxes {}
+    if {$clear_margin eq {}} {
+        return $boxes
+    }
+    foreach pin $lost {
+        foreach box [lsearch -all -inline -index 0 [lindex $pin 1] Metal1] {
+            lassign $box - x1 y1 x2 y2
+            lappend boxes [list Metal2 [expr {$x1 - $clear_margin}] [expr {$y1 - $clear_margin}] \
+                [expr {$x2 + $clear_margin}] [expr {$y2 + $clear_margin}]]
+        }
+    }
+    return $boxes
+}
+
 proc route_round {names round} {
     global block work openroad script_dir plan removed_paths
 
@@ -291,7 +319,7 @@ proc route_round {names round} {
                     lappend lost $pin
                 }
             }
-            set removed [moved_pin_paths $paths $pins $lost]
+            set removed [moved_pin_paths $paths $pins $lost [clear_boxes $lost]]
             if {$removed ne {}} {
                 set kept_paths {}
                 set index 0
@@ -581,7 +609,8 @@ set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin
 
 # Spacing markers between two shapes of one touched net (a new wire beside
 # the old stack on its kept pin, which the router did not see) are closed
-# with a patch over the marker, once
+# with a patch over the marker, once. A piece of old wiring that a cut left
+# under the layer's minimum area is lengthened at both ends.
 proc notch_patches {report} {
     global touched block
     set file [open $report]
@@ -590,19 +619,35 @@ proc notch_patches {report} {
     set patches 0
     foreach {- type sources x1 y1 x2 y2 layer} [regexp -all -inline -line \
         {violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
-        if {$type ne "Metal Spacing" || [llength $sources] != 1 || ![string match net:* $sources]} continue
+        if {$type ni {"Metal Spacing" "Min Area"} || [llength $sources] != 1 || ![string match net:* $sources]} continue
         # The source is read as a string, since a bus bit's escaped brackets
         # would be lost as a list element
         set name [string range [string trim $sources] 4 end]
         if {$name ni $touched} continue
         lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * 1000)}}] x1 y1 x2 y2
+        if {$type eq "Min Area"} {
+            set min_area [expr {[[[ord::get_db_tech] findLayer $layer] getArea] * 1e6}]
+            set width [expr {min($x2 - $x1, $y2 - $y1)}]
+            set grow [expr {5 * int(ceil((ceil($min_area / $width) - max($x2 - $x1, $y2 - $y1)) / 10.0)) + 10}]
+            if {$x2 - $x1 > $y2 - $y1} {
+                set x1 [expr {$x1 - $grow}]
+                set x2 [expr {$x2 + $grow}]
+            } else {
+                set y1 [expr {$y1 - $grow}]
+                set y2 [expr {$y2 + $grow}]
+            }
+            utl::info FLW 991 [format "mo_route: %s: piece on %s at (%.3f %.3f) lengthened to the minimum area" \
+                $name $layer [expr {($x1 + $x2) / 2000.0}] [expr {($y1 + $y2) / 2000.0}]]
+        }
         set x [expr {($x1 + $x2) / 2}]
         set y [expr {($y1 + $y2) / 2}]
         set ops [list [list PATH $layer ROUTED ""] [list POINT $x $y] \
             [list RECT [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]]]
         encode_paths [[$block findNet $name] getWire] [list [list $ops {}]] 1
-        utl::info FLW 965 [format "mo_route: %s: notch on %s at (%.3f %.3f) closed with a patch" $name $layer \
-            [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        if {$type eq "Metal Spacing"} {
+            utl::info FLW 965 [format "mo_route: %s: notch on %s at (%.3f %.3f) closed with a patch" $name $layer \
+                [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        }
         incr patches
     }
     return $patches

@@ -7,6 +7,8 @@
 # gives a constant 1. No cell is added, moved or resized, and no wire is
 # touched here: the routing step routes the nets that this script lists.
 
+source [file join [file dirname [info script]] mo_wire.tcl]
+
 set block_db $::env(MO_MAP_INPUT)
 set out_dir  $::env(MO_MAP_OUT)
 read_db $block_db
@@ -19,9 +21,11 @@ set high_roles {inv_a inv_b nand2_a nand2_b nor2_a nor2_b a21oi o21ai}
 set load_limit 8
 set word_bits  32
 
-# Held Metal2 of other nets covers these output pins, which the router could
-# not reach in release 1.4 (specification, section 14.5)
-set blocked {spare_c37_dff spare_c37_nor2_b spare_c37_inv_a}
+# An output pin that other nets' Metal2 covers over this share of its area
+# is skipped. The router could not reach pins covered 0.74 to 0.87 in
+# release 1.4 and in the first routing of release 1.5, and reached pins
+# covered up to 0.54.
+set cover_limit 0.5
 
 # ------------------------------------------------------------------------------
 # Helpers
@@ -139,7 +143,6 @@ set clusters {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(c\d+)_(\w+)$} [$inst getName] -> cluster role]} continue
   if {[lsearch -exact $high_roles $role] < 0 || [dict exists $used [$inst getName]]} continue
-  if {[$inst getName] in $blocked} continue
   set free 1
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -158,15 +161,80 @@ foreach inst [$block getInsts] {
   dict lappend clusters $cluster $inst
 }
 
-# Candidates in order of preference within each cluster, and the cluster's
-# middle as its place
+# Share of each candidate's output pin under other nets' Metal2
+set candidates [concat {*}[dict values $clusters]]
+set pin_boxes {}
+foreach inst $candidates {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set pin_boxes [$inst getName] [lsearch -all -inline -index 0 [iterm_boxes $iterm] Metal1]
+    }
+  }
+}
+# Pin boxes are filed by 10 um tile, so each wire box meets only its own
+set tile [ord::microns_to_dbu 10]
+set tiles {}
+dict for {name boxes} $pin_boxes {
+  foreach pin_box $boxes {
+    lassign $pin_box - x1 y1 x2 y2
+    for {set tx [expr {$x1 / $tile}]} {$tx <= $x2 / $tile} {incr tx} {
+      for {set ty [expr {$y1 / $tile}]} {$ty <= $y2 / $tile} {incr ty} {
+        dict lappend tiles $tx,$ty [list $name $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+}
+set covered {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] == "NULL"} continue
+  foreach path [wire_paths [$net getWire]] {
+    foreach box [lsearch -all -inline -index 0 [lindex $path 1] Metal2] {
+      lassign $box - wx1 wy1 wx2 wy2
+      set seen {}
+      for {set tx [expr {$wx1 / $tile}]} {$tx <= $wx2 / $tile} {incr tx} {
+        for {set ty [expr {$wy1 / $tile}]} {$ty <= $wy2 / $tile} {incr ty} {
+          if {![dict exists $tiles $tx,$ty]} continue
+          foreach entry [dict get $tiles $tx,$ty] {
+            if {[dict exists $seen $entry]} continue
+            dict set seen $entry 1
+            lassign $entry name x1 y1 x2 y2
+            set width  [expr {min($x2, $wx2) - max($x1, $wx1)}]
+            set height [expr {min($y2, $wy2) - max($y1, $wy1)}]
+            if {$width > 0 && $height > 0} { dict incr covered $name [expr {$width * $height}] }
+          }
+        }
+      }
+    }
+  }
+}
+dict for {name boxes} $pin_boxes {
+  set area 0
+  foreach pin_box $boxes {
+    lassign $pin_box - x1 y1 x2 y2
+    incr area [expr {($x2 - $x1) * ($y2 - $y1)}]
+  }
+  if {$area == 0} { fail "$name has no Metal1 output pin" }
+  dict set cover $name [expr {([dict exists $covered $name] ? [dict get $covered $name] : 0) / double($area)}]
+}
+
+# Candidates by cover and then by role within each cluster, and the
+# cluster's middle as its place
 set places {}
 foreach cluster [dict keys $clusters] {
-  set ordered {}
-  foreach role $high_roles {
-    foreach inst [dict get $clusters $cluster] {
-      if {[string match spare_${cluster}_$role [$inst getName]]} { lappend ordered $inst }
+  set ranked {}
+  foreach inst [dict get $clusters $cluster] {
+    set share [dict get $cover [$inst getName]]
+    regexp {^spare_c\d+_(\w+)$} [$inst getName] -> role
+    if {$share >= $cover_limit} {
+      puts "read_hold_map: [$inst getName] output [format %.2f $share] covered, skipped"
+      continue
     }
+    lappend ranked [list [format %.2f $share] [lsearch -exact $high_roles $role] $inst]
+  }
+  set ordered [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $ranked]] {lindex $entry 2}]
+  if {$ordered eq {}} {
+    dict unset clusters $cluster
+    continue
   }
   dict set clusters $cluster $ordered
   set cells {}
@@ -239,6 +307,7 @@ foreach cluster [lsort [dict keys $taken]] {
     set net [odb::dbNet_create $block read_hold_one_[string range $cluster 1 end]_$group]
     if {$net == "NULL"} { fail "net read_hold_one_[string range $cluster 1 end]_$group exists already" }
     join_pin $out_term $net
+    puts "read_hold_map: [$spare getName] output [format %.2f [dict get $cover [$spare getName]]] covered"
     dict set new_used [$spare getName] 1
     foreach entry [lrange $bits [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
       set sink [lindex $sinks [lindex $entry 2]]
