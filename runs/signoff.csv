@@ -31,3 +31,19 @@ dbr_mo,setup_slack_ns,0.454336
 dbr_mo,synth_cells,53584
 dbr_mo,timed_endpoints,44644
 dbr_mo,wire_length_um,2.61531e+06
+dbr_mo2,bench_cycles_per_output,2
+dbr_mo2,bench_latency_cycles,23
+dbr_mo2,cell_area_um2,928719
+dbr_mo2,core_area_um2,2.29441e+06
+dbr_mo2,die_area_um2,2.36246e+06
+dbr_mo2,die_aspect,1.50005
+dbr_mo2,excepted_endpoints,14564
+dbr_mo2,exceptions,16
+dbr_mo2,hold_slack_ns,0.051828
+dbr_mo2,max_delays_ns,8.695
+dbr_mo2,period_ns,8.695
+dbr_mo2,power_mw,59.1633
+dbr_mo2,setup_slack_ns,0.454336
+dbr_mo2,synth_cells,53440
+dbr_mo2,timed_endpoints,44580
+dbr_mo2,wire_length_um,2.61624e+06

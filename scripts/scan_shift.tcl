@@ -211,7 +211,8 @@ foreach inst [$block getInsts] {
 }
 
 # Unused spare cells are dropped from the copy. Their flip-flops never
-# clock, so their probes would report flops that were never annotated.
+# clock, so their probes would report flops that were never annotated. The
+# tie cells stay, because used spares can take a constant from them.
 set input [open $source r]
 set output [open $work/netlist.v w]
 set count 0
@@ -219,7 +220,7 @@ set dropped 0
 set in_spare 0
 while {[gets $input line] >= 0} {
     if {!$in_spare && [regexp {^\s*(\S+)\s+(spare_c\S*)\s*\(} $line -> master name]
-        && [dict exists $masters $master] && ![dict exists $used_spares $name]} {
+        && [dict exists $masters $master] && ![dict exists $used_spares $name] && $master ne "sg13g2_tielo"} {
         set in_spare 1
         incr dropped
     }
@@ -239,8 +240,11 @@ close $output
 if {$count != [dict size $renamed]} {
     stop "renamed $count of [dict size $renamed] instances with a dot in their name"
 }
-if {$dropped != $spare_cells} {
-    stop "dropped $dropped of $spare_cells spare cells from the simulated copy"
+set spare_ties [llength [lmap inst [$block getInsts] {
+    expr {[is_unused_spare $inst] && [[$inst getMaster] getName] eq "sg13g2_tielo" ? $inst : [continue]}
+}]]
+if {$dropped + $spare_ties != $spare_cells} {
+    stop "dropped $dropped of $spare_cells spare cells from the simulated copy, $spare_ties tie cells kept"
 }
 
 # ---------------------------------------------------------------------------

@@ -102,6 +102,47 @@ Release 1.2's figures are in its run record.
 The power figures are those of `make views` and `make check-power` on the
 final netlist with its extracted parasitics at the typical corner.
 
+## Release 1.5
+
+Release 1.5 keeps the control port's read word through a core reset. A
+read that the core has performed and that `core_rst_n` then overtakes is
+acknowledged with the word that it read, where release 1.4 could raise
+`cfg_ack` with `cfg_rdata` = 0 (specification, section 10; interface,
+section 5). It is a metal-only change on release 1.4's routed layout
+([runs/28_release_1_5.rst](runs/28_release_1_5.rst)).
+
+- Source. `eco/read_hold/0001` takes the asynchronous reset off
+  `access_rdata` in `rtl/dbr_regs.v`; `0002` adds the reads across a core
+  reset to `+test=resets`, for `ID` and for a lane register, with the
+  assertion swept over eight `cfg_clk` cycles in 5 ns steps. `make mo2-src`
+  applies release 1.4's series and then this one to a copy in
+  `build/mo2/src`. `make mo2-bench-unfixed` runs the bench on the copy
+  without 0001, where it must fail on those reads, and does.
+- Start. `make mo2-start-check` compares the rebuilt release 1.4 GDS with
+  the per-layer fingerprints in `eco/release_1_4_layers.tsv` (run 28's
+  rebuild, whose release 1.3 start matched run 25's fingerprints).
+- Mapping. `eco/read_hold_map.tcl` moves the `RESET_B` pins of the word's 32
+  flip-flops to four spare cells whose inputs are tied low, so their outputs
+  are 1 (specification, section 14.6). Where every load of a reset net is a
+  flip-flop of the word, the buffer that drives the net takes the constant
+  instead, so no buffer is left without loads. Spare outputs that other
+  nets' Metal2 covers at half their area or more are skipped.
+- Routing. `eco/mo_route.tcl` routes the 12 touched nets as for release
+  1.4. For release 1.5 it also cuts a reset net's own Metal2 within 0.3 um
+  of a pin that left it, and lengthens a piece of old wiring left under the
+  minimum area. The result has no router marker, open or antenna fault, and
+  every other net's wiring equals the start.
+- Masks. Metal1 to Metal4 and Via1 to Via3 change against release 1.4's
+  GDS (`make mo2-masks`); every other layer and its fill is release 1.4's.
+- Sign-off. `signoff/dbr_mo2.toml` (level `dbr_mo2`) includes the locked
+  limits. Its `[frozen]` table keeps ports, pins, pin order, outline,
+  placement, base layers and clock tree against release 1.4's database and
+  holds Via4 to TopMetal2, and `signoff/dbr_mo2_frozen.toml` sets cells
+  added, removed, moved and resized to 0 and nets rerouted to the 12
+  touched nets. The read word's crossing entry names what holds the word.
+- Views. The LEF equals release 1.3's, and the Liberty models of both modes
+  and corners are committed in `eco/views_mo2/`.
+
 ## Release 1.4
 
 Release 1.4 adds `STATUS` bit 21, `NO_LANE`: sticky, write 1 to clear,
