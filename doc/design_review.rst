@@ -404,8 +404,9 @@ run (run record of runs 28 to 30).
        ``cfg_clk`` edge that takes the word, so a mix of old and cleared
        bits or a metastable port is also possible.
      - ``access_rdata`` has no reset. Its 32 flip-flops keep their cells,
-       and their ``RESET_B`` pins move to spare cells whose inputs are tied
-       low and whose outputs are therefore 1.
+       and their ``RESET_B`` pins take a constant 1 from spare cells whose
+       inputs are tied low, twelve of them through the two reset buffers
+       that drove only the word.
      - The reads across a core reset in ``+test=resets``, which fail on the
        copy without the RTL change (``make mo2-bench-unfixed``), in
        ``bench`` and ``gatesim`` of ``dbr_mo2``, and ``equiv`` against the
@@ -433,9 +434,11 @@ run (run record of runs 28 to 30).
    * - R4
      - low
      - A spare cell driving a constant 1 must stay within the kit's eight
-       loads and must not leave a reset net without loads.
-     - The mapping script gives each spare at most eight reset pins and
-       stops if a reset net would lose every load.
+       loads, and moving every pin of a reset net would leave its buffer
+       without loads.
+     - The mapping script gives each spare at most eight pins. Where every
+       load of a reset net is a flip-flop of the word, the net keeps its
+       pins and its buffer's input takes the constant instead.
      - Sign-off's ``electrical`` check of ``dbr_mo2``, and the mapping
        script's log
 

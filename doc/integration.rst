@@ -27,7 +27,11 @@ kit's density rule TM2.c is the chip's part (section 2). Release 1.4
 spare cells. It is signed off on run 27, ``make signoff`` on a fresh clone
 of commit 893e0ae, which built release 1.3 again, checked it against
 release 1.3's committed layer fingerprints, made the change and signed off
-both layouts. Release 1.2 (section
+both layouts. Release 1.5 (section 15) keeps the control port's read word
+through a core reset, in metal only on release 1.4's layout. It is signed
+off on run 30, ``make signoff`` on a fresh clone of commit 7abb1c3, which
+checked the rebuilt release 1.4 against its committed layer fingerprints,
+made the change and signed off all three layouts. Release 1.2 (section
 11, run 20, commit 259a860), release 1.1.1 (run 18, commit 59fbccf) and
 release 1.0 (run 10, commit 096a05a) stay signed off and are rebuilt from
 their commits. Every figure below names the run that made it.
@@ -40,7 +44,8 @@ database. The abstract and the four timing models are also kept in ``views/``
 (``make views-commit`` copies them there), and sign-off confirms that a build
 gives them again. The rest is built, never committed. Release 1.4's views
 are written by ``make mo-views`` under ``build/mo/views/``, and its abstract
-and models are kept in ``eco/views/``.
+and models are kept in ``eco/views/``. Release 1.5's are written by ``make
+mo2-views`` under ``build/mo2/views/`` and kept in ``eco/views_mo2/``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -371,11 +376,13 @@ The resets may be asserted and released in either order, alone or together.
      - alone, it
    * - ``core_rst_n``
      - 160 ns with both clocks running
-     - clears every core register. The sample and BIST inputs are ignored,
-       ``beam_valid`` is low and ``beam_i``, ``beam_q`` and ``bist_dout`` are
-       zero. The control port holds a new request until the core is out of
-       reset. An acknowledge for an access performed just before the reset
-       can still rise within three ``cfg_clk`` cycles.
+     - clears every core register but the port's read word. The sample and
+       BIST inputs are ignored, ``beam_valid`` is low and ``beam_i``,
+       ``beam_q`` and ``bist_dout`` are zero. The control port holds a new
+       request until the core is out of reset. An acknowledge for an access
+       performed just before the reset can still rise within three
+       ``cfg_clk`` cycles, and from release 1.5 a read then returns the word
+       that it read.
    * - ``cfg_rst_n``
      - 160 ns with both clocks running
      - clears the ``cfg_clk`` half of the control port, and ``cfg_ack`` and
@@ -974,7 +981,62 @@ latency (1.676 to 2.114 ns) are release 1.3's. The idle power rose from
 5.48 to 5.66 mW, because the ``STATUS`` gate now opens in every cycle in
 which no lane is active (run record of runs 26 and 27).
 
-15 What the Chip Provides
+15 Release 1.5
+==============
+
+Release 1.5 keeps the control port's read word through ``core_rst_n``. A
+read that the core has performed before a core reset is acknowledged with
+the word that it read, and never with a word that the reset cleared
+(interface, section 5; specification, section 10). No port, pin, clock,
+register or timing budget changed, so the LEF equals release 1.3's (``make
+mo2-compare-lef``) and section 6 holds as before. A master that reads across
+a core reset of release 1.4 or earlier could see ``cfg_rdata`` = 0 with
+``cfg_ack``.
+
+The change is made in metal only on release 1.4's layout, from four more of
+its spare cells (specification, section 14.6). The reset pins of the read
+word's 32 flip-flops move from the reset nets to spare outputs that give a
+constant 1, twelve of them through the two reset buffers that drove only
+the word. No cell was added, removed, moved or resized, and the masks of
+the table are the only ones to be made again. Their fill was redone by the
+release's fill script, and every other layer, fill included, is release
+1.4's exactly.
+
+.. list-table:: Masks of release 1.5 (``make mo2-masks``, run 30)
+   :header-rows: 1
+
+   * - mask
+     - GDS layer
+     - state
+   * - Metal1, Metal2, Metal3, Metal4
+     - 8, 10, 30, 50
+     - changed against release 1.4
+   * - Via1, Via2, Via3
+     - 19, 29, 49
+     - changed against release 1.4
+   * - every other layer, Activ to TopMetal2
+     - 
+     - as releases 1.3 and 1.4
+
+Release 1.4's GDS is not kept in the repository. Its per-layer fingerprints,
+from run 28's rebuild, are committed in ``eco/release_1_4_layers.tsv``, and
+``make signoff`` compares the rebuilt release 1.4 with them before it makes
+the change.
+
+The spares that release 1.5 adds are ``spare_c36_nand2_a``,
+``spare_c37_o21ai``, ``spare_c39_inv_a`` and ``spare_c39_o21ai``
+(``runs/mo2_spare_map.tsv``, column ``used``, which also marks release 1.4's
+eleven). The other 705 spare cells stay on their tie nets. The scan chains
+keep release 1.4's lengths.
+
+The views of release 1.5 are committed in ``eco/views_mo2/``. Against release
+1.4's, the arcs of the Liberty models moved by at most 0.0014 ns at slow and
+0.0005 ns at fast (``scan_out[6]``), and no pin capacitance changed. Setup
+(+0.454 ns), hold (+0.052 ns), power (59.16 mW), IR drop, idle power
+(5.66 mW) and the clock latency (1.676 to 2.114 ns) are release 1.4's (run
+record of runs 28 to 30).
+
+16 What the Chip Provides
 =========================
 
 The chip must provide the following.
@@ -992,7 +1054,7 @@ The chip must provide the following.
 * The scan test patterns, and a BIST controller with its march algorithm
   and comparison.
 
-16 What Was Not Measured
+17 What Was Not Measured
 ========================
 
 The items below were not read or not measured for these notes.

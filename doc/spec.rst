@@ -1067,8 +1067,9 @@ word keeps its pins, and the buffer that drives it takes the constant
 instead, so that no buffer is left without loads. Each moved pin goes to the
 output of an unused spare cell whose inputs are tied low and which therefore
 gives a constant 1, at most eight pins to a spare, from the nearest cluster
-with room. The three output pins that held Metal2 covers (section 14.5) are
-left out. The table gives the mapping.
+with room. A spare output that other nets' Metal2 covers at half its area
+or more is left out, since the router cannot reach such a pin (section
+14.5). The table gives the mapping.
 
 .. list-table:: Spare cells of the read word's reset pins
    :header-rows: 1
@@ -1076,7 +1077,7 @@ left out. The table gives the mapping.
    * - cell
      - ``RESET_B`` of ``access_rdata`` bits
      - reset nets left
-   * - ``spare_c36_inv_a``
+   * - ``spare_c36_nand2_a``
      - 1, 4
      - ``net11620``, ``net11622``
    * - ``spare_c37_o21ai``
@@ -1086,14 +1087,16 @@ left out. The table gives the mapping.
      - 0, 2, 3, 5, 7, and through buffer ``fanout11638`` (net ``net11637``)
        8, 9, 11 to 15 and 17
      - ``net11635``, ``net11636``, ``net11639``
-   * - ``spare_c39_inv_b``
+   * - ``spare_c39_o21ai``
      - 20, 21, 23, 25, 28, and through buffer ``fanout11639`` (net
        ``net11638``) 16, 18, 19 and 22
      - ``net11634``, ``net11635``, ``net11639``, ``net11641``
 
-The word's flip-flops lie in the north of the register file, 80 to 290 um
+The word's flip-flops lie in the north of the register file, 80 to 276 um
 from their spares. ``eco/mo_route.tcl`` routes the 12 touched nets as in
-section 14.5.
+section 14.5, and also cuts a reset net's own Metal2 within 0.3 um of a pin
+that left it, since Metal2 passing over the pin would short the new via.
+The pieces are joined again as branches.
 
 15 Timing Budgets
 =================

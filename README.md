@@ -17,33 +17,43 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.4 is **signed off**: SIGNOFF PASS for `signoff/dbr_mo.toml`
-(level `dbr_mo`, 31 passed) and for `signoff/dbr.toml` (release 1.3
-rebuilt, 30 passed), both density runs listing TM2.c alone, all 42 steps
-of `make signoff` passing on both layouts, and `signoff run --release`
-passing for both on the same build (31 and 32 passed, lock and record
-included). It adds
-`STATUS` bit 21, `NO_LANE`, to release 1.3's routed layout in metal only:
-eleven of the 720 spare cells are rewired, no cell is added, removed, moved
-or resized, and only Metal1 to Metal4 and Via1 to Via3 change. Run 27 was
-`make signoff` on a fresh clone of commit 893e0ae into an empty build
-folder, with no pull or checkout during the run
-([runs/27_release_1_4.rst](runs/27_release_1_4.rst)). Commits after
-893e0ae hold documents only.
+Release 1.5 is **signed off**: SIGNOFF PASS for `signoff/dbr_mo2.toml`
+(level `dbr_mo2`), with releases 1.4 (`signoff/dbr_mo.toml`) and 1.3
+(`signoff/dbr.toml`) rebuilt and signed off in the same run, every density
+run listing TM2.c alone and every step of `make signoff` passing. It keeps
+the control port's read word through a core reset, so that a read which
+`core_rst_n` overtakes after the core performed it returns the word that it
+read. It is a metal-only change on release 1.4's routed layout: four more
+of the 720 spare cells are used, no cell is added, removed, moved or
+resized, and only Metal1 to Metal4 and Via1 to Via3 change. Run 30 was
+`make signoff` on a fresh clone of commit 7abb1c3, with the layout stages of
+releases 1.3 and 1.4 in its build folder copied from run 28 (a build of the
+same inputs from an empty folder). Every stage whose inputs' content
+differed ran again, release 1.4's routing among them, and every sign-off
+step ran ([runs/28_release_1_5.rst](runs/28_release_1_5.rst)). Commits after
+7abb1c3 hold documents only.
+
+Release 1.4 adds `STATUS` bit 21, `NO_LANE`, to release 1.3's routed layout
+in metal only (run 27, commit 893e0ae,
+[runs/27_release_1_4.rst](runs/27_release_1_4.rst)). Run 28 rebuilt it and
+release 1.3 on a new machine from a fresh clone, and signed both off again.
 
 Release 1.3 is the layout underneath: a new layout of the block with
 release 1.2's `STATUS` bit 20 in the source and 40 spare-cell clusters,
 signed off on run 25 (commit 736394c,
-[runs/25_release_1_3.rst](runs/25_release_1_3.rst)). Run 27 rebuilt it from
-the same flow and found it equal, layer by layer, to the fingerprints of run
-25's GDS.
+[runs/25_release_1_3.rst](runs/25_release_1_3.rst)). Runs 27, 28 and 30
+rebuilt it from the same flow and found it equal, layer by layer, to the
+fingerprints of run 25's GDS.
 
-The earlier releases are rebuilt from their commits. Releases 1.3, 1.2,
-1.1.1 and 1.0 stay signed off, and release 1.1 never was (TM2.c in its block
-configuration).
+The earlier releases are rebuilt from their commits. Releases 1.4, 1.3,
+1.2, 1.1.1 and 1.0 stay signed off, and release 1.1 never was (TM2.c in its
+block configuration). Releases 1.4 and earlier clear the read word on a
+core reset, so a read overtaken by `core_rst_n` can be acknowledged with
+`cfg_rdata` = 0.
 
 | release | contents | run | commit |
 | --- | --- | --- | --- |
+| 1.5 | read word held through a core reset, in metal only on release 1.4's spare cells | 30 | 7abb1c3 |
 | 1.4 | `STATUS` bit 21 in metal only, on release 1.3's spare cells | 27 | 893e0ae |
 | 1.3 | saturation status in the source, 40 spare clusters, new layout | 25 | 736394c |
 | 1.2 | `STATUS` bit 20 as an all-layer ECO on 1.1.1 | 20 | 259a860 |
@@ -54,10 +64,10 @@ configuration).
 The block configuration `signoff/dbr.toml` runs the kit's main and extra DRC
 rules on the filled GDS without the density deck, whose global rules are a
 finished chip's. `make signoff` runs the density deck from
-`signoff/dbr_density.toml` and, for release 1.4, from
-`signoff/dbr_mo_density.toml`, where TM2.c (no TopMetal2 against a 25% global
-minimum) stays listed in [signoff/pending](signoff/pending), because
-TopMetal2 belongs to the chip. The outline is 1,882.50 x 1,254.96 um
+`signoff/dbr_density.toml` and, for releases 1.4 and 1.5, from
+`signoff/dbr_mo_density.toml` and `signoff/dbr_mo2_density.toml`, where
+TM2.c (no TopMetal2 against a 25% global minimum) stays listed in
+[signoff/pending](signoff/pending), because TopMetal2 belongs to the chip. The outline is 1,882.50 x 1,254.96 um
 (2,362,462 um2), with a core of 1,861.92 x 1,232.28 um in four lane bands
 of 81 rows, and the LEF equals release 1.2's in size, pins and pin shapes
 (`make compare-lef`).
@@ -65,39 +75,40 @@ of 81 rows, and the LEF equals release 1.2's in size, pins and pin shapes
 ## Targets and results
 
 The table gives each target of the requirements and of release 1.1 against
-the measured figure of release 1.4 (run 27) and of release 1.3 (run 25).
-Release 1.2's figures are in its run record.
+the measured figure of release 1.5 (run 29, the trial whose layout run 30
+gave again), of release 1.4 (run 27) and of release 1.3 (run 25). Release
+1.2's figures are in its run record.
 
-| target | required | release 1.4, run 27 | release 1.3, run 25 | state |
-| --- | --- | --- | --- | --- |
-| core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.454 ns, same path | +0.454 ns (lane 1 phase evaluator) | met |
-| hold, every mode and corner | slack >= 0 | +0.052 ns at fast, +0.190 ns at slow | +0.052 ns at fast, +0.190 ns at slow (lane 1 sample input) | met |
-| scan shift, 25 MHz | slack >= 0 | as release 1.3 in sign-off's shift mode; the flag joins chain 2 between two flip-flops of one leaf, no lockup latch added | setup +6.477 ns at slow, hold +0.052 ns at fast; 200 lockup latches | met |
-| uncertainty, OCV, port budgets | 260/50 ps, 5%, as specified | sdc and constrained checks pass; LEF and port timing as release 1.3 | sdc and constrained checks pass; port-register skew 0.173 ns of 0.5 (slow) | met |
-| slew, capacitance, fanout (spare tie nets included) | Liberty and SDC limits | electrical check passes; every joined net at 8 loads or fewer; SRAM inputs as release 1.3 | electrical check passes; worst SRAM input 0.562 ns of 0.595 (lane 1, odd bank, `A_BIST_MEN`) | met |
-| clock-pin slew (sign-off, typical) | 150 ps | 93.5 ps | 93.5 ps | met |
-| clock latency, pin to every register, slow | 2.2 ns, and 0.05 ns to spare | 1.676 to 2.114 ns, 0.086 ns to spare; the new flip-flop 1.74 to 1.79 ns | 1.676 to 2.114 ns, 0.086 ns to spare | met |
-| SRAM clock lead over the lane's registers, slow | 0.4 to 0.6 ns | 0.450 to 0.581 ns | 0.450 to 0.581 ns on sign-off's parasitics | met |
-| clock tree power, workload, typical | 17.0 mW | 13.91 mW | 13.91 mW | met |
-| standard-cell power at idle, typical | 6.5 mW | 5.66 mW (the STATUS gate opens while no lane is active) | 5.48 mW | met |
-| outline | 1.5:1, long side west-east | unchanged | 1.500 (1,882.50 x 1,254.96 um) | met |
-| utilization, placed with scan | 53.5 to 54.5% | unchanged (no cell added, moved or resized) | 54.10% with the spare cells, 53.69% without (9,580 um2 of spares) | met |
-| pin edges, layers and shapes | as specified, equal to release 1.2 | `make mo-compare-lef`: equal to release 1.3 (268 pins, 340 shapes) | check_floorplan, check-views and `make compare-lef` (268 pins, 340 shapes equal) pass | met |
-| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | new wiring on Metal1 to Metal4 only; nothing on TopMetal2 or TopVia2 | no signal wire above Metal5; nothing on TopMetal2 or TopVia2 in the GDS | met |
-| density, `signoff/dbr_density.toml` | the kit's density rules | `signoff/dbr_mo_density.toml`: TM2.c only, as release 1.3 | every global and window rule passes but TM2.c (TopMetal2 0.00% of 25%) | TM2.c listed, the chip's part |
-| static IR drop | 3% per rail | 0.062% VDD, 0.065% VSS | 0.062% VDD, 0.065% VSS | met |
-| power, all lanes disabled | <= 15% of full load | 10.3% | 10.0% | met |
-| power, two of four lanes | <= 60% of full load | 54.9% | 54.9% | met |
-| flip-flops behind a clock gate | >= 90% | 95.8% (6,894 of 7,193, the used spare flip-flop counted) | 95.8% (6,893 of 7,192, spares left out) | met |
-| scan chains | full scan | 10 chains shift exactly; chain 2 791 with the flag, the others as release 1.3 | 10 chains shift exactly (789 or 790, and 84); the 40 spare flip-flops on none | met |
-| spare cells | 40 clusters of 18 cells, inputs tied, at most 8 loads a tie net, outputs open | 11 used (`runs/mo_spare_map.tsv`), 709 on their tie nets; `make mo-check-spares` passes | `make check-spares`: 40 clusters, 720 cells, 160 tie nets of at most 8 loads, places equal to the map | met |
-| shift-mode timing models | slow and fast, read by check-views | rebuilt and committed in `eco/views/`; check-views passes | built and committed; check-views passes (worst hold +0.360 ns slow, +0.079 ns fast) | met |
-| latency | <= 32 cycles | 23 | 23 | met |
-| throughput | 2 cycles per output | 2.0 | 2.0 | met |
-| delay | 1,024 samples (17.8 us) in two 512x16 banks a lane | unchanged | banks of 1,024 samples; the four taps leave 0 to 1,020 samples (17.74 us) of delay (specification, section 5.1) | buffer met; delay to 1,020 samples |
-| size | estimate about 32,000 cells, plan about 45,000 (specification, section 16) | no cell added; the patched synthesis, which equivalence compares with the layout, gives 44,767 logic cells | 44,706 logic cells after synthesis, buffers and ties aside | 40% over the estimate, within the plan |
-| DRC and LVS, `signoff/dbr.toml` | kit decks, no waiver | `signoff/dbr_mo.toml`: DRC no marker, LVS clean | DRC: no marker; LVS clean | met |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.9% lines, 99.7% branches; 29 and 19 (patched sources) | 99.9% lines, 99.7% branches; 29 and 19 | met |
+| target | required | release 1.5, run 29 | release 1.4, run 27 | release 1.3, run 25 | state |
+| --- | --- | --- | --- | --- | --- |
+| core clock, slow corner, setup | 8.695 ns, slack >= 0 | +0.454 ns, same path | +0.454 ns, same path | +0.454 ns (lane 1 phase evaluator) | met |
+| hold, every mode and corner | slack >= 0 | +0.052 ns at fast, +0.190 ns at slow | +0.052 ns at fast, +0.190 ns at slow | +0.052 ns at fast, +0.190 ns at slow (lane 1 sample input) | met |
+| scan shift, 25 MHz | slack >= 0 | as release 1.4; 10 chains shift exactly | as release 1.3 in sign-off's shift mode; the flag joins chain 2 between two flip-flops of one leaf, no lockup latch added | setup +6.477 ns at slow, hold +0.052 ns at fast; 200 lockup latches | met |
+| uncertainty, OCV, port budgets | 260/50 ps, 5%, as specified | sdc and constrained checks pass; LEF and port timing as release 1.4 | sdc and constrained checks pass; LEF and port timing as release 1.3 | sdc and constrained checks pass; port-register skew 0.173 ns of 0.5 (slow) | met |
+| slew, capacitance, fanout (spare tie nets included) | Liberty and SDC limits | electrical check passes; each new spare output at 8 loads or fewer | electrical check passes; every joined net at 8 loads or fewer; SRAM inputs as release 1.3 | electrical check passes; worst SRAM input 0.562 ns of 0.595 (lane 1, odd bank, `A_BIST_MEN`) | met |
+| clock-pin slew (sign-off, typical) | 150 ps | 93.5 ps | 93.5 ps | 93.5 ps | met |
+| clock latency, pin to every register, slow | 2.2 ns, and 0.05 ns to spare | 1.676 to 2.114 ns, 0.086 ns to spare | 1.676 to 2.114 ns, 0.086 ns to spare; the new flip-flop 1.74 to 1.79 ns | 1.676 to 2.114 ns, 0.086 ns to spare | met |
+| SRAM clock lead over the lane's registers, slow | 0.4 to 0.6 ns | 0.450 to 0.581 ns | 0.450 to 0.581 ns | 0.450 to 0.581 ns on sign-off's parasitics | met |
+| clock tree power, workload, typical | 17.0 mW | 13.91 mW | 13.91 mW | 13.91 mW | met |
+| standard-cell power at idle, typical | 6.5 mW | 5.66 mW | 5.66 mW (the STATUS gate opens while no lane is active) | 5.48 mW | met |
+| outline | 1.5:1, long side west-east | unchanged | unchanged | 1.500 (1,882.50 x 1,254.96 um) | met |
+| utilization, placed with scan | 53.5 to 54.5% | unchanged (no cell added, moved or resized) | unchanged (no cell added, moved or resized) | 54.10% with the spare cells, 53.69% without (9,580 um2 of spares) | met |
+| pin edges, layers and shapes | as specified, equal to release 1.2 | `make mo2-compare-lef`: equal to release 1.3 (268 pins, 340 shapes) | `make mo-compare-lef`: equal to release 1.3 (268 pins, 340 shapes) | check_floorplan, check-views and `make compare-lef` (268 pins, 340 shapes equal) pass | met |
+| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | new wiring on Metal1 to Metal4 only; nothing on TopMetal2 or TopVia2 | new wiring on Metal1 to Metal4 only; nothing on TopMetal2 or TopVia2 | no signal wire above Metal5; nothing on TopMetal2 or TopVia2 in the GDS | met |
+| density, `signoff/dbr_density.toml` | the kit's density rules | `signoff/dbr_mo2_density.toml`: TM2.c only | `signoff/dbr_mo_density.toml`: TM2.c only, as release 1.3 | every global and window rule passes but TM2.c (TopMetal2 0.00% of 25%) | TM2.c listed, the chip's part |
+| static IR drop | 3% per rail | 0.062% VDD, 0.065% VSS | 0.062% VDD, 0.065% VSS | 0.062% VDD, 0.065% VSS | met |
+| power, all lanes disabled | <= 15% of full load | 10.3% | 10.3% | 10.0% | met |
+| power, two of four lanes | <= 60% of full load | 54.9% | 54.9% | 54.9% | met |
+| flip-flops behind a clock gate | >= 90% | 95.8% (6,894 of 7,193) | 95.8% (6,894 of 7,193, the used spare flip-flop counted) | 95.8% (6,893 of 7,192, spares left out) | met |
+| scan chains | full scan | 10 chains shift exactly, lengths as release 1.4 | 10 chains shift exactly; chain 2 791 with the flag, the others as release 1.3 | 10 chains shift exactly (789 or 790, and 84); the 40 spare flip-flops on none | met |
+| spare cells | 40 clusters of 18 cells, inputs tied, at most 8 loads a tie net, outputs open | 15 used (`runs/mo2_spare_map.tsv`), 705 on their tie nets; `make mo2-check-spares` passes | 11 used (`runs/mo_spare_map.tsv`), 709 on their tie nets; `make mo-check-spares` passes | `make check-spares`: 40 clusters, 720 cells, 160 tie nets of at most 8 loads, places equal to the map | met |
+| shift-mode timing models | slow and fast, read by check-views | rebuilt and committed in `eco/views_mo2/`; check-views passes | rebuilt and committed in `eco/views/`; check-views passes | built and committed; check-views passes (worst hold +0.360 ns slow, +0.079 ns fast) | met |
+| latency | <= 32 cycles | 23 | 23 | 23 | met |
+| throughput | 2 cycles per output | 2.0 | 2.0 | 2.0 | met |
+| delay | 1,024 samples (17.8 us) in two 512x16 banks a lane | unchanged | unchanged | banks of 1,024 samples; the four taps leave 0 to 1,020 samples (17.74 us) of delay (specification, section 5.1) | buffer met; delay to 1,020 samples |
+| size | estimate about 32,000 cells, plan about 45,000 (specification, section 16) | no cell added; the patched synthesis gives 44,683 logic cells | no cell added; the patched synthesis, which equivalence compares with the layout, gives 44,767 logic cells | 44,706 logic cells after synthesis, buffers and ties aside | 40% over the estimate, within the plan |
+| DRC and LVS, `signoff/dbr.toml` | kit decks, no waiver | `signoff/dbr_mo2.toml`: DRC no marker, LVS clean | `signoff/dbr_mo.toml`: DRC no marker, LVS clean | DRC: no marker; LVS clean | met |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.9% lines, 99.7% branches; 29 and 19 (patched sources) | 99.9% lines, 99.7% branches; 29 and 19 (patched sources) | 99.9% lines, 99.7% branches; 29 and 19 | met |
 
 The power figures are those of `make views` and `make check-power` on the
 final netlist with its extracted parasitics at the typical corner.
@@ -413,11 +424,30 @@ integration are in [doc/integration.rst](doc/integration.rst).
   the parasitics of sign-off and of the views.
 - Release 1.4's new paths were timed with OpenSTA on sign-off's parasitics
   without the 5% derate (setup +3.3 ns or more, hold +0.19 ns or more);
-  sign-off's worst paths, with it, are release 1.3's. Its fill was not
-  extracted, and the fill effect was measured only on release 1.3.
-- The routing step's antenna repair by a spare diode and its cut of a stub
-  in the middle of old wiring were written but never needed, so they are
-  untried on a real case. Nets with a non-default rule stop it.
+  sign-off's worst paths, with it, are release 1.3's. Release 1.5 adds no
+  timed path, since its new nets are constant. The fill of releases 1.4 and
+  1.5 was not extracted, and the fill effect was measured only on release
+  1.3.
+- The routing step's antenna repair by a spare diode was written but never
+  needed, so it is untried on a real case. Its cut of a net's own Metal2
+  beside a moved pin and its lengthening of a piece under the minimum area
+  were first needed in release 1.5 and are tried on that case only. Nets
+  with a non-default rule stop it.
+- The mapping of release 1.5 skips spare outputs that other nets' Metal2
+  covers at half their area or more. The limit comes from the pins seen: the
+  router could not reach pins covered 0.74 to 0.87 and reached pins covered
+  up to 0.54.
+- Release 1.5's read word has no reset, so it is unknown from power-up until
+  the first read. `cfg_rdata` takes it only on a read's acknowledge, and the
+  four-state reset simulation of the patched RTL and synthesis finds no
+  unknown output.
+- On release 1.5's patched sources only sign-off's default mutant draw was
+  run (29 of 30, 19 of 20). The draws with `--seed 13` and `--seed 2` are
+  release 1.4's.
+- Release 1.4's GDS of run 27 was not kept, so `eco/release_1_4_layers.tsv`
+  holds the fingerprints of run 28's rebuild, whose release 1.3 start
+  matched run 25's fingerprints and whose release 1.4 gave run 27's
+  figures.
 - The flag flip-flop of cluster 36 lies about 85 um west of its leaf's
   other sinks; its clock arrives within 0.05 ns of theirs.
 - `make eco-trial`'s patch changes no function by reading only. The trial
@@ -468,8 +498,9 @@ generator's output, runs each own check on a bad input that it must reject,
 runs the scan-shift check on its own small netlists with lockup latches,
 reads the density configuration with `signoff validate`, runs
 `signoff run --only lock,design,bench,mutants,coverage` for `dbr` (with
-`+test=saturation`) and for `dbr_mo` on release 1.4's patched copy, takes
-the flow through placement, runs
+`+test=saturation`), for `dbr_mo` on release 1.4's patched copy and for
+`dbr_mo2` on release 1.5's, runs release 1.5's bench on the copy without its
+RTL change, which must fail, takes the flow through placement, runs
 `signoff run --early` on the placed database, holds it to the floorplan,
 scan and lockup rules, and runs the all-layer ECO's patched copy,
 synthesis and cone finder on the trial patch. CI passed 12 of 12 steps in
@@ -478,8 +509,9 @@ with an empty HOME. `make signoff` rebuilds the layout to
 GDS, runs the whole sign-off beside the density run, the power ratios and
 the trial ECO (`make eco-trial`, with `eco-trial-bad`), then the other own
 checks, the hand-off views, the clock targets and the LEF comparison, and
-then release 1.4 on the rebuilt layout. In run 27 this took 105 minutes from
-an empty build folder. The flow runs on a
+then release 1.4 on the rebuilt layout and release 1.5 on release 1.4's.
+In run 27 this took 105 minutes from an empty build folder for releases 1.3
+and 1.4. The flow runs on a
 fixed 7 threads, so that a run repeats.
 
 | target | what it does |
@@ -524,7 +556,11 @@ fixed 7 threads, so that a run repeats.
 | `make mo-spare-map`, `mo-spare-picture` | `runs/mo_spare_map.tsv` with the used column; `runs/mo_spare_layout.png` and `runs/mo_spare_area.png` |
 | `make check-spares-used-bad`, `check-spares-used-chain` | the spare check on a copy with a used spare off the list, which must fail; the scan, chain, gate and spare checks on a copy with a spare flip-flop stitched into a chain, with and without the list |
 | `make mo-route-trial`, `mo-route-trial-bad` | the routing step on a trial rewiring of cluster 37; the same with a touched net left off the list, which must fail |
-| `make signoff` | everything above from a clean checkout but an ECO of a patch series and its own checks, with the density run of `signoff/dbr_density.toml`, and then release 1.4 on the rebuilt layout with its sign-off, density run, own checks and views |
+| `make mo2-src`, `mo2-cases-check`, `mo2-synth`, `mo2-bench`, `mo2-bench-unfixed` | release 1.4's and 1.5's series (`eco/no_lane`, `eco/read_hold`) on a copy in `build/mo2/src`; its vectors; its synthesis in `build/mo2/synth`; testbench, mutants and coverage of `dbr_mo2`; the bench on `build/mo2-unfixed`, the copy without `eco/read_hold/0001`, which must fail on the reads across a core reset |
+| `make mo2-fingerprints`, `mo2-start-check` | per-layer fingerprints of release 1.4's GDS into `eco/release_1_4_layers.tsv`; the rebuilt release 1.4 against them |
+| `make mo2-map`, `mo2-route`, `mo2-layout`, `mo2-masks` | the read word's reset pins moved by `eco/read_hold_map.tcl` in a copy of release 1.4's database; the 12 touched nets routed (`eco/mo_route.tcl` with `MO_ROUTE_CLEAR_UM`); extraction, finishing, GDS and fill in `build/mo2/flow`; the changed masks against release 1.4's GDS |
+| `make mo2-frozen`, `mo2-frozen-check`, `mo2-check-*`, `mo2-clock-tree`, `mo2-views-models`, `mo2-views`, `mo2-views-commit`, `mo2-compare-lef`, `mo2-spare-map`, `mo2-spare-picture` | as the `mo-` targets, for release 1.5: `signoff/dbr_mo2_frozen.toml`, the own checks, views in `build/mo2/views` and `eco/views_mo2/`, `runs/mo2_spare_map.tsv`, `runs/mo2_spare_layout.png` and `runs/mo2_spare_area.png` |
+| `make signoff` | everything above from a clean checkout but an ECO of a patch series and its own checks, with the density run of `signoff/dbr_density.toml`, then release 1.4 on the rebuilt layout and release 1.5 on release 1.4's, each with its sign-off, density run, own checks and views |
 
 ## Required tools
 
