@@ -587,4 +587,4 @@ fixed 7 threads, so that a run repeats.
 | `doc/` | specification, interface, review and integration notes |
 | `runs/` | run table, run records, pictures and the spare map |
 | `views/` | the committed abstract and timing models of release 1.3, written by `make views-commit` |
-| `eco/` | the all-layer ECO scripts: patched copy, cone finder, layout ECO, spare comparison, `[frozen]` writer and picture |
+| `eco/` | the all-layer ECO scripts (patched copy, cone finder, layout ECO, spare comparison, `[frozen]` writer and picture) and the metal-only ones (mapping, routing, masks); the patch series of releases 1.4 (`no_lane/`) and 1.5 (`read_hold/`); the committed views of release 1.4 (`views/`) and 1.5 (`views_mo2/`); the layer fingerprints of releases 1.3 and 1.4 |
