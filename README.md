@@ -503,9 +503,9 @@ reads the density configuration with `signoff validate`, runs
 RTL change, which must fail, takes the flow through placement, runs
 `signoff run --early` on the placed database, holds it to the floorplan,
 scan and lockup rules, and runs the all-layer ECO's patched copy,
-synthesis and cone finder on the trial patch. CI passed 12 of 12 steps in
-11 minutes on a fresh clone of fc6c2d1 (the release 1.4 documents commit)
-with an empty HOME. `make signoff` rebuilds the layout to
+synthesis and cone finder on the trial patch. CI passed 14 of 14 steps in
+17 minutes on a fresh clone of 9df25f5 (a release 1.5 documents commit)
+with an empty HOME, beside run 30 on the same machine. `make signoff` rebuilds the layout to
 GDS, runs the whole sign-off beside the density run, the power ratios and
 the trial ECO (`make eco-trial`, with `eco-trial-bad`), then the other own
 checks, the hand-off views, the clock targets and the LEF comparison, and
