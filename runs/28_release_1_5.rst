@@ -237,3 +237,43 @@ passed and wrote the record (16 figures). ``signoff run --release`` on the
 same build then passed with 32 passed, lock and record among them. Its
 density run failed on TM2.c until the rule was listed for ``dbr_mo2_density``
 in ``signoff/pending``, as for the two earlier layouts.
+
+6 Run 30
+========
+
+Run 30 was ``make signoff`` on a fresh clone of commit 7abb1c3, with no
+pull or checkout during the run. Its build folder held the ``flow`` and
+``mo`` folders of run 28's build, the layout stages of releases 1.3 and 1.4,
+whose inputs are the same. Every stage whose inputs' content differed ran
+again: release 1.4's routing, since ``eco/mo_route.tcl`` had changed, which
+gave run 28's database (``mo layout: inputs unchanged``), and every stage of
+release 1.5. Every sign-off step ran. It took 114 minutes on the machine's
+15 cores, with CI beside it for 17 of them, and ended with ``sign-off: 63
+passed, 0 failed``: release 1.3's 19 steps, release 1.4's 23 and release
+1.5's 21, the bench on the copy without the RTL change among them.
+
+.. list-table:: Sign-off of run 30
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+   * - ``signoff/dbr.toml``
+     - SIGNOFF PASS, 31 passed
+   * - ``signoff/dbr_mo.toml``
+     - SIGNOFF PASS, 32 passed
+   * - ``signoff/dbr_mo2.toml``
+     - SIGNOFF PASS, 32 passed (frozen, goals, rebuilt, lock and record 18
+       of 18 among them)
+   * - the three density runs, ``--only drc``
+     - TM2.c only, listed
+
+The rebuilt release 1.4 matched all 21 layer fingerprints of
+``eco/release_1_4_layers.tsv``. Release 1.5's filled GDS is byte for byte
+run 29's, its LEF and Liberty models equal the committed ones, and the mask
+list is run 29's. On the copy without 0001 the bench failed as it must::
+
+    ERROR 294503.4 ns: read across core reset asserted 102.5 ns after cfg_req: 00 reads 00000000 with an ack in the reset, expected 44425231
+    mo2-bench-unfixed: failed as expected
+
+Not run for release 1.5: the mutant draws with other seeds, the fill's
+effect on timing, and a timing run of the new nets, which are constant.

@@ -29,3 +29,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,die area um2,n
 27,893e0ae,GDS and full sign-off,0.454,0.000,0.052,0,0,2362462,release 1.4: make signoff from a fresh clone of 893e0ae into an empty build folder in 105 min; release 1.3 rebuilt and equal to run 25's layer fingerprints; run 26's change and figures; SIGNOFF PASS for dbr (30 passed) and dbr_mo (31 passed); both density runs TM2.c only; 42 of 42 steps of make signoff
 28,e386fd4,GDS and full sign-off,0.454,0.000,0.052,0,0,2362462,rebuild of releases 1.3 and 1.4 on a replaced machine: make signoff from a fresh clone of e386fd4 into an empty build folder in 161 min beside other work; release 1.3 equal to run 25's layer fingerprints; SIGNOFF PASS for dbr (31 passed) and dbr_mo (32 passed); 42 of 42 steps; release 1.4's layer fingerprints committed from it
 29,34bd5ee,GDS and full sign-off,0.454,0.000,0.052,0,0,2362462,release 1.5 trial on run 28's build: access_rdata's 32 reset pins moved to 4 spare constant outputs (two through their reset nets' buffers); first routing 6 markers (held Metal2 over two spare outputs and over two moved reset pins), second 1 (Min Area of a cut piece); 12 touched nets routed with 0 markers; masks Metal1 to Metal4 and Via1 to Via3; dbr_mo2 SIGNOFF PASS (31 passed); scan check kept spare tie cells after chain 2 failed with them dropped; views and record from this layout
+30,7abb1c3,GDS and full sign-off,0.454,0.000,0.052,0,0,2362462,release 1.5: make signoff from a fresh clone of 7abb1c3 in 114 min with releases 1.3 and 1.4's layout stages copied from run 28's build (release 1.4's routing ran again and gave the same database); release 1.4 equal to its committed layer fingerprints; release 1.5's GDS byte for byte run 29's; SIGNOFF PASS for dbr (31), dbr_mo (32) and dbr_mo2 (32, record 18 of 18); three density runs TM2.c only; 63 of 63 steps

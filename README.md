@@ -30,8 +30,11 @@ resized, and only Metal1 to Metal4 and Via1 to Via3 change. Run 30 was
 releases 1.3 and 1.4 in its build folder copied from run 28 (a build of the
 same inputs from an empty folder). Every stage whose inputs' content
 differed ran again, release 1.4's routing among them, and every sign-off
-step ran ([runs/28_release_1_5.rst](runs/28_release_1_5.rst)). Commits after
-7abb1c3 hold documents only.
+step ran, in 114 minutes, 63 of 63 steps passing. `signoff run --release`
+passed for `dbr_mo2` on the trial build of the same layout (32 passed, lock
+and record included)
+([runs/28_release_1_5.rst](runs/28_release_1_5.rst)). Commits after 7abb1c3
+hold documents only.
 
 Release 1.4 adds `STATUS` bit 21, `NO_LANE`, to release 1.3's routed layout
 in metal only (run 27, commit 893e0ae,
